@@ -1,0 +1,95 @@
+Agartala-TMR specification
+==========================
+
+Agartala-TMR refines the merge vectors of the blocks that the bitstream flags for template matching. For each
+such block it matches the block's L-shaped template, four reconstructed rows above and four columns left,
+against a band of the reference picture around each list's initial vector, and returns the vector of least
+cost. The unit runs on one clock of 1.188 GHz (842 ps) in ASAP7 and is implemented flat as the level
+``agartala_tmr``. What you see at the ports is specified in the interface document, which this document does
+not repeat.
+
+Units
+-----
+
+==================  ================  ===============================================================================
+Instance            Module            Contents
+==================  ================  ===============================================================================
+u_reset_sync        tmr_reset_sync    two plain flip-flops that sample ``rst_n``, bypassed in ``scan_mode``
+u_gate_*            tmr_clock_gate    enable register and ICG cell, one per unit below
+u_command           tmr_command       packet decoder, configuration registers, queue of four block commands
+u_writer            tmr_writer        reference stream register, band counting, band buffer status, write bus
+u_template          tmr_template      edge packet writer, template points, above and left memories, template assembly
+u_front_end0, 1     tmr_front_end     four band memories of one list, line fetch, alignment, filters, row queue
+u_sad               tmr_sad           two template memories, 32 lanes of absolute difference, adder tree, accumulator
+u_sequencer         tmr_sequencer     candidate generation, revisit filter, list interleaving, compare, next centre
+u_result            tmr_result        result formatting and output register
+==================  ================  ===============================================================================
+
+The command queue has three read pointers. The writer and the template builder each take the block commands
+that need their work in order, and the sequencer takes every block command in order and frees its entry.
+
+Memories
+--------
+
+====================  ====================  ======================================================================
+Instance              Macro                 Organization
+====================  ====================  ======================================================================
+u_front_end\ *L*.\    fakeram7_64x256       list *L*, buffer *B*, line bank *K*. Line ``l`` of segment ``s`` is
+u_band_buffer\ *B*\                         in bank ``l mod 2`` at address ``10 s + l div 2``, so two consecutive
+_bank\ *K*                                  lines are in different macros and one cycle reads both.
+u_sad.\               fakeram7_64x256       template of one block. Word ``w`` holds beat ``w`` of a candidate:
+u_template_buffer\                          two template rows of 16 samples, the first in bits 127:0.
+*B*
+u_template.u_above    fakeregfile_128x64    above memory, row ``r`` and column ``c`` at address ``32 r + c div 8``
+u_template.u_left     fakeregfile_128x64    left memory, column ``q`` and row ``y`` at address ``32 q + y div 8``
+====================  ====================  ======================================================================
+
+A candidate's beats come in template order. For every available above segment, from left to right, there is a
+beat of rows 0 and 1 and then a beat of rows 2 and 3. For every available left segment, from top to bottom,
+there is a beat of columns 0 and 1 and then a beat of columns 2 and 3. A left-segment "row" is thus a template
+column of 16 samples along the picture's vertical axis. A 16x16 block has four beats and a 32x32 block eight. In
+a part of 8 samples, samples 8 to 15 of each row are zero in the template and masked in the SAD.
+
+The macros' timing views are typical only. Their read data appears 218 ps after the clock, so every read is
+registered before any logic. Figures that rest on these views are estimates.
+
+Each list has two band buffers and the template has two buffers. A buffer is written while the other one is
+searched. The writer owns the buffer status of the bands and the template builder that of the templates. Each
+sets a buffer full when it has written it, and the sequencer releases it when the block's search ends.
+
+Clocks and clock gating
+-----------------------
+
+Every register is on ``clk``. Each unit has its own clock gate near the root of the tree, and the macros' clock
+pins are on the ungated clock. A unit raises ``wake`` in every cycle in which it is not idle or has a request at
+its inputs, and the gate's enable register passes that to the ICG for the cycle after. The unit therefore gets
+an edge at the end of cycle ``t + 1`` when ``wake`` was high in cycle ``t``. Every ready into a gated unit is the
+AND of its own ready register, the unit's ``enable`` and the inverted reset, so a handshake never completes on an
+edge that the unit does not see. An input without a handshake, such as a buffer release, may only arrive while
+its receiver is not idle. The synchronized reset forces every enable register high, so every gated unit sees the
+reset one cycle after the ungated logic does. In scan shift the gates are opened by ``scan_en``.
+
+Reset
+-----
+
+The reset is active high and synchronous inside the unit. Every control register has a reset value. Data
+registers that are always written before they are read have none.
+
+Scan and test
+-------------
+
+Every flip-flop but the two of the reset synchronizer is replaced by SDFHx1 after the floorplan, and the scan
+flip-flops are stitched into 16 chains by location after global placement. SDFHx1 has only an inverted output,
+so each chain inverts its data at every stage. The scan ports stand in the RTL, with ``scan_out`` tied low, and
+the flow reconnects them.
+
+===========  =========  ==========  ===========
+Mode         scan_mode  scan_en     Clock
+===========  =========  ==========  ===========
+func         0          0           842 ps
+shift        1          1           5 ns
+capture      1          0           842 ps
+===========  =========  ==========  ===========
+
+``scan_en`` drives the test enable of every clock gate, so every gated register shifts. In both test modes the
+synchronizer is bypassed and ``rst_n`` is held high.

@@ -1,0 +1,98 @@
+# Power grid
+source flow/common.tcl
+
+read_db $build/floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Read the bumps
+set bumps {}
+set file [open $::env(BUMP_FILE)]
+foreach line [split [read $file] "\n"] {
+  if {![regexp {^(VDD|VSS),([\d.]+),([\d.]+),([\d.]+)$} $line -> net x y pad]} continue
+  lappend bumps [list $net $x $y $pad]
+}
+close $file
+puts "Bumps: [llength $bumps]"
+
+# Rails and straps up to M7
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $::env(STRAP_M7_WIDTH) -spacing [expr {$::env(STRAP_M7_PITCH) / 2 - $::env(STRAP_M7_WIDTH)}] \
+  -pitch $::env(STRAP_M7_PITCH) -offset 1.0
+
+# M8 rows and M9 columns under the bumps, each rail on its own pitch
+set pitch $::env(BUMP_PITCH)
+set rail_spacing [expr {$::env(BUMP_VSS_OFFSET) - $::env(BUMP_VDD_OFFSET)}]
+foreach {layer width origin} [list M8 $::env(STRAP_M8_WIDTH) $core_y M9 $::env(STRAP_M9_WIDTH) $core_x] {
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -starts_with POWER -extend_to_boundary \
+    -spacing [expr {$rail_spacing - $width}] -offset [expr {$::env(BUMP_VDD_OFFSET) - $origin}]
+}
+
+# Via stacks; the cut pitches keep V6 and V8 arrays within the deck's spacing
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(CUT_PITCH_M6_M7)
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(CUT_PITCH_M8_M9)
+
+# Memories, joined at their M4 supply pins by the M5 straps that cross them
+define_pdn_grid -name memories -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+# Remove the pins that pdngen leaves where the straps meet the die edge, since the supply enters at the bumps
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  if {$bterm ne "NULL"} {
+    odb::dbBTerm_destroy $bterm
+  }
+}
+
+# Check that every supply pin reaches the grid
+foreach net {VDD VSS} {
+  check_power_grid -net $net -dont_require_terminals
+}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+# Sign-off feed points on the M9 strap under each pad
+set feed [open $build/feed_points.toml w]
+puts $feed "\[power.sources\]"
+foreach net {VDD VSS} {
+  set points {}
+  foreach bump $bumps {
+    lassign $bump bump_net x y pad
+    if {$bump_net ne $net} continue
+    foreach offset {-6 -3 0 3 6} {
+      lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+    }
+  }
+  puts $feed "$net = \[[join $points {, }]\]"
+}
+close $feed
+foreach bump $bumps {
+  lassign $bump net x y pad
+  puts [format "Feed %s: M9 at x %.3f, y %.3f to %.3f um" $net $x [expr {$y - 6}] [expr {$y + 6}]]
+}
+
+finish_stage pdn

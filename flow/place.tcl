@@ -1,0 +1,167 @@
+# Placement
+source flow/common.tcl
+
+load_stage pdn slow
+read_constraints func
+set_parasitics
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Signal layers, kept in the database for later stages
+set tech [$db getTech]
+$block setMinRoutingLayer [[$tech findLayer M2] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer $::env(MAX_SIGNAL_LAYER)] getRoutingLevel]
+
+# Global placement with the pins fixed
+global_placement -skip_io -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
+
+# Sort the scan flops into bands from south to north
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(SCAN_FLOP)_* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flops [lsort -integer -index 2 $flops]
+set chains $::env(SCAN_CHAINS)
+set length [expr {([llength $flops] + $chains - 1) / $chains}]
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Stitch each band; odb keeps the escapes of bus names east along its upper half and back west along its lower half, so both ends sit by the west pins
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set half [expr {[llength $band] / 2}]
+  set by_y [lsort -integer -index 2 $band]
+  set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+  set upper [lsort -integer -index 1 [lrange $by_y $half end]]
+  set net [port_net [format {scan_in\[%d\]} $chain]]
+  foreach flop [concat $upper $lower] {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      [$inst findITerm QN] connect $net
+    }
+  }
+
+  # Buffer the chain's end onto its output port, which the RTL tied low
+  set bterm [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  $bterm disconnect
+  set out_net [odb::dbNet_create $block "scan_out_$chain"]
+  $bterm connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  lassign [[lindex $lower end 0] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Scan chain $chain: [llength $band] flops"
+}
+
+# Drop tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    odb::dbInst_destroy $inst
+  }
+}
+global_connect
+
+# Electrical repair and legalization
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+repair_design
+repair_timing -setup -max_utilization 70
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# Macros must be fixed, inside the core, on the manufacturing grid and apart
+set grid [expr {round([[$db getTech] getManufacturingGrid])}]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    error "macro $name is not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "macro $name lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    error "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "macros $name and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+# Every supply pin must be on its net
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+    }
+  }
+}
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 1 > $build/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $build/place_hold.rpt
+set setup_wns [sta::worst_slack_cmd max]
+set setup_tns [sta::total_negative_slack_cmd max]
+set hold_wns [sta::worst_slack_cmd min]
+
+# Cells by threshold voltage
+set counts {L 0 R 0 SL 0}
+set cell_area 0.0
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+    dict incr counts $vt
+  }
+}
+set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+set core_area [expr {[$core area] / double($dbu * $dbu)}]
+
+set summary [open $build/place_summary.txt w]
+puts $summary [format "setup WNS %.1f ps, TNS %.0f ps at SS (period %s ps)" [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] $::env(SYNTH_PERIOD_PS)]
+puts $summary [format "hold WNS %.1f ps at SS, ideal clocks" [sta::time_sta_ui $hold_wns]]
+puts $summary [format "cells %d, cell area %.0f um2, utilization %.1f%%" $cells $cell_area [expr {100.0 * $placed_area / $core_area}]]
+puts $summary [format "LVT %d, RVT %d, SLVT %d (%.1f%%)" [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $cells}]]
+close $summary
+puts [read [open $build/place_summary.txt]]
+
+# Picture of the placement
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/place.png
+
+finish_stage place

@@ -1,0 +1,70 @@
+# Flow settings
+
+# Design
+export DESIGN_NAME = agartala_tmr
+export DESIGN_JSON ?= design.json
+export THREADS = 8
+
+# Kit
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export MACRO_NAMES = fakeram7_64x256 fakeregfile_128x64
+export MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
+
+# Threshold voltages, the first one for flops, clock buffers, taps and ties
+export VT_TAGS = L R SL
+export CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+cell_libs = $(foreach vt,$(VT_TAGS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+export SLOW_LIBS = $(call cell_libs,SS)
+export FAST_LIBS = $(call cell_libs,FF)
+
+# Synthesis
+export SYNTH_PERIOD_PS = 842
+export SYNTH_FLOP_LIB = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export SYNTH_FLOP = DFFHQNx1_ASAP7_75t_L
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFLQ* DHL* DLL*
+export SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
+export SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
+export SYNTH_BUFFER = BUFx2_ASAP7_75t_L A Y
+export SYNTH_DRIVER = BUFx2_ASAP7_75t_L
+export SYNTH_LOAD_FF = 3.9
+export SLVT_MAX_PCT = 35
+
+# Floorplan
+export DIE_WIDTH = 285
+export DIE_HEIGHT = 190
+export CORE_MARGIN = 3
+export TARGET_UTILIZATION = 52
+export UTILIZATION_TOLERANCE = 3
+export SITE = asap7sc7p5t
+export MACRO_CHANNEL = 20
+export MACRO_HALO = 2
+export EDGE_MEMORY_OFFSET = 25
+export TAP_CELL = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export SCAN_FLOP = SDFHx1_ASAP7_75t
+
+# Power grid
+export BUMP_PITCH = 50
+export BUMP_VDD_OFFSET = 25
+export BUMP_VSS_OFFSET = 50
+export BUMP_PAD = 16
+export STRAP_M9_WIDTH = 1.6
+export STRAP_M8_WIDTH = 1.6
+export STRAP_M7_WIDTH = 0.544
+export STRAP_M7_PITCH = 10.8
+export CUT_PITCH_M6_M7 = 0.34 0.08
+export CUT_PITCH_M8_M9 = 0.114
+export BUMP_FILE = flow/bumps.csv
+
+# Placement
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = 16
+export MAX_SIGNAL_LAYER = M7

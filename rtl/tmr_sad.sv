@@ -1,0 +1,427 @@
+// Interpolator and SAD array
+module tmr_sad
+  import tmr_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 memory_clk,
+  input  logic                 reset,
+  input  logic                 enable,
+  output logic                 wake,
+
+  input  logic                 template_write,
+  input  logic                 template_write_buffer,
+  input  logic [5:0]           template_write_address,
+  input  logic [255:0]         template_write_data,
+
+  input  logic                 active,
+  input  logic                 template_buffer,
+  input  logic [3:0]           weight,
+
+  input  logic [1:0]           pair_valid,
+  input  logic [1:0]           pair_beat,
+  input  logic [1:0][151:0]    pair_first,
+  input  logic [1:0][151:0]    pair_second,
+  input  logic [1:0][1:0]      pair_across_phase,
+  input  logic [1:0][1:0]      pair_along_phase,
+  input  logic [1:0][2:0]      pair_beat_index,
+  input  logic [1:0]           pair_first_beat,
+  input  logic [1:0]           pair_last_beat,
+  input  logic [1:0]           pair_short,
+  input  logic [1:0][5:0]      pair_x,
+  input  logic [1:0][5:0]      pair_y,
+
+  output logic                 cost_valid,
+  output logic                 cost_list,
+  output logic [16:0]          cost,
+  output logic [5:0]           cost_x,
+  output logic [5:0]           cost_y
+);
+
+  // Line history of each list: the three lines read before the current pair, oldest first
+  logic [151:0] history [2][3];
+
+  always_ff @(posedge clk)
+    for (int list = 0; list < 2; list++) begin
+      history[list][0] <= history[list][2];
+      history[list][1] <= pair_first[list];
+      history[list][2] <= pair_second[list];
+    end
+
+  // Take the beat's list; the sequencer never lets both front ends deliver a beat in one cycle
+  logic         select;
+  logic [151:0] window [5];
+
+  assign select = pair_beat[1];
+
+  always_comb begin
+    window[0] = history[select][0];
+    window[1] = history[select][1];
+    window[2] = history[select][2];
+    window[3] = pair_first[select];
+    window[4] = pair_second[select];
+  end
+
+  // Stage A: across-line taps of two rows, 19 samples each, as carry-save pairs
+  logic [15:0] across_sum [2][19];
+  logic [15:0] across_carry [2][19];
+  logic [15:0] across_sum_next [2][19];
+  logic [15:0] across_carry_next [2][19];
+
+  for (genvar row = 0; row < 2; row++) begin : g_across_row
+    for (genvar j = 0; j < 19; j++) begin : g_across_sample
+      tmr_across_filter u_filter (
+        .phase (pair_across_phase[select]),
+        .tap0  (window[row][8 * j +: 8]),
+        .tap1  (window[row + 1][8 * j +: 8]),
+        .tap2  (window[row + 2][8 * j +: 8]),
+        .tap3  (window[row + 3][8 * j +: 8]),
+        .sum   (across_sum_next[row][j]),
+        .carry (across_carry_next[row][j])
+      );
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int row = 0; row < 2; row++)
+      for (int j = 0; j < 19; j++) begin
+        across_sum[row][j] <= across_sum_next[row][j];
+        across_carry[row][j] <= across_carry_next[row][j];
+      end
+
+  // Beat description through the pipeline
+  logic       a_valid;
+  logic       a_list;
+  logic [1:0] a_along_phase;
+  logic [2:0] a_beat_index;
+  logic       a_first;
+  logic       a_last;
+  logic       a_short;
+  logic [5:0] a_x;
+  logic [5:0] a_y;
+  logic [5:0] a_distance;
+
+  always_ff @(posedge clk)
+    if (reset)
+      a_valid <= 1'b0;
+    else
+      a_valid <= |pair_beat;
+
+  // Add the offset magnitudes for the distance term
+  logic [5:0] selected_x;
+  logic [5:0] selected_y;
+  logic [5:0] magnitude_x;
+  logic [5:0] magnitude_y;
+
+  assign selected_x = pair_x[select];
+  assign selected_y = pair_y[select];
+  assign magnitude_x = selected_x[5] ? -selected_x : selected_x;
+  assign magnitude_y = selected_y[5] ? -selected_y : selected_y;
+
+  always_ff @(posedge clk) begin
+    a_list <= select;
+    a_along_phase <= pair_along_phase[select];
+    a_beat_index <= pair_beat_index[select];
+    a_first <= pair_first_beat[select];
+    a_last <= pair_last_beat[select];
+    a_short <= pair_short[select];
+    a_x <= selected_x;
+    a_y <= selected_y;
+    a_distance <= magnitude_x + magnitude_y;
+  end
+
+  // Stage B: complete the across sums
+  logic [15:0] value [2][19];
+
+  always_ff @(posedge clk)
+    for (int row = 0; row < 2; row++)
+      for (int j = 0; j < 19; j++)
+        value[row][j] <= across_sum[row][j] + across_carry[row][j];
+
+  logic       b_valid;
+  logic       b_list;
+  logic [1:0] b_along_phase;
+  logic [2:0] b_beat_index;
+  logic       b_first;
+  logic       b_last;
+  logic       b_short;
+  logic [5:0] b_x;
+  logic [5:0] b_y;
+  logic [9:0] b_distance;
+
+  always_ff @(posedge clk)
+    if (reset)
+      b_valid <= 1'b0;
+    else
+      b_valid <= a_valid;
+
+  always_ff @(posedge clk) begin
+    b_list <= a_list;
+    b_along_phase <= a_along_phase;
+    b_beat_index <= a_beat_index;
+    b_first <= a_first;
+    b_last <= a_last;
+    b_short <= a_short;
+    b_x <= a_x;
+    b_y <= a_y;
+    b_distance <= 10'(weight) * 10'(a_distance);
+  end
+
+  // Stage C: along-line taps of 16 outputs per row, rounded, with the low bits folded into one carry
+  logic [9:0] high_sum [2][16];
+  logic [9:0] high_carry [2][16];
+  logic [1:0] low_carry [2][16];
+  logic [9:0] high_sum_next [2][16];
+  logic [9:0] high_carry_next [2][16];
+  logic [1:0] low_carry_next [2][16];
+
+  for (genvar row = 0; row < 2; row++) begin : g_along_row
+    for (genvar i = 0; i < 16; i++) begin : g_along_sample
+      tmr_along_filter u_filter (
+        .phase      (b_along_phase),
+        .tap0       (value[row][i]),
+        .tap1       (value[row][i + 1]),
+        .tap2       (value[row][i + 2]),
+        .tap3       (value[row][i + 3]),
+        .high_sum   (high_sum_next[row][i]),
+        .high_carry (high_carry_next[row][i]),
+        .low_carry  (low_carry_next[row][i])
+      );
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int row = 0; row < 2; row++)
+      for (int i = 0; i < 16; i++) begin
+        high_sum[row][i] <= high_sum_next[row][i];
+        high_carry[row][i] <= high_carry_next[row][i];
+        low_carry[row][i] <= low_carry_next[row][i];
+      end
+
+  logic       c_valid;
+  logic       c_list;
+  logic       c_first;
+  logic       c_last;
+  logic       c_short;
+  logic [5:0] c_x;
+  logic [5:0] c_y;
+  logic [9:0] c_distance;
+
+  always_ff @(posedge clk)
+    if (reset)
+      c_valid <= 1'b0;
+    else
+      c_valid <= b_valid;
+
+  always_ff @(posedge clk) begin
+    c_list <= b_list;
+    c_first <= b_first;
+    c_last <= b_last;
+    c_short <= b_short;
+    c_x <= b_x;
+    c_y <= b_y;
+    c_distance <= b_distance;
+  end
+
+  // Template memories; the word of a beat is read two cycles ahead of its SAD
+  logic [255:0] template_read_data [2];
+  logic         template_select [2];
+  logic         template_write_hit [2];
+  logic [5:0]   template_address [2];
+
+  always_comb
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      template_write_hit[buffer] = template_write & (template_write_buffer == buffer[0]);
+      template_select[buffer] = template_write_hit[buffer] | (b_valid & (template_buffer == buffer[0]));
+      template_address[buffer] = template_write_hit[buffer] ? template_write_address : {3'd0, b_beat_index};
+    end
+
+  tmr_sram_64x256 u_template_buffer0 (
+    .clk        (memory_clk),
+    .select     (template_select[0]),
+    .write      (template_write_hit[0]),
+    .address    (template_address[0]),
+    .write_data (template_write_data),
+    .read_data  (template_read_data[0])
+  );
+
+  tmr_sram_64x256 u_template_buffer1 (
+    .clk        (memory_clk),
+    .select     (template_select[1]),
+    .write      (template_write_hit[1]),
+    .address    (template_address[1]),
+    .write_data (template_write_data),
+    .read_data  (template_read_data[1])
+  );
+
+  // Register the template read data of both macros before any logic
+  logic [255:0] template_data [2];
+
+  always_ff @(posedge clk) begin
+    template_data[0] <= template_read_data[0];
+    template_data[1] <= template_read_data[1];
+  end
+
+  // Stage D: finish the rounding shift and clip to a sample
+  logic [255:0] predicted;
+  logic [7:0]   sample [2][16];
+  logic [9:0]   shifted [2][16];
+
+  always_comb
+    for (int row = 0; row < 2; row++)
+      for (int i = 0; i < 16; i++) begin
+        shifted[row][i] = high_sum[row][i] + high_carry[row][i] + {8'd0, low_carry[row][i]};
+        if (shifted[row][i][9])
+          sample[row][i] = 8'd0;
+        else if (shifted[row][i][8])
+          sample[row][i] = 8'd255;
+        else
+          sample[row][i] = shifted[row][i][7:0];
+      end
+
+  always_ff @(posedge clk)
+    for (int row = 0; row < 2; row++)
+      for (int i = 0; i < 16; i++)
+        predicted[128 * row + 8 * i +: 8] <= sample[row][i];
+
+  logic       d_valid;
+  logic       d_list;
+  logic       d_first;
+  logic       d_last;
+  logic       d_short;
+  logic [5:0] d_x;
+  logic [5:0] d_y;
+  logic [9:0] d_distance;
+
+  always_ff @(posedge clk)
+    if (reset)
+      d_valid <= 1'b0;
+    else
+      d_valid <= c_valid;
+
+  always_ff @(posedge clk) begin
+    d_list <= c_list;
+    d_first <= c_first;
+    d_last <= c_last;
+    d_short <= c_short;
+    d_x <= c_x;
+    d_y <= c_y;
+    d_distance <= c_distance;
+  end
+
+  // Stage E: absolute differences, with samples 8 to 15 of each row masked in a part of 8
+  logic [255:0] template_word;
+  logic [7:0]   difference [32];
+  logic [7:0]   difference_next [32];
+
+  assign template_word = template_data[template_buffer];
+
+  always_comb
+    for (int lane = 0; lane < 32; lane++) begin
+      if (d_short & lane[3])
+        difference_next[lane] = 8'd0;
+      else if (template_word[8 * lane +: 8] > predicted[8 * lane +: 8])
+        difference_next[lane] = template_word[8 * lane +: 8] - predicted[8 * lane +: 8];
+      else
+        difference_next[lane] = predicted[8 * lane +: 8] - template_word[8 * lane +: 8];
+    end
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 32; lane++)
+      difference[lane] <= difference_next[lane];
+
+  logic       e_valid;
+  logic       e_list;
+  logic       e_first;
+  logic       e_last;
+  logic [5:0] e_x;
+  logic [5:0] e_y;
+  logic [9:0] e_distance;
+
+  always_ff @(posedge clk)
+    if (reset)
+      e_valid <= 1'b0;
+    else
+      e_valid <= d_valid;
+
+  always_ff @(posedge clk) begin
+    e_list <= d_list;
+    e_first <= d_first;
+    e_last <= d_last;
+    e_x <= d_x;
+    e_y <= d_y;
+    e_distance <= d_distance;
+  end
+
+  // Stage F: add eight lanes per group
+  logic [10:0] partial [4];
+  logic [10:0] partial_next [4];
+
+  always_comb
+    for (int group = 0; group < 4; group++) begin
+      partial_next[group] = 11'd0;
+      for (int lane = 0; lane < 8; lane++)
+        partial_next[group] = partial_next[group] + {3'd0, difference[8 * group + lane]};
+    end
+
+  always_ff @(posedge clk)
+    for (int group = 0; group < 4; group++)
+      partial[group] <= partial_next[group];
+
+  logic       f_valid;
+  logic       f_list;
+  logic       f_first;
+  logic       f_last;
+  logic [5:0] f_x;
+  logic [5:0] f_y;
+  logic [9:0] f_distance;
+
+  always_ff @(posedge clk)
+    if (reset)
+      f_valid <= 1'b0;
+    else
+      f_valid <= e_valid;
+
+  always_ff @(posedge clk) begin
+    f_list <= e_list;
+    f_first <= e_first;
+    f_last <= e_last;
+    f_x <= e_x;
+    f_y <= e_y;
+    f_distance <= e_distance;
+  end
+
+  // Stage G: accumulate per list, starting from the distance term at a candidate's first beat
+  logic [16:0] accumulator [2];
+  logic [16:0] base;
+  logic [16:0] total;
+
+  assign base = f_first ? {7'd0, f_distance} : accumulator[f_list];
+  assign total = base + 17'(partial[0]) + 17'(partial[1]) + 17'(partial[2]) + 17'(partial[3]);
+
+  always_ff @(posedge clk)
+    if (f_valid)
+      accumulator[f_list] <= total;
+
+  // Hand the cost of a finished candidate to the sequencer, only in a cycle with an edge here so that it is
+  // taken once
+  logic cost_offered;
+
+  always_ff @(posedge clk)
+    if (reset)
+      cost_offered <= 1'b0;
+    else
+      cost_offered <= f_valid & f_last;
+
+  assign cost_valid = cost_offered & enable;
+
+  always_ff @(posedge clk) begin
+    cost_list <= f_list;
+    cost <= total;
+    cost_x <= f_x;
+    cost_y <= f_y;
+  end
+
+  // Clock request
+  assign wake = active | (|pair_valid) | a_valid | b_valid | c_valid | d_valid | e_valid | f_valid | cost_offered;
+
+endmodule
