@@ -33,7 +33,7 @@ marked as planned.
      - A modulo-256 edge count aliases, so a command accepted far ahead of its edges reads its template early.
      - serious
      - The edge stream carries template points, and the edge port stops at a point until the template is read.
-     - ``template_points``, with over 256 packets between template blocks and commands early and late
+     - ``points``, with over 256 packets between template blocks and commands early and late
    * - 4
      - Gated units never see a synchronous reset while their gates are closed, so their control registers stay
        unknown.
@@ -51,7 +51,7 @@ marked as planned.
      - A command with no available template part holds an edge count for ever and stops the edge stream.
      - moderate
      - Such a command has no template point and no band.
-     - ``sizes`` and ``template_points``, with such blocks between normal ones
+     - ``sizes`` and ``points``, with such blocks between normal ones
    * - 7
      - An initial component of 32,760 moved 23 quarter samples right gives 32,783, which wraps in 16 bits.
      - moderate
@@ -106,4 +106,4 @@ marked as planned.
        unit can disagree by a whole band and every later search uses the wrong reference with no length error.
      - serious
      - Only available parts have segments, and a block that is not searched has no band and no ``ref_last``.
-     - ``sizes`` and ``band_errors``, with such blocks between normal ones
+     - ``sizes`` and ``bands``, with such blocks between normal ones

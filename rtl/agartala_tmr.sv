@@ -191,6 +191,7 @@ module agartala_tmr
 
   // Search engine internals: front ends, SAD array and sequencer
   logic [1:0]        front_end_active;
+  logic [1:0]        front_end_go;
   logic [1:0]        front_end_buffer;
   logic [1:0]        above_segments;
   logic [1:0]        left_segments;
@@ -237,6 +238,7 @@ module agartala_tmr
     .band_write_address (band_write_address),
     .band_write_data    (band_write_data),
     .active             (front_end_active[0]),
+    .go                 (front_end_go[0]),
     .buffer             (front_end_buffer[0]),
     .above_segments     (above_segments),
     .left_segments      (left_segments),
@@ -276,6 +278,7 @@ module agartala_tmr
     .band_write_address (band_write_address),
     .band_write_data    (band_write_data),
     .active             (front_end_active[1]),
+    .go                 (front_end_go[1]),
     .buffer             (front_end_buffer[1]),
     .above_segments     (above_segments),
     .left_segments      (left_segments),
@@ -353,6 +356,7 @@ module agartala_tmr
     .result_ready        (result_ready),
     .result              (result),
     .front_end_active    (front_end_active),
+    .front_end_go        (front_end_go),
     .front_end_buffer    (front_end_buffer),
     .above_segments      (above_segments),
     .left_segments       (left_segments),

@@ -5,9 +5,9 @@ module tmr_along_filter (
   input  logic [15:0] tap1,
   input  logic [15:0] tap2,
   input  logic [15:0] tap3,
-  output logic [9:0]  high_sum,
-  output logic [9:0]  high_carry,
-  output logic [1:0]  low_carry
+  output logic [15:0] high_sum,
+  output logic [15:0] high_carry,
+  output logic        low_carry
 );
 
   // Sign-extend the across sums
@@ -81,10 +81,9 @@ module tmr_along_filter (
     carry = ((sum_third & carry_third) | (sum_third & carry_second) | (carry_third & carry_second)) << 1;
   end
 
-  // Keep only the carry that the low twelve bits and the rounding constant pass upward; the shift by 12 drops the
-  // rest, so the full 22-bit sum is never formed here
-  assign high_sum = sum[21:12];
-  assign high_carry = carry[21:12];
-  assign low_carry = 2'((14'(sum[11:0]) + 14'(carry[11:0]) + 14'd2048) >> 12);
+  // Keep only the carry that the low six bits pass upward, since the final shift drops them
+  assign high_sum = sum[21:6];
+  assign high_carry = carry[21:6];
+  assign low_carry = 1'((7'(sum[5:0]) + 7'(carry[5:0])) >> 6);
 
 endmodule

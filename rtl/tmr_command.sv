@@ -145,36 +145,51 @@ module tmr_command
   end
 
   // Unpack an entry
-  function automatic block_t entry(logic [1:0] index);
+  function automatic block_t entry(logic [33:0] header, logic [63:0] vector);
     block_t block;
-    block.tag = headers[index][33:26];
-    block.x = headers[index][25:21];
-    block.y = headers[index][20:16];
-    block.width = headers[index][15:14];
-    block.height = headers[index][13:12];
-    block.uses = headers[index][11:10];
-    block.above = headers[index][9];
-    block.left = headers[index][8];
-    block.weight = headers[index][7:4];
-    block.rounds = headers[index][3:2];
-    block.finest = headers[index][1:0];
-    block.vector0_x = vectors[index][15:0];
-    block.vector0_y = vectors[index][31:16];
-    block.vector1_x = vectors[index][47:32];
-    block.vector1_y = vectors[index][63:48];
+    block.tag = header[33:26];
+    block.x = header[25:21];
+    block.y = header[20:16];
+    block.width = header[15:14];
+    block.height = header[13:12];
+    block.uses = header[11:10];
+    block.above = header[9];
+    block.left = header[8];
+    block.weight = header[7:4];
+    block.rounds = header[3:2];
+    block.finest = header[1:0];
+    block.vector0_x = vector[15:0];
+    block.vector0_y = vector[31:16];
+    block.vector1_x = vector[47:32];
+    block.vector1_y = vector[63:48];
     return block;
   endfunction
+
+  // Read the entries of each reader
+  logic [33:0] writer_header;
+  logic [63:0] writer_vector;
+  logic [33:0] template_header;
+  logic [63:0] template_vector;
+  logic [33:0] search_header;
+  logic [63:0] search_vector;
+
+  assign writer_header = headers[writer_pointer[1:0]];
+  assign writer_vector = vectors[writer_pointer[1:0]];
+  assign template_header = headers[template_pointer[1:0]];
+  assign template_vector = vectors[template_pointer[1:0]];
+  assign search_header = headers[search_pointer[1:0]];
+  assign search_vector = vectors[search_pointer[1:0]];
 
   // Read ports. The search sees a block only after the writer and the template builder have taken it, so that no
   // entry is freed while another reader still needs it.
   assign writer_block_valid = writer_pointer != write_pointer;
-  assign writer_block = entry(writer_pointer[1:0]);
+  assign writer_block = entry(writer_header, writer_vector);
 
   assign template_block_valid = template_pointer != write_pointer;
-  assign template_block = entry(template_pointer[1:0]);
+  assign template_block = entry(template_header, template_vector);
 
   assign search_block_valid = (search_pointer != writer_pointer) & (search_pointer != template_pointer);
-  assign search_block = entry(search_pointer[1:0]);
+  assign search_block = entry(search_header, search_vector);
 
   // Clock request
   assign wake = cmd_valid | beat_valid | (used != 3'd0);

@@ -1,6 +1,5 @@
 // Search front end
 module tmr_front_end
-  import tmr_pkg::*;
 #(
   parameter bit LIST = 1'b0
 ) (
@@ -18,6 +17,7 @@ module tmr_front_end
   input  logic [255:0] band_write_data,
 
   input  logic         active,
+  input  logic         go,
   input  logic         buffer,
   input  logic [1:0]   above_segments,
   input  logic [1:0]   left_segments,
@@ -47,7 +47,7 @@ module tmr_front_end
   output logic [5:0]   pair_y
 );
 
-  // Candidate queue of two entries, head in entry 0
+  // Candidate queue, head in entry 0
   logic [1:0] count;
   logic [5:0] queue_x [2];
   logic [5:0] queue_y [2];
@@ -78,11 +78,11 @@ module tmr_front_end
     end
   end
 
-  // Read position: segment of the head candidate and pair within the segment
+  // Segment of the head candidate and pair within it
   logic [1:0] segment;
   logic [1:0] step;
 
-  // Decode the segment; above segments come first in the band
+  // Decode the segment, above segments first as in the band
   logic              above;
   logic signed [5:0] across;
   logic signed [5:0] along;
@@ -99,10 +99,10 @@ module tmr_front_end
   assign final_segment = above_segments + left_segments - 2'd1;
   assign last_segment = segment == final_segment;
 
-  // Issue a pair read; a segment starts only when granted, then reads on without a gap
+  // Issue a pair read. A segment starts only when granted and then reads on without a gap.
   logic issue;
 
-  assign start_request = (count != 2'd0) & (step == 2'd0) & enable & ~reset;
+  assign start_request = (count != 2'd0) & (step == 2'd0) & go & enable & ~reset;
   assign start_fractional = fractional;
   assign issue = (count != 2'd0) & ((step != 2'd0) | start_grant) & enable & ~reset;
   assign pop = issue & last_step & last_segment;
@@ -236,48 +236,76 @@ module tmr_front_end
         data[b][k] <= read_data[b][k];
 
   // Follow the read data with its description
+  logic       held_valid;
+  logic       held_beat;
   logic       held_buffer;
   logic       held_odd;
+  logic [1:0] held_across_phase;
+  logic [1:0] held_along_phase;
   logic [3:0] held_along_start;
+  logic [2:0] held_beat_index;
+  logic       held_first_beat;
+  logic       held_last_beat;
+  logic       held_short;
+  logic [5:0] held_x;
+  logic [5:0] held_y;
 
   always_ff @(posedge clk)
     if (reset) begin
-      pair_valid <= 1'b0;
-      pair_beat <= 1'b0;
+      held_valid <= 1'b0;
+      held_beat <= 1'b0;
     end
     else begin
-      pair_valid <= issued_valid;
-      pair_beat <= issued_valid & issued_beat;
+      held_valid <= issued_valid;
+      held_beat <= issued_valid & issued_beat;
     end
 
   always_ff @(posedge clk) begin
     held_buffer <= issued_buffer;
     held_odd <= issued_odd;
+    held_across_phase <= issued_across_phase;
+    held_along_phase <= issued_along_phase;
     held_along_start <= issued_along_start;
-    pair_across_phase <= issued_across_phase;
-    pair_along_phase <= issued_along_phase;
-    pair_beat_index <= issued_beat_index;
-    pair_first_beat <= issued_first_beat;
-    pair_last_beat <= issued_last_beat;
-    pair_short <= issued_short;
-    pair_x <= issued_x;
-    pair_y <= issued_y;
+    held_beat_index <= issued_beat_index;
+    held_first_beat <= issued_first_beat;
+    held_last_beat <= issued_last_beat;
+    held_short <= issued_short;
+    held_x <= issued_x;
+    held_y <= issued_y;
   end
 
-  // Put the two lines in line order; a pair that starts on an odd line starts in bank 1
+  // Put the two lines in line order, since a pair that starts on an odd line starts in bank 1
   logic [255:0] line_first;
   logic [255:0] line_second;
 
   assign line_first = data[held_buffer][held_odd];
   assign line_second = data[held_buffer][~held_odd];
 
-  // Cut the 19 samples of each line that the filter taps reach
-  always_comb begin
-    pair_first = line_first[8 * held_along_start +: 152];
-    pair_second = line_second[8 * held_along_start +: 152];
+  // Cut the 19 samples of each line that the filter taps reach, and register them for the array
+  always_ff @(posedge clk)
+    if (reset) begin
+      pair_valid <= 1'b0;
+      pair_beat <= 1'b0;
+    end
+    else begin
+      pair_valid <= held_valid;
+      pair_beat <= held_beat;
+    end
+
+  always_ff @(posedge clk) begin
+    pair_first <= line_first[8 * held_along_start +: 152];
+    pair_second <= line_second[8 * held_along_start +: 152];
+    pair_across_phase <= held_across_phase;
+    pair_along_phase <= held_along_phase;
+    pair_beat_index <= held_beat_index;
+    pair_first_beat <= held_first_beat;
+    pair_last_beat <= held_last_beat;
+    pair_short <= held_short;
+    pair_x <= held_x;
+    pair_y <= held_y;
   end
 
   // Clock request
-  assign wake = active | candidate_valid | (count != 2'd0) | issued_valid | pair_valid;
+  assign wake = active | candidate_valid | (count != 2'd0) | issued_valid | held_valid | pair_valid;
 
 endmodule

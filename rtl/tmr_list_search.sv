@@ -5,11 +5,16 @@ module tmr_list_search
   input  logic                clk,
   input  logic                reset,
 
+  input  logic                prepare,
   input  logic                start,
   input  logic [1:0]          rounds,
   input  logic [1:0]          finest,
   input  logic [15:0]         start_x,
   input  logic [15:0]         start_y,
+  input  logic signed [5:0]   low_x,
+  input  logic signed [5:0]   high_x,
+  input  logic signed [5:0]   low_y,
+  input  logic signed [5:0]   high_y,
 
   output logic                searching,
   output logic                done,
@@ -33,33 +38,7 @@ module tmr_list_search
   localparam logic [2:0] ROUND_START = 3'd0;
   localparam logic [2:0] ROUND_DONE = 3'd5;
 
-  // Offsets that keep the vector inside 16 bits, clamped beyond the search's reach of 23
-  function automatic logic signed [5:0] room_up(logic [15:0] position);
-    logic signed [16:0] room;
-    room = 17'sd32767 - $signed({position[15], position});
-    return (room > 17'sd31) ? 6'sd31 : 6'(room);
-  endfunction
-
-  function automatic logic signed [5:0] room_down(logic [15:0] position);
-    logic signed [16:0] room;
-    room = -17'sd32768 - $signed({position[15], position});
-    return (room < -17'sd32) ? -6'sd32 : 6'(room);
-  endfunction
-
-  logic signed [5:0] low_x;
-  logic signed [5:0] high_x;
-  logic signed [5:0] low_y;
-  logic signed [5:0] high_y;
-
-  // Follow the block's vectors, which are loaded at least one cycle before a search starts
-  always_ff @(posedge clk) begin
-    low_x <= room_down(start_x);
-    high_x <= room_up(start_x);
-    low_y <= room_down(start_y);
-    high_y <= room_up(start_y);
-  end
-
-  // First diamond offsets that stay in range; later rounds come filtered from the planner
+  // Filter the first diamond by range here, since later rounds come filtered from the planner
   logic [8:0] start_allowed;
 
   assign start_allowed[0] = 1'b1;
@@ -151,6 +130,18 @@ module tmr_list_search
   assign best_plan_good = best_plan_age == 2'd2;
   assign last_plan_good = last_plan_age == 2'd2;
 
+  // Queue the start candidate while the template is still awaited, so that its first read can issue at the start
+  logic primed;
+  logic prime_push;
+
+  assign prime_push = prepare & ~start & ~primed & ~searching;
+
+  always_ff @(posedge clk)
+    if (reset | start)
+      primed <= 1'b0;
+    else if (prime_push & candidate_ready)
+      primed <= 1'b1;
+
   // Generate the next candidate of the round, from the full first round at the start
   logic              issue_searching;
   logic [2:0]        issue_round;
@@ -163,7 +154,7 @@ module tmr_list_search
 
   assign issue_searching = start | (searching & ~waiting);
   assign issue_round = start ? ROUND_START : round;
-  assign issue_mask = start ? ((rounds == 2'd0) ? 9'h001 : 9'h1ff) : (round == ROUND_START) ? mask & start_allowed : mask;
+  assign issue_mask = start ? ((rounds == 2'd0) ? 9'h001 : start_allowed) & {8'hff, ~primed} : (round == ROUND_START) ? mask & start_allowed : mask;
   assign issue_centre_x = start ? 6'sd0 : centre_x;
   assign issue_centre_y = start ? 6'sd0 : centre_y;
 
@@ -222,14 +213,14 @@ module tmr_list_search
   assign plan_push = proceed & (plan_round != ROUND_DONE);
   assign done = proceed & (plan_round == ROUND_DONE);
 
-  // Push a candidate; the front end's queue is empty at a round's start, so the plan's push never waits
+  // Push a candidate. The front end's queue is empty at a round's start, so the plan's push never waits.
   logic push;
   logic generate_push;
 
   assign generate_push = issue_searching & (issue_mask != 9'd0) & candidate_ready;
-  assign candidate_valid = plan_push | (issue_searching & (issue_mask != 9'd0));
-  assign candidate_x = plan_push ? plan_first_x : issue_centre_x + offset_x;
-  assign candidate_y = plan_push ? plan_first_y : issue_centre_y + offset_y;
+  assign candidate_valid = plan_push | prime_push | (issue_searching & (issue_mask != 9'd0));
+  assign candidate_x = plan_push ? plan_first_x : prime_push ? 6'sd0 : issue_centre_x + offset_x;
+  assign candidate_y = plan_push ? plan_first_y : prime_push ? 6'sd0 : issue_centre_y + offset_y;
   assign push = candidate_valid & candidate_ready;
 
   // Update the round state
@@ -282,7 +273,13 @@ module tmr_list_search
       last_y <= candidate_y;
     end
 
-  // Keep the best; the start always wins, since no cost reaches the unrefined value
+  // Keep the best. The start always wins, since no cost reaches the unrefined value.
+  logic [15:0] cost_vector_x;
+  logic [15:0] cost_vector_y;
+
+  assign cost_vector_x = start_x + 16'(cost_x);
+  assign cost_vector_y = start_y + 16'(cost_y);
+
   always_ff @(posedge clk)
     if (reset)
       best_cost <= COST_NONE;
@@ -301,8 +298,8 @@ module tmr_list_search
     else if (less) begin
       best_x <= cost_x;
       best_y <= cost_y;
-      best_vector_x <= start_x + 16'(cost_x);
-      best_vector_y <= start_y + 16'(cost_y);
+      best_vector_x <= cost_vector_x;
+      best_vector_y <= cost_vector_y;
     end
 
   // Age the plans
@@ -318,7 +315,7 @@ module tmr_list_search
     else if (~last_plan_good)
       last_plan_age <= last_plan_age + 2'd1;
 
-  // Result of the search
+  // Result from the best registers
   assign result_x = best_vector_x;
   assign result_y = best_vector_y;
   assign result_cost = best_cost;

@@ -22,7 +22,7 @@ module tmr_round_offset (
       default: step = 6'sd1;
     endcase
 
-  // Offset 0 is the start; offsets 1 to 8 walk the diamond, or 1 to 4 the cross, clockwise from the top
+  // Offset 0 is the start. Offsets 1 to 8 walk the diamond and 1 to 4 the cross, clockwise from the top.
   always_comb
     if ((round == ROUND_START) | (round == ROUND_DIAMOND))
       case (index)

@@ -107,7 +107,7 @@ module tmr_round_planner (
     held_y <= centre_y;
   end
 
-  // Choose the round; a second diamond with every point skipped falls through to the integer cross
+  // Choose the round. A second diamond with every point skipped falls through to the integer cross.
   logic [2:0] chosen_round;
   logic [8:0] mask;
 

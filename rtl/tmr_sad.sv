@@ -1,6 +1,5 @@
 // Interpolator and SAD array
 module tmr_sad
-  import tmr_pkg::*;
 (
   input  logic                 clk,
   input  logic                 memory_clk,
@@ -37,7 +36,7 @@ module tmr_sad
   output logic [5:0]           cost_y
 );
 
-  // Line history of each list: the three lines read before the current pair, oldest first
+  // Keep the three lines of each list read before its current pair, oldest first
   logic [151:0] history [2][3];
 
   always_ff @(posedge clk)
@@ -47,7 +46,7 @@ module tmr_sad
       history[list][2] <= pair_second[list];
     end
 
-  // Take the beat's list; the sequencer never lets both front ends deliver a beat in one cycle
+  // Take the window of the list with a beat. The sequencer never lets both front ends deliver a beat in one cycle.
   logic         select;
   logic [151:0] window [5];
 
@@ -61,7 +60,7 @@ module tmr_sad
     window[4] = pair_second[select];
   end
 
-  // Stage A: across-line taps of two rows, 19 samples each, as carry-save pairs
+  // Sum the across-line taps of two rows, 19 samples each, as carry-save pairs
   logic [15:0] across_sum [2][19];
   logic [15:0] across_carry [2][19];
   logic [15:0] across_sum_next [2][19];
@@ -88,7 +87,7 @@ module tmr_sad
         across_carry[row][j] <= across_carry_next[row][j];
       end
 
-  // Beat description through the pipeline
+  // Beat description
   logic       a_valid;
   logic       a_list;
   logic [1:0] a_along_phase;
@@ -129,7 +128,7 @@ module tmr_sad
     a_distance <= magnitude_x + magnitude_y;
   end
 
-  // Stage B: complete the across sums
+  // Complete the across sums
   logic [15:0] value [2][19];
 
   always_ff @(posedge clk)
@@ -166,13 +165,13 @@ module tmr_sad
     b_distance <= 10'(weight) * 10'(a_distance);
   end
 
-  // Stage C: along-line taps of 16 outputs per row, rounded, with the low bits folded into one carry
-  logic [9:0] high_sum [2][16];
-  logic [9:0] high_carry [2][16];
-  logic [1:0] low_carry [2][16];
-  logic [9:0] high_sum_next [2][16];
-  logic [9:0] high_carry_next [2][16];
-  logic [1:0] low_carry_next [2][16];
+  // Sum the along-line taps of 16 outputs per row, with the low bits folded into one carry
+  logic [15:0] high_sum [2][16];
+  logic [15:0] high_carry [2][16];
+  logic        low_carry [2][16];
+  logic [15:0] high_sum_next [2][16];
+  logic [15:0] high_carry_next [2][16];
+  logic        low_carry_next [2][16];
 
   for (genvar row = 0; row < 2; row++) begin : g_along_row
     for (genvar i = 0; i < 16; i++) begin : g_along_sample
@@ -222,7 +221,7 @@ module tmr_sad
     c_distance <= b_distance;
   end
 
-  // Template memories; the word of a beat is read two cycles ahead of its SAD
+  // Read the template word of a beat two cycles ahead of its SAD
   logic [255:0] template_read_data [2];
   logic         template_select [2];
   logic         template_write_hit [2];
@@ -261,15 +260,18 @@ module tmr_sad
     template_data[1] <= template_read_data[1];
   end
 
-  // Stage D: finish the rounding shift and clip to a sample
+  // Finish the rounding shift and clip to a sample
   logic [255:0] predicted;
   logic [7:0]   sample [2][16];
+  logic [15:0]  rounded [2][16];
   logic [9:0]   shifted [2][16];
 
+  // Add the rounding constant, 2048 at bit 12, as 32 at bit 6
   always_comb
     for (int row = 0; row < 2; row++)
       for (int i = 0; i < 16; i++) begin
-        shifted[row][i] = high_sum[row][i] + high_carry[row][i] + {8'd0, low_carry[row][i]};
+        rounded[row][i] = high_sum[row][i] + high_carry[row][i] + {15'd0, low_carry[row][i]} + 16'd32;
+        shifted[row][i] = rounded[row][i][15:6];
         if (shifted[row][i][9])
           sample[row][i] = 8'd0;
         else if (shifted[row][i][8])
@@ -308,7 +310,7 @@ module tmr_sad
     d_distance <= c_distance;
   end
 
-  // Stage E: absolute differences, with samples 8 to 15 of each row masked in a part of 8
+  // Take absolute differences, masking samples 8 to 15 of each row in a part of 8
   logic [255:0] template_word;
   logic [7:0]   difference [32];
   logic [7:0]   difference_next [32];
@@ -352,7 +354,7 @@ module tmr_sad
     e_distance <= d_distance;
   end
 
-  // Stage F: add eight lanes per group
+  // Add eight lanes per group
   logic [10:0] partial [4];
   logic [10:0] partial_next [4];
 
@@ -390,7 +392,7 @@ module tmr_sad
     f_distance <= e_distance;
   end
 
-  // Stage G: accumulate per list, starting from the distance term at a candidate's first beat
+  // Accumulate per list, starting from the distance term at a candidate's first beat
   logic [16:0] accumulator [2];
   logic [16:0] base;
   logic [16:0] total;
@@ -402,8 +404,7 @@ module tmr_sad
     if (f_valid)
       accumulator[f_list] <= total;
 
-  // Hand the cost of a finished candidate to the sequencer, only in a cycle with an edge here so that it is
-  // taken once
+  // Offer a finished cost only in a cycle with an edge here, so that the sequencer takes it once
   logic cost_offered;
 
   always_ff @(posedge clk)

@@ -25,6 +25,7 @@ module tmr_sequencer
   output result_t               result,
 
   output logic [1:0]            front_end_active,
+  output logic [1:0]            front_end_go,
   output logic [1:0]            front_end_buffer,
   output logic [1:0]            above_segments,
   output logic [1:0]            left_segments,
@@ -65,6 +66,23 @@ module tmr_sequencer
   logic [3:0]  block_weight;
   logic [1:0]  rounds;
   logic [1:0]  finest;
+  logic signed [5:0] low_x [2];
+  logic signed [5:0] high_x [2];
+  logic signed [5:0] low_y [2];
+  logic signed [5:0] high_y [2];
+
+  // Offsets that keep a vector inside 16 bits, clamped beyond the search's reach of 23
+  function automatic logic signed [5:0] room_up(logic [13:0] integer_part);
+    logic signed [16:0] room;
+    room = 17'sd32767 - $signed({integer_part[13], integer_part, 2'd0});
+    return (room > 17'sd31) ? 6'sd31 : 6'(room);
+  endfunction
+
+  function automatic logic signed [5:0] room_down(logic [13:0] integer_part);
+    logic signed [16:0] room;
+    room = -17'sd32768 - $signed({integer_part[13], integer_part, 2'd0});
+    return (room < -17'sd32) ? -6'sd32 : 6'(room);
+  endfunction
 
   assign block_taken = block_valid & (state == STATE_IDLE) & enable & ~reset;
   assign take = block_taken;
@@ -83,12 +101,21 @@ module tmr_sequencer
       block_weight <= block.weight;
       rounds <= block.rounds;
       finest <= block.finest;
+      low_x[0] <= room_down(block.vector0_x[15:2]);
+      high_x[0] <= room_up(block.vector0_x[15:2]);
+      low_y[0] <= room_down(block.vector0_y[15:2]);
+      high_y[0] <= room_up(block.vector0_y[15:2]);
+      low_x[1] <= room_down(block.vector1_x[15:2]);
+      high_x[1] <= room_up(block.vector1_x[15:2]);
+      low_y[1] <= room_down(block.vector1_y[15:2]);
+      high_y[1] <= room_up(block.vector1_y[15:2]);
     end
 
   // Lists that still wait for their band
   logic [1:0] pending;
   logic [1:0] refined;
   logic [1:0] failed;
+  logic [1:0] prepare;
   logic [1:0] start;
   logic [1:0] searching;
   logic [1:0] done;
@@ -96,7 +123,8 @@ module tmr_sequencer
 
   always_comb
     for (int list = 0; list < 2; list++) begin
-      start[list] = (state == STATE_SEARCH) & pending[list] & band_ready[list] & ~band_error[list] & template_ready;
+      prepare[list] = (state == STATE_SEARCH) & pending[list] & band_ready[list] & ~band_error[list];
+      start[list] = prepare[list] & template_ready;
       ended[list] = (state == STATE_SEARCH) & pending[list] & band_ready[list] & band_error[list];
     end
 
@@ -167,11 +195,16 @@ module tmr_sequencer
     tmr_list_search u_search (
       .clk             (clk),
       .reset           (reset),
+      .prepare         (prepare[list]),
       .start           (start[list]),
       .rounds          (rounds),
       .finest          (finest),
       .start_x         (start_x[list]),
       .start_y         (start_y[list]),
+      .low_x           (low_x[list]),
+      .high_x          (high_x[list]),
+      .low_y           (low_y[list]),
+      .high_y          (high_y[list]),
       .searching       (searching[list]),
       .done            (done[list]),
       .round           (round[list]),
@@ -189,9 +222,9 @@ module tmr_sequencer
     );
   end
 
-  // Give each segment's beat cycles to one list. A segment reserves the cycles in which its reads complete a beat:
-  // the first two of an integer segment, the last two of a fractional one. On a clash the list in the earlier
-  // round wins, and in the same round the list that started the last segment, so that one list runs its round
+  // Give each segment's beat cycles to one list. A segment reserves the cycles in which its reads complete a beat,
+  // which are the first two of an integer segment and the last two of a fractional one. On a clash the list in the
+  // earlier round wins, and in the same round the list that started the last segment. One list then runs its round
   // through while the other list's loop is hidden.
   logic [2:0] reserved;
   logic       favour;
@@ -229,8 +262,10 @@ module tmr_sequencer
 
   // Front end and array setup
   always_comb
-    for (int list = 0; list < 2; list++)
+    for (int list = 0; list < 2; list++) begin
       front_end_active[list] = (pending[list] & band_ready[list]) | searching[list];
+      front_end_go[list] = start[list] | searching[list];
+    end
 
   assign front_end_buffer = band_buffer;
   assign above_segments = above ? segments(width) : 2'd0;
@@ -241,7 +276,7 @@ module tmr_sequencer
   assign sad_template_buffer = template_buffer;
   assign weight = block_weight;
 
-  // Result, held until taken
+  // Offer the result from registers in the cycle after the block's last compare, and hold it until taken
   assign result_valid = state == STATE_RESULT;
   assign result.tag = tag;
   assign result.band_error = failed;
