@@ -19,8 +19,8 @@ u_gate_*            tmr_clock_gate    enable register and ICG cell, one per unit
 u_command           tmr_command       packet decoder, configuration registers, queue of four block commands
 u_writer            tmr_writer        reference stream register, band counting, band buffer status, write bus
 u_template          tmr_template      edge packet writer, template points, above and left memories, template assembly
-u_front_end0, 1     tmr_front_end     four band memories of one list, line fetch, alignment, filters, row queue
-u_sad               tmr_sad           two template memories, 32 lanes of absolute difference, adder tree, accumulator
+u_front_end0, 1     tmr_front_end     four band memories of one list, line fetch, line order, 19-sample window
+u_sad               tmr_sad           shared filters, two template memories, 32 lanes, adder tree, accumulators
 u_sequencer         tmr_sequencer     candidate generation, revisit filter, list interleaving, compare, next centre
 u_result            tmr_result        result formatting and output register
 ==================  ================  ===============================================================================
@@ -93,3 +93,43 @@ capture      1          0           842 ps
 
 ``scan_en`` drives the test enable of every clock gate, so every gated register shifts. In both test modes the
 synchronizer is bypassed and ``rst_n`` is held high.
+
+Search engine
+-------------
+
+The two front ends and the SAD array form one pipeline. A front end issues two line reads in a cycle, one in each
+bank of the list's current buffer, registers the read data, puts the lines in order and cuts the 19-sample window
+that the candidate's integer offset selects. The filters sit in ``u_sad`` and are shared by both lists, because
+the array takes one beat a cycle whichever list sends it. The across-line pass runs first, over a window of
+three lines that each list keeps plus the lines just read, and the along-line pass second. Since no rounding
+happens between the passes, the order gives the same result as the separable filter of the interface document.
+
+==========  ===========================================================================
+Cycle       Stage
+==========  ===========================================================================
+f           read of two lines issued, address formed from the candidate
+f + 1       read data registered
+f + 2       line order and 19-sample window, registered
+f + 3, 4    across-line filter: carry-save terms, then the 16-bit add
+f + 5       along-line filter terms; template word read issued
+f + 6       rounding, shift and clip; template word registered
+f + 7       32 absolute differences with the lane mask
+f + 8       four sums of 8 lanes
+f + 9       accumulation of the list's candidate, started from the distance term
+f + 10      compare and next-round select; first candidate of the next round issued
+f + 11      first read of the next round
+==========  ===========================================================================
+
+The loop from a round's last SAD beat to the next round's first beat is therefore 11 cycles when the next round's
+first segment is integer across its lines, and 13 cycles when it is fractional across them, since its first beat
+needs three reads.
+
+There is no row queue. A segment starts only when its beats cannot meet the other list's beats at the array. An
+integer segment delivers its two beats in its first two cycles and a fractional one in its last two, and the
+sequencer keeps a three-cycle reservation of the array's beat cycles. When both lists can start in one cycle and
+would meet, the list in the earlier round wins, and in the same round the list that did not start the last
+segment. One list then runs its round through while the other list's loop is hidden behind it.
+
+The revisit filter needs no table. Only the second diamond round can return to a visited position, and such a
+position has ``|px| + |py|`` of 0 or 8 in quarter samples, which is every position of the start and the first
+diamond. Half and quarter positions are never visited twice.

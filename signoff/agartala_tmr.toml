@@ -60,3 +60,9 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 [power]
 mode = "func"
 workload = "test=workload"
+
+# The four-state reset check must see a control register without its reset
+[[fault]]
+patch = "tests/faults/result_valid_no_reset.patch"
+command = "scripts/reset_xcheck.sh"
+says = "RESET CHECK FAIL"
