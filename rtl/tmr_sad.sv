@@ -204,6 +204,7 @@ module tmr_sad
   logic [5:0] c_x;
   logic [5:0] c_y;
   logic [9:0] c_distance;
+  logic       c_template_buffer;
 
   always_ff @(posedge clk)
     if (reset)
@@ -219,6 +220,7 @@ module tmr_sad
     c_x <= b_x;
     c_y <= b_y;
     c_distance <= b_distance;
+    c_template_buffer <= template_buffer;
   end
 
   // Read the template word of a beat two cycles ahead of its SAD
@@ -293,6 +295,7 @@ module tmr_sad
   logic [5:0] d_x;
   logic [5:0] d_y;
   logic [9:0] d_distance;
+  logic       d_template_buffer;
 
   always_ff @(posedge clk)
     if (reset)
@@ -308,6 +311,7 @@ module tmr_sad
     d_x <= c_x;
     d_y <= c_y;
     d_distance <= c_distance;
+    d_template_buffer <= c_template_buffer;
   end
 
   // Take absolute differences, masking samples 8 to 15 of each row in a part of 8
@@ -315,7 +319,7 @@ module tmr_sad
   logic [7:0]   difference [32];
   logic [7:0]   difference_next [32];
 
-  assign template_word = template_data[template_buffer];
+  assign template_word = template_data[d_template_buffer];
 
   always_comb
     for (int lane = 0; lane < 32; lane++) begin

@@ -111,6 +111,24 @@ module tmr_sequencer
       high_y[1] <= room_up(block.vector1_y[15:2]);
     end
 
+  // Register the buffer status near the sequencer. A release reaches these copies before the next block is
+  // taken, so they never show a stale buffer.
+  logic [1:0] band_ready_seen;
+  logic [1:0] band_error_seen;
+  logic       template_ready_seen;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      band_ready_seen <= 2'd0;
+      band_error_seen <= 2'd0;
+      template_ready_seen <= 1'b0;
+    end
+    else begin
+      band_ready_seen <= band_ready;
+      band_error_seen <= band_error;
+      template_ready_seen <= template_ready;
+    end
+
   // Lists that still wait for their band
   logic [1:0] pending;
   logic [1:0] refined;
@@ -123,9 +141,9 @@ module tmr_sequencer
 
   always_comb
     for (int list = 0; list < 2; list++) begin
-      prepare[list] = (state == STATE_SEARCH) & pending[list] & band_ready[list] & ~band_error[list];
-      start[list] = prepare[list] & template_ready;
-      ended[list] = (state == STATE_SEARCH) & pending[list] & band_ready[list] & band_error[list];
+      prepare[list] = (state == STATE_SEARCH) & pending[list] & band_ready_seen[list] & ~band_error_seen[list];
+      start[list] = prepare[list] & template_ready_seen;
+      ended[list] = (state == STATE_SEARCH) & pending[list] & band_ready_seen[list] & band_error_seen[list];
     end
 
   // Finish the block once no list is pending or searching and its template has been seen complete
@@ -136,7 +154,7 @@ module tmr_sequencer
     for (int list = 0; list < 2; list++)
       quiet[list] = (~pending[list] | ended[list]) & (~searching[list] | done[list]) & ~start[list];
 
-  assign finish = (state == STATE_SEARCH) & (&quiet) & template_ready;
+  assign finish = (state == STATE_SEARCH) & (&quiet) & template_ready_seen;
 
   always_ff @(posedge clk)
     if (reset) begin
@@ -263,7 +281,7 @@ module tmr_sequencer
   // Front end and array setup
   always_comb
     for (int list = 0; list < 2; list++) begin
-      front_end_active[list] = (pending[list] & band_ready[list]) | searching[list];
+      front_end_active[list] = (pending[list] & band_ready_seen[list]) | searching[list];
       front_end_go[list] = start[list] | searching[list];
     end
 
