@@ -1,6 +1,8 @@
 # Agartala-TMR build
 
+variables_before := $(.VARIABLES)
 include flow/settings.mk
+flow_variables := $(filter-out $(variables_before) variables_before,$(.VARIABLES))
 
 export BUILD_DIR ?= build/flow
 export TMPDIR = /tmp
@@ -12,13 +14,18 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$
 SDC_FILES := $(wildcard constraints/*.sdc)
 TOOLS = yosys -V; openroad -version
 
-# Stage inputs, hashed by content
-synth_inputs = flow/settings.mk flow/synth.tcl flow/abc_delay.script $(DESIGN_JSON) $(RTL_FILES)
-floorplan_inputs = flow/settings.mk flow/common.tcl flow/floorplan.tcl $(BUILD_DIR)/synth.v
-pdn_inputs = flow/settings.mk flow/common.tcl flow/pdn.tcl flow/bumps.csv $(BUILD_DIR)/floorplan.odb
-place_inputs = flow/settings.mk flow/common.tcl flow/place.tcl flow/check_mode.tcl $(SDC_FILES) $(BUILD_DIR)/pdn.odb
+# Stage inputs, hashed by content, and the settings that each stage reads
+synth_inputs = flow/synth.tcl flow/abc_delay.script $(DESIGN_JSON) $(RTL_FILES)
+floorplan_inputs = flow/common.tcl flow/floorplan.tcl $(BUILD_DIR)/synth.v
+pdn_inputs = flow/common.tcl flow/pdn.tcl flow/bumps.csv $(BUILD_DIR)/floorplan.odb
+place_inputs = flow/common.tcl flow/place.tcl flow/check_layout.tcl flow/check_mode.tcl $(SDC_FILES) $(BUILD_DIR)/pdn.odb
+view_variables = PLATFORM_DIR LIB_DIR TECH_LEF MACRO_% VT_TAGS CELL_LEFS SLOW_LIBS FAST_LIBS
+synth_variables = $(filter DESIGN_NAME SYNTH_% SLVT_% $(view_variables),$(flow_variables))
+floorplan_variables = $(filter DIE_% CORE_% TARGET_UTILIZATION UTILIZATION_TOLERANCE SITE EDGE_MEMORY_OFFSET TAP_% SCAN_FLOP $(view_variables),$(flow_variables))
+pdn_variables = $(filter BUMP_% STRAP_% CUT_PITCH_% MACRO_HALO,$(flow_variables))
+place_variables = $(filter PLACE_% SCAN_% MAX_SIGNAL_LAYER SLVT_% SYNTH_PERIOD_PS $(view_variables),$(flow_variables))
 
-.PHONY: all synth floorplan pdn place check-floorplan bumps bumps-current clean-flow FORCE
+.PHONY: all ci picture synth floorplan pdn place check-floorplan bumps bumps-current clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -31,7 +38,7 @@ place: $(BUILD_DIR)/place.checked
 # Rewrite a stage's key only when its inputs' content changes
 $(BUILD_DIR)/%.key: FORCE
 	@mkdir -p $(BUILD_DIR)
-	@{ $(TOOLS); sha256sum $($*_inputs); } > $@.new 2>&1
+	@{ $(TOOLS); printf '%s\n' $(foreach variable,$($*_variables),'$(variable)=$($(variable))'); sha256sum $($*_inputs); } > $@.new 2>&1
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
 
 $(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/synth.v
@@ -49,8 +56,12 @@ $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.key
 	@openroad -no_init -no_splash -exit -threads $(THREADS) flow/$*.tcl > $(BUILD_DIR)/$*.log 2>&1 || { tail -30 $(BUILD_DIR)/$*.log; exit 1; }
 	@tail -4 $(BUILD_DIR)/$*.log
 
-# Each mode's constraints on the placed design
+# Legal macros and cells, connected supplies, and each mode's constraints on the placed design
 $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb
+	@echo "check layout: log in $(BUILD_DIR)/check_layout.log"
+	@STAGE=place openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_layout.tcl > $(BUILD_DIR)/check_layout.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/check_layout.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/check_layout.log
 	@for mode in func capture shift; do \
 	  echo "check $$mode: log in $(BUILD_DIR)/check_$$mode.log"; \
 	  MODE=$$mode STAGE=place openroad -no_init -no_splash -exit -threads $(THREADS) flow/check_mode.tcl > $(BUILD_DIR)/check_$$mode.log 2>&1 \
@@ -74,3 +85,12 @@ check-floorplan: $(BUILD_DIR)/place.checked
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# Checks of every landing
+ci:
+	scripts/ci.sh
+
+# README picture of the placed layout, reduced with ImageMagick
+picture: $(BUILD_DIR)/place.odb
+	DATABASE=$(BUILD_DIR)/place.odb PICTURE=$(BUILD_DIR)/layout_full.png openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	convert $(BUILD_DIR)/layout_full.png -resize 50% -colors 32 PNG8:doc/layout.png

@@ -10,7 +10,7 @@ read_constraints $mode
 set scan_enable [get_ports scan_en]
 if {[sta::pin_case_logic_value [sta::find_pin scan_en]] eq "1"} {
   unset_case_analysis $scan_enable
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ $::env(SCAN_FLOP)*"] -filter "lib_pin_name == SE"]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ $::env(SCAN_FLOP_PATTERN)"] -filter "lib_pin_name == SE"]
   set_input_delay 0 -clock clk $scan_enable
   puts "Mode $mode: scan_en held at the scan flops, not at the clock gates"
 }

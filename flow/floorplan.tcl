@@ -38,13 +38,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the die from the cell area, with scan flops in place of plain ones
+# Size the die from the cell area, with scan flops in place of plain ones; the height solves (1.5 h - 2 m)(h - 2 m) = core area
 set scan_growth [expr {$flops * ([area_of [$db findMaster $::env(SCAN_FLOP)_L]] - [area_of [$db findMaster $::env(SYNTH_FLOP)]])}]
 set used_area [expr {$cell_area + $scan_growth + $macro_area}]
 set target [expr {$::env(TARGET_UTILIZATION) / 100.0}]
 set core_needed [expr {$used_area / $target}]
 set margin $::env(CORE_MARGIN)
-set height_needed [expr {(2.5 * $margin + sqrt(6.25 * $margin * $margin - 6.0 * $margin * $margin + 1.5 * $core_needed)) / 1.5}]
+set height_needed [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_needed)) / 3.0}]
 set die_width $::env(DIE_WIDTH)
 set die_height $::env(DIE_HEIGHT)
 set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
@@ -52,8 +52,9 @@ set utilization [expr {100.0 * $used_area / $core_area}]
 puts "Die derivation"
 puts [format "  standard cells %.0f um2, %d flops to scan add %.0f um2" $cell_area $flops $scan_growth]
 puts [format "  macros %.0f um2, in all %.0f um2" $macro_area $used_area]
-puts [format "  core at %s%% utilization %.0f um2, die at 1.5:1 with %s um margin %.1f x %.1f um" \
-  $::env(TARGET_UTILIZATION) $core_needed $margin [expr {1.5 * $height_needed}] $height_needed]
+puts [format "  core at %s%% utilization %.0f um2, die at 1.5:1 with %s um margin %.1f x %.1f um, rounded up %.0f x %.0f um" \
+  $::env(TARGET_UTILIZATION) $core_needed $margin [expr {1.5 * $height_needed}] $height_needed \
+  [expr {3 * ceil($height_needed / 2)}] [expr {2 * ceil($height_needed / 2)}]]
 puts [format "  set die %s x %s um, core %.0f um2, utilization %.1f%%" $die_width $die_height $core_area $utilization]
 if {abs($utilization - $::env(TARGET_UTILIZATION)) > $::env(UTILIZATION_TOLERANCE)} {
   error "utilization [format %.1f $utilization]% is off the target of $::env(TARGET_UTILIZATION)%: set DIE_WIDTH and DIE_HEIGHT from the derivation"
@@ -154,9 +155,11 @@ set channels {}
 # Band clusters in the north corners, buffer 0 above buffer 1, banks facing across a pin channel
 foreach list {0 1} {
   set left [expr {$list == 0 ? $core_left : $core_right - $pair_width}]
+  set bottom $core_top
   foreach buffer {0 1} {
-    set bottom [expr {$core_top - ($buffer + 1) * $ram_height}]
+    set bottom [expr {$bottom - $ram_height}]
     place_memory [dict get $band $list,$buffer,0] $left $bottom MY
+    set bottom [microns [[[dict get $band $list,$buffer,0] getBBox] yMin]]
     place_memory [dict get $band $list,$buffer,1] [expr {$left + $ram_width + $channel}] $bottom R0
   }
   lappend channels [list [dict get $band $list,1,0] [dict get $band $list,0,1]]

@@ -38,7 +38,8 @@ proc port_net {name} {
   return $net
 }
 
-# Stitch each band; odb keeps the escapes of bus names east along its upper half and back west along its lower half, so both ends sit by the west pins
+# Stitch each band east along its upper half and back west along its lower half, so both ends sit by the west pins.
+# Note that odb keeps the escapes of bus names.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
@@ -85,48 +86,40 @@ global_connect
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
-repair_timing -setup -max_utilization 70
+if {$::env(PLACE_REPAIR_TIMING)} {
+  repair_timing -setup -max_utilization 70
+}
+
+proc slvt_cells {} {
+  get_cells -filter "ref_name =~ *_ASAP7_75t_SL"
+}
+
+# Hold the SLVT share to its limit, trading SLVT cells with slack for their LVT twins
+set cells [llength [get_cells -filter "ref_name =~ *_ASAP7_75t_*"]]
+set limit [expr {$::env(SLVT_MAX_PCT) * $cells / 100}]
+if {[llength [slvt_cells]] > $limit} {
+  set candidates {}
+  foreach inst [slvt_cells] {
+    set slack [get_property [lindex [get_pins -of_objects $inst -filter "direction == output"] 0] slack_max]
+    if {$slack ne "" && $slack > $::env(SLVT_RECOVER_SLACK_PS)} {
+      lappend candidates [list $slack $inst]
+    }
+  }
+  set excess [expr {[llength [slvt_cells]] - $limit}]
+  set swapped 0
+  foreach candidate [lrange [lsort -real -decreasing -index 0 $candidates] 0 [expr {$excess - 1}]] {
+    set inst [lindex $candidate 1]
+    regsub {_SL$} [get_property $inst ref_name] {_L} twin
+    replace_cell $inst [get_lib_cells */$twin]
+    incr swapped
+  }
+  puts "SLVT recovery: $swapped cells to LVT, [llength [slvt_cells]] SLVT of $cells"
+}
+
+# Legalize
 detailed_placement
 optimize_mirroring
-check_placement -verbose
 global_connect
-
-# Macros must be fixed, inside the core, on the manufacturing grid and apart
-set grid [expr {round([[$db getTech] getManufacturingGrid])}]
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-    error "macro $name is not fixed"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    error "macro $name lies outside the core"
-  }
-  lassign [$inst getLocation] x y
-  if {$x % $grid || $y % $grid} {
-    error "macro $name is off the manufacturing grid"
-  }
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      error "macros $name and [$other getName] overlap"
-    }
-  }
-  lappend macros $inst
-}
-
-# Every supply pin must be on its net
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
-      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
-    }
-  }
-}
 
 # Timing at the slow corner
 estimate_parasitics -placement
@@ -151,7 +144,7 @@ foreach inst [$block getInsts] {
   }
 }
 set cells [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
-set core_area [expr {[$core area] / double($dbu * $dbu)}]
+set core_area [expr {[[$block getCoreArea] area] / double($dbu * $dbu)}]
 
 set summary [open $build/place_summary.txt w]
 puts $summary [format "setup WNS %.1f ps, TNS %.0f ps at SS (period %s ps)" [sta::time_sta_ui $setup_wns] [sta::time_sta_ui $setup_tns] $::env(SYNTH_PERIOD_PS)]

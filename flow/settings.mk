@@ -38,8 +38,8 @@ export SYNTH_LOAD_FF = 3.9
 export SLVT_MAX_PCT = 35
 
 # Floorplan
-export DIE_WIDTH = 285
-export DIE_HEIGHT = 190
+export DIE_WIDTH = 282
+export DIE_HEIGHT = 188
 export CORE_MARGIN = 3
 export TARGET_UTILIZATION = 52
 export UTILIZATION_TOLERANCE = 3
@@ -50,6 +50,7 @@ export EDGE_MEMORY_OFFSET = 25
 export TAP_CELL = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE = 25
 export SCAN_FLOP = SDFHx1_ASAP7_75t
+export SCAN_FLOP_PATTERN = SDFH*_ASAP7_75t_*
 
 # Power grid
 export BUMP_PITCH = 50
@@ -66,5 +67,7 @@ export BUMP_FILE = flow/bumps.csv
 
 # Placement
 export PLACE_DENSITY = 0.60
+export PLACE_REPAIR_TIMING = 1
+export SLVT_RECOVER_SLACK_PS = 40
 export SCAN_CHAINS = 16
 export MAX_SIGNAL_LAYER = M7

@@ -158,12 +158,12 @@ foreach bterm [$block getBTerms] {
 }
 verdict "pin sides and layers" $problems
 
-# Scan chains, traced through buffers from each scan_in to its scan_out
+# Scan chains, traced through buffers from each scan_in to its scan_out; repair may have resized scan flops
 set problems {}
 set on_chain {}
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match $::env(SCAN_FLOP)_* [[$inst getMaster] getName]]} {
+  if {[string match $::env(SCAN_FLOP_PATTERN) [[$inst getMaster] getName]]} {
     incr scan_flops
   }
 }
@@ -182,7 +182,7 @@ proc next_stage {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {[string match $::env(SCAN_FLOP)_* $master] && $pin eq "SI"} {
+      if {[string match $::env(SCAN_FLOP_PATTERN) $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
       } elseif {[regexp {^(BUF|HB)} $master] && [$iterm isInputSignal]} {
         lappend pending [[$inst getFirstOutput] getNet]

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at 842 ps. Slack is at SS (0.63 V, 100 C) with 5% OCV and
+25 ps setup uncertainty, with ideal clocks until a clock tree is built. Overflow and DRC count are blank where
+the run stopped before global or detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-1
+     - b0f1d46
+     - placement
+     - -63.9
+     - -18,710
+     - 26.1
+     -
+     -
+     - 10,230
+     - place-1.rst
+   * - place-2
+     - 5f02e1c
+     - placement
+     - -48.7
+     - -5,170
+     - 26.0
+     -
+     -
+     - 10,230
+     - place-2.rst

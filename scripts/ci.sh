@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+failed=0
+
+# Start the function checks beside the flow
+echo "ci: sign-off lock, design, bench, coverage and mutants in the background (log $out/function.log)"
+signoff run signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants --out "$out/function" -j 4 \
+  > "$out/function.log" 2>&1 &
+function_pid=$!
+
+# Run the flow through placement, which fails on unconstrained endpoints, unmatched constraints,
+# illegal macros and unconnected supplies
+echo "ci: flow through placement"
+if ! make place; then
+  echo "ci: flow failed"
+  failed=1
+fi
+
+# Hold the placed design to the floorplan and scan targets
+if [ $failed -eq 0 ]; then
+  echo "ci: floorplan and scan check"
+  make check-floorplan || failed=1
+fi
+
+# Judge the constraints on the placed database
+if [ $failed -eq 0 ]; then
+  echo "ci: sign-off early checks on the placed database"
+  signoff run signoff/agartala_tmr.toml --early build/flow/place.odb --out "$out/early" -j 8 | tee "$out/early.log" | tail -15
+  [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+fi
+
+# Check that no control output is unknown after reset
+echo "ci: four-state reset check"
+BUILD_DIR=$out scripts/reset_xcheck.sh | tail -3
+[ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+
+# Collect the function checks
+echo "ci: waiting for the function checks"
+wait $function_pid
+function_status=$?
+tail -12 "$out/function.log"
+[ $function_status -eq 0 ] || failed=1
+
+if [ $failed -eq 0 ]; then
+  echo "CI PASS"
+else
+  echo "CI FAIL"
+fi
+exit $failed
