@@ -133,3 +133,57 @@ segment. One list then runs its round through while the other list's loop is hid
 The revisit filter needs no table. Only the second diamond round can return to a visited position, and such a
 position has ``|px| + |py|`` of 0 or 8 in quarter samples, which is every position of the start and the first
 diamond. Half and quarter positions are never visited twice.
+
+Cycle budget
+------------
+
+The latency bound is 260 cycles from a bi-predicted 16x16 block's last template sample to its result, without
+contention. The worst search visits 9, 5, 4, 4 and 4 positions per list, with the quarter cross fractional on
+both axes.
+
+==============================================  ==========
+Part                                            Cycles
+==============================================  ==========
+last data beat to the template point            1
+template point to template ready                13
+template ready to the block's last compare      233
+result register and beat 0 at the port         3
+Total                                           250
+==============================================  ==========
+
+The template builder reads the above and left memories in parallel, eight words each for a 16x16 block. The
+bench's latency run measures 250 cycles on blocks that take the worst path on both lists, and the reference
+model's schedule estimate for the same blocks is 257 to 259 cycles. Each cycle added to the loop costs about five
+cycles of latency, since a list waits for its loop four times and the other list covers only part of each wait.
+
+The sustained rate is set by the search alone, because the next block's bands and template are written into
+the other buffers while a block is searched. The bench's workload run measures 233.4 cycles per block against
+the bound of 300.
+
+Floorplan
+---------
+
+The die follows from the first synthesis. The standard cells take 9,116 um2 and scan adds 752 um2 for 10,311
+flip-flops. With the macros' 16,123 um2 that is 25,991 um2, which needs a core of 49,982 um2 at 52% utilization.
+At 1.5:1 with the core 3 um inside the die, the die is 282 by 188 um.
+
+The band memories form two clusters at the north corners, flush with the core edge, list 0 at the north-west and
+list 1 at the north-east. The macros have their pins on their left edge, so in a cluster the two line banks of a
+buffer face each other across a 20 um channel, the west macro mirrored (MY) and the east macro as drawn. Buffer 0
+sits above buffer 1. The reference pins are on the north edge between the clusters, over the writer, and the
+256-bit write bus runs from there into both channels. The template memories face each other across their own
+channel at the south centre, under the SAD array, and the edge memories sit at the south-west next to the west
+pins. Soft blockages cover the channels between the macros, and every macro has a 2 um halo.
+
+Power grid and bumps
+--------------------
+
+Supply comes from the package bumps on a staggered 50 um array, VDD at (25 + 50 i, 25 + 50 j) um and VSS at
+(50 + 50 i, 50 + 50 j) um from the die's lower-left corner. A site counts only where its 16 um landing pad lies
+wholly inside the die, which on 282 by 188 um gives 20 VDD and 15 VSS bumps. The placement file lists each one.
+
+M9 straps run vertically under each bump column and M8 straps horizontally under each bump row, both 1.6 um wide
+and for power only. Via stacks take the supply down to M7 straps of 0.544 um, M6 and M5 straps at 5.4 um pitch,
+and the M1 and M2 rails. The M5 straps cross the macros' M4 supply pins. The M6 to M7 vias use a cut pitch of
+0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the kit's default via arrays break the cut spacing rules
+there. Signals route on M1 to M7 only.

@@ -38,3 +38,13 @@ the run stopped before global or detailed routing.
      -
      - 10,230
      - place-2.rst
+   * - place-3
+     - 89ea1a8
+     - placement
+     - -27.8
+     - -466
+     - 24.2
+     -
+     -
+     - 10,211
+     - place-3.rst
