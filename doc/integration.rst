@@ -73,5 +73,6 @@ only, so you can run nothing over the block on M8 and M9.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff``: the GDS, the LEF abstract, the
-Liberty timing views at SS and FF, the final netlist, the extracted SPEF and the SDC of each mode.
+The block is handed off as the GDS, the LEF abstract, the Liberty timing views at SS and FF, the final netlist,
+the extracted SPEF and the SDC of each mode. The flow stops at placement for now, so of these only the SDC of
+each mode exists.

@@ -12,7 +12,7 @@ flow had changed beside the RTL: the die now follows the synthesized area with t
    cells 76251, cell area 10211 um2, utilization 52.8%
    LVT 12481, RVT 52590, SLVT 11180 (14.7%)
 
-The worst paths now end at ``u_sad.pair_first`` and start at a SAD array register whose name was lost in
+The worst paths now end at ``u_sad.pair_first`` and start at ``u_front_end0.held_buffer``, a register whose name was lost in
 synthesis. They are within the 42 ps that the placement target allows, so the clock tree and routing can start
 from here. Because the RTL and the flow changed together, the gain from place-2 cannot be split between them.
 

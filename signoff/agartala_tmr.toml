@@ -61,6 +61,10 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 mode = "func"
 workload = "test=workload"
 
+# Feed points on the M9 strap under each bump pad, as printed by the power grid stage
+sources.VDD = [["M9", 25.000, 19.000], ["M9", 25.000, 22.000], ["M9", 25.000, 25.000], ["M9", 25.000, 28.000], ["M9", 25.000, 31.000], ["M9", 75.000, 19.000], ["M9", 75.000, 22.000], ["M9", 75.000, 25.000], ["M9", 75.000, 28.000], ["M9", 75.000, 31.000], ["M9", 125.000, 19.000], ["M9", 125.000, 22.000], ["M9", 125.000, 25.000], ["M9", 125.000, 28.000], ["M9", 125.000, 31.000], ["M9", 175.000, 19.000], ["M9", 175.000, 22.000], ["M9", 175.000, 25.000], ["M9", 175.000, 28.000], ["M9", 175.000, 31.000], ["M9", 225.000, 19.000], ["M9", 225.000, 22.000], ["M9", 225.000, 25.000], ["M9", 225.000, 28.000], ["M9", 225.000, 31.000], ["M9", 25.000, 69.000], ["M9", 25.000, 72.000], ["M9", 25.000, 75.000], ["M9", 25.000, 78.000], ["M9", 25.000, 81.000], ["M9", 75.000, 69.000], ["M9", 75.000, 72.000], ["M9", 75.000, 75.000], ["M9", 75.000, 78.000], ["M9", 75.000, 81.000], ["M9", 125.000, 69.000], ["M9", 125.000, 72.000], ["M9", 125.000, 75.000], ["M9", 125.000, 78.000], ["M9", 125.000, 81.000], ["M9", 175.000, 69.000], ["M9", 175.000, 72.000], ["M9", 175.000, 75.000], ["M9", 175.000, 78.000], ["M9", 175.000, 81.000], ["M9", 225.000, 69.000], ["M9", 225.000, 72.000], ["M9", 225.000, 75.000], ["M9", 225.000, 78.000], ["M9", 225.000, 81.000], ["M9", 25.000, 119.000], ["M9", 25.000, 122.000], ["M9", 25.000, 125.000], ["M9", 25.000, 128.000], ["M9", 25.000, 131.000], ["M9", 75.000, 119.000], ["M9", 75.000, 122.000], ["M9", 75.000, 125.000], ["M9", 75.000, 128.000], ["M9", 75.000, 131.000], ["M9", 125.000, 119.000], ["M9", 125.000, 122.000], ["M9", 125.000, 125.000], ["M9", 125.000, 128.000], ["M9", 125.000, 131.000], ["M9", 175.000, 119.000], ["M9", 175.000, 122.000], ["M9", 175.000, 125.000], ["M9", 175.000, 128.000], ["M9", 175.000, 131.000], ["M9", 225.000, 119.000], ["M9", 225.000, 122.000], ["M9", 225.000, 125.000], ["M9", 225.000, 128.000], ["M9", 225.000, 131.000], ["M9", 25.000, 169.000], ["M9", 25.000, 172.000], ["M9", 25.000, 175.000], ["M9", 25.000, 178.000], ["M9", 25.000, 181.000], ["M9", 75.000, 169.000], ["M9", 75.000, 172.000], ["M9", 75.000, 175.000], ["M9", 75.000, 178.000], ["M9", 75.000, 181.000], ["M9", 125.000, 169.000], ["M9", 125.000, 172.000], ["M9", 125.000, 175.000], ["M9", 125.000, 178.000], ["M9", 125.000, 181.000], ["M9", 175.000, 169.000], ["M9", 175.000, 172.000], ["M9", 175.000, 175.000], ["M9", 175.000, 178.000], ["M9", 175.000, 181.000], ["M9", 225.000, 169.000], ["M9", 225.000, 172.000], ["M9", 225.000, 175.000], ["M9", 225.000, 178.000], ["M9", 225.000, 181.000]]
+sources.VSS = [["M9", 50.000, 44.000], ["M9", 50.000, 47.000], ["M9", 50.000, 50.000], ["M9", 50.000, 53.000], ["M9", 50.000, 56.000], ["M9", 100.000, 44.000], ["M9", 100.000, 47.000], ["M9", 100.000, 50.000], ["M9", 100.000, 53.000], ["M9", 100.000, 56.000], ["M9", 150.000, 44.000], ["M9", 150.000, 47.000], ["M9", 150.000, 50.000], ["M9", 150.000, 53.000], ["M9", 150.000, 56.000], ["M9", 200.000, 44.000], ["M9", 200.000, 47.000], ["M9", 200.000, 50.000], ["M9", 200.000, 53.000], ["M9", 200.000, 56.000], ["M9", 250.000, 44.000], ["M9", 250.000, 47.000], ["M9", 250.000, 50.000], ["M9", 250.000, 53.000], ["M9", 250.000, 56.000], ["M9", 50.000, 94.000], ["M9", 50.000, 97.000], ["M9", 50.000, 100.000], ["M9", 50.000, 103.000], ["M9", 50.000, 106.000], ["M9", 100.000, 94.000], ["M9", 100.000, 97.000], ["M9", 100.000, 100.000], ["M9", 100.000, 103.000], ["M9", 100.000, 106.000], ["M9", 150.000, 94.000], ["M9", 150.000, 97.000], ["M9", 150.000, 100.000], ["M9", 150.000, 103.000], ["M9", 150.000, 106.000], ["M9", 200.000, 94.000], ["M9", 200.000, 97.000], ["M9", 200.000, 100.000], ["M9", 200.000, 103.000], ["M9", 200.000, 106.000], ["M9", 250.000, 94.000], ["M9", 250.000, 97.000], ["M9", 250.000, 100.000], ["M9", 250.000, 103.000], ["M9", 250.000, 106.000], ["M9", 50.000, 144.000], ["M9", 50.000, 147.000], ["M9", 50.000, 150.000], ["M9", 50.000, 153.000], ["M9", 50.000, 156.000], ["M9", 100.000, 144.000], ["M9", 100.000, 147.000], ["M9", 100.000, 150.000], ["M9", 100.000, 153.000], ["M9", 100.000, 156.000], ["M9", 150.000, 144.000], ["M9", 150.000, 147.000], ["M9", 150.000, 150.000], ["M9", 150.000, 153.000], ["M9", 150.000, 156.000], ["M9", 200.000, 144.000], ["M9", 200.000, 147.000], ["M9", 200.000, 150.000], ["M9", 200.000, 153.000], ["M9", 200.000, 156.000], ["M9", 250.000, 144.000], ["M9", 250.000, 147.000], ["M9", 250.000, 150.000], ["M9", 250.000, 153.000], ["M9", 250.000, 156.000]]
+
 # The four-state reset check must see a control register without its reset
 [[fault]]
 patch = "tests/faults/result_valid_no_reset.patch"

@@ -66,8 +66,7 @@ Other targets: `make synth`, `make floorplan`, `make pdn`, `make place` (each st
 
 ## Open items
 
-- Clock tree, routing on M1 to M7, ECO stage, fill, GDS and the hand-off views (`make handoff` in the
-  integration notes is not written yet).
+- Clock tree, routing on M1 to M7, ECO stage, fill, GDS and the hand-off views.
 - The full `signoff` run, with gate-level simulation, equivalence, crossings, timing in every mode at SS and FF,
   power, static drop at the bumps, DRC and LVS.
 - Own scripts still to write: scan shift simulation through every chain, clock skew, insertion delay and clock
