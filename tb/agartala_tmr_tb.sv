@@ -383,7 +383,7 @@ module agartala_tmr_tb;
     // No beat is taken while the logic is in reset
     if (in_reset && (cmd_ready !== 1'b0 || ref_ready !== 1'b0 || rec_ready !== 1'b0))
       fail($sformatf("ready high in reset: cmd_ready %b ref_ready %b rec_ready %b", cmd_ready, ref_ready, rec_ready));
-    if (cycle >= reset_fall + 5 && cycle <= reset_rise + 2 && res_valid !== 1'b0)
+    if (in_reset && res_valid !== 1'b0)
       fail($sformatf("res_valid is %b in reset", res_valid));
     if (cycle >= 5 && ($isunknown(res_valid) || $isunknown(cmd_ready) || $isunknown(ref_ready) || $isunknown(rec_ready)))
       fail("unknown valid or ready after reset");
