@@ -74,5 +74,6 @@ Other targets: `make synth`, `make floorplan`, `make pdn`, `make place` (each st
 - The cell count is about 74,000 against the plan's 50,000. The filters of the shared interpolation path and the
   registered read data of the band and template memories are most of it.
 - Mutant survivors (run at 89ea1a8), each needing a better test: the reset synchronizer's input stuck low, one
-  carry bit of an across-line filter, a plan-age clear in the list search, the reset term of `res_valid`, and the
-  writer's ready reset value.
+  carry bit of an across-line filter, a plan-age clear in the list search, and the writer's ready reset value. The
+  fifth, the reset term of `res_valid`, is caught since the bench holds `res_valid` low for the whole reset
+  window (a scratch run of that mutant failed the `resets` run).
