@@ -20,7 +20,7 @@ figure. The RTL is not frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period at SS, 5% OCV, 25 ps uncertainty | 842 ps | placed: -27.8 ps worst slack, -466 ps total | place-3, flow at 86562bd |
+| Clock period at SS, 5% OCV, 25 ps uncertainty | 842 ps | placed: -27.8 ps worst slack, -466 ps total | place-3, flow at 86562bd; repeated by CI from a clean checkout |
 | Placed slack within 5% of the period | -42 ps | -27.8 ps | place-3 |
 | Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, 89ea1a8 |
 | Latency from the last template sample | 260 cycles | 250 | bench `latency`, 89ea1a8 |
@@ -42,7 +42,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs in about 40 minutes on 12 cores. It starts `signoff run signoff/agartala_tmr.toml --only
+It took 31 minutes on this 15-core machine from a clean checkout of 86562bd, and gave the same placed figures
+as place-3. It starts `signoff run signoff/agartala_tmr.toml --only
 lock,design,bench,coverage,mutants`, builds the flow through placement (`make place`, which fails on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the
 placed design to the floorplan and scan targets (`make check-floorplan`), runs `signoff run --early` on the placed
