@@ -26,3 +26,6 @@ die (um)             285x190   282x188
 ===================  ========  ========
 
 Not run: clock tree, routing, extraction, hold at FF.
+
+The CI script repeated this run from a clean clone of 86562bd with an empty home folder (row ci-1). It gave the
+same figures to the last digit in 31 minutes, with the function checks beside it, and ended in CI PASS.

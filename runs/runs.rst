@@ -48,3 +48,13 @@ the run stopped before global or detailed routing.
      -
      - 10,211
      - place-3.rst
+   * - ci-1
+     - 86562bd
+     - placement, from a clean checkout
+     - -27.8
+     - -466
+     - 24.2
+     -
+     -
+     - 10,211
+     - place-3.rst
