@@ -15,17 +15,29 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 TOOLS = yosys -V; openroad -version
 
 # Stage inputs, hashed by content, and the settings that each stage reads
-synth_inputs = flow/synth.tcl flow/abc_delay.script $(DESIGN_JSON) $(RTL_FILES)
+# Only the RTL file list of the design file matters to synthesis, and its names and content are hashed here
+synth_inputs = flow/synth.tcl flow/abc_delay.script $(RTL_FILES)
 floorplan_inputs = flow/common.tcl flow/floorplan.tcl $(BUILD_DIR)/synth.v
 pdn_inputs = flow/common.tcl flow/pdn.tcl flow/bumps.csv $(BUILD_DIR)/floorplan.odb
 place_inputs = flow/common.tcl flow/place.tcl flow/check_layout.tcl flow/check_mode.tcl $(SDC_FILES) $(BUILD_DIR)/pdn.odb
+cts_inputs = flow/common.tcl flow/repair.tcl flow/cts.tcl $(SDC_FILES) $(BUILD_DIR)/place.odb
+grt_inputs = flow/common.tcl flow/repair.tcl flow/grt.tcl $(SDC_FILES) $(BUILD_DIR)/cts.odb
+drt_inputs = flow/common.tcl flow/drt.tcl $(BUILD_DIR)/grt.odb
+eco_inputs = flow/common.tcl flow/repair.tcl flow/eco.tcl $(SDC_FILES) $(BUILD_DIR)/drt.odb
+final_inputs = flow/common.tcl flow/final.tcl $(BUILD_DIR)/eco.odb
 view_variables = PLATFORM_DIR LIB_DIR TECH_LEF MACRO_% VT_TAGS CELL_LEFS SLOW_LIBS FAST_LIBS
 synth_variables = $(filter DESIGN_NAME SYNTH_% SLVT_% $(view_variables),$(flow_variables))
 floorplan_variables = $(filter DIE_% CORE_% TARGET_UTILIZATION UTILIZATION_TOLERANCE SITE EDGE_MEMORY_OFFSET TAP_% SCAN_FLOP $(view_variables),$(flow_variables))
 pdn_variables = $(filter BUMP_% STRAP_% CUT_PITCH_% MACRO_HALO,$(flow_variables))
 place_variables = $(filter PLACE_% SCAN_% MAX_SIGNAL_LAYER SLVT_% SYNTH_PERIOD_PS $(view_variables),$(flow_variables))
+repair_variables = FLOW_DONT_USE HOLD_BUFFER_PATTERN HOLD_MARGIN_PS REPAIR_TNS_PERCENT MAX_SIGNAL_LAYER
+cts_variables = $(filter CTS_% SCAN_ENABLE_% $(repair_variables) $(view_variables),$(flow_variables))
+grt_variables = $(filter GRT_% $(repair_variables) $(view_variables),$(flow_variables))
+drt_variables = $(filter DRT_% MAX_SIGNAL_LAYER $(view_variables),$(flow_variables))
+eco_variables = $(filter ECO_% DRT_% $(repair_variables) $(view_variables),$(flow_variables))
+final_variables = $(filter FILL_CELLS $(view_variables),$(flow_variables))
 
-.PHONY: all ci picture synth floorplan pdn place check-floorplan bumps bumps-current clean-flow FORCE
+.PHONY: all ci picture synth floorplan pdn place cts grt drt eco final check-floorplan bumps bumps-current clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -34,6 +46,11 @@ synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.checked
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+drt: $(BUILD_DIR)/drt.odb
+eco: $(BUILD_DIR)/eco.odb
+final: $(BUILD_DIR)/final.odb
 
 # Rewrite a stage's key only when its inputs' content changes
 $(BUILD_DIR)/%.key: FORCE
@@ -44,6 +61,11 @@ $(BUILD_DIR)/%.key: FORCE
 $(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/pdn.key: $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.odb
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.checked
+$(BUILD_DIR)/grt.key: $(BUILD_DIR)/cts.odb
+$(BUILD_DIR)/drt.key: $(BUILD_DIR)/grt.odb
+$(BUILD_DIR)/eco.key: $(BUILD_DIR)/drt.odb
+$(BUILD_DIR)/final.key: $(BUILD_DIR)/eco.odb
 
 # Stages
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key

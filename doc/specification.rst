@@ -69,6 +69,30 @@ edge that the unit does not see. An input without a handshake, such as a buffer 
 its receiver is not idle. The synchronized reset forces every enable register high, so every gated unit sees the
 reset one cycle after the ungated logic does. In scan shift the gates are opened by ``scan_en``.
 
+Clock tree
+----------
+
+The tree builder treats each clock gate as one sink with the latency of the subtree below it, and pads the gates
+with delay buffers so that every gated register, and the ungated ones, see about the same latency. It balances
+at one corner, and the subtrees' wires do not scale with the corner, so each gate is then moved along its delay
+chain to where its registers come nearest the mean latency of all registers at both SS and FF. The port budgets
+count from that mean. The macros'
+clock pins are taken off ``clk`` before the tree is built, because the builder would give them a tree of their
+own that reaches them far from the registers' arrival. After the tree is built, each macro clock pin gets its
+own buffer beside the pin, and the macros of one unit (``u_front_end0``, ``u_front_end1``, ``u_sad``,
+``u_template``) share a group buffer at the centre of their pins. Each group buffer is tapped on the ungated tree
+where the macros are clocked 40 ps ahead of the mean latency of the registers that drive their inputs, at SS.
+
+The lead trades the memories' hold time against the write paths. Their views ask for 50 ps of hold at every
+input, which becomes 55 ps with the 10% derate and 63 ps with the hold uncertainty. At FF the lead shrinks to
+about 20 ps and the driving register's clock-to-output delay adds about 25 ps, so each input needs a hold buffer
+or two. At SS the lead costs the write paths 40 ps of their budget and gives the same to the read paths, which
+already start 218 ps late.
+
+The project's own clock check measures the tree on the final layout, at SS, TT and FF in every mode. The insertion
+delay at the registers must stay under 550 ps at SS, and the skew between any two registers under 120 ps at every
+corner.
+
 Reset
 -----
 

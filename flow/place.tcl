@@ -60,7 +60,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Buffer the chain's end onto its output port, which the RTL tied low
   set bterm [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set tie_net [$bterm getNet]
   $bterm disconnect
+
+  # Remove the tie buffer, whose net keeps the port's name and would drive the port again in the Verilog netlist
+  foreach iterm [$tie_net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $tie_net
+
   set out_net [odb::dbNet_create $block "scan_out_$chain"]
   $bterm connect $out_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]

@@ -1,0 +1,39 @@
+# Global route
+source flow/common.tcl
+source flow/repair.tcl
+
+load_stage_both cts
+set ::clock_tree_built 1
+read_constraints func
+free_scan_enable
+set_parasitics
+
+# Leave room on the lower layers, where pin access and the M2 rails' vias crowd the tracks
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, with pin access computed first
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage grt_before_repair
+
+# Repair on global-route parasitics, legalize and reroute the nets that moved
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_stage grt
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/grt.png
+finish_stage grt
