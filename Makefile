@@ -5,10 +5,13 @@ include flow/settings.mk
 flow_variables := $(filter-out $(variables_before) variables_before,$(.VARIABLES))
 
 export BUILD_DIR ?= build/flow
+export VIEWS_DIR ?= build/views
 export TMPDIR = /tmp
 export TERM = xterm
 export QT_QPA_PLATFORM = offscreen
 PYTHON ?= python3
+# The GDS step needs the klayout module, which the tool installation's Python has
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 
 RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SDC_FILES := $(wildcard constraints/*.sdc)
@@ -20,7 +23,8 @@ synth_inputs = flow/synth.tcl flow/abc_delay.script $(RTL_FILES)
 floorplan_inputs = flow/common.tcl flow/floorplan.tcl $(BUILD_DIR)/synth.v
 pdn_inputs = flow/common.tcl flow/pdn.tcl flow/bumps.csv $(BUILD_DIR)/floorplan.odb
 place_inputs = flow/common.tcl flow/place.tcl flow/check_layout.tcl flow/check_mode.tcl $(SDC_FILES) $(BUILD_DIR)/pdn.odb
-cts_inputs = flow/common.tcl flow/repair.tcl flow/cts.tcl $(SDC_FILES) $(BUILD_DIR)/place.odb
+tree_inputs = flow/common.tcl flow/repair.tcl flow/tree.tcl $(SDC_FILES) $(BUILD_DIR)/place.odb
+cts_inputs = flow/common.tcl flow/repair.tcl flow/cts.tcl $(SDC_FILES) $(BUILD_DIR)/tree.odb
 grt_inputs = flow/common.tcl flow/repair.tcl flow/grt.tcl $(SDC_FILES) $(BUILD_DIR)/cts.odb
 drt_inputs = flow/common.tcl flow/drt.tcl $(BUILD_DIR)/grt.odb
 eco_inputs = flow/common.tcl flow/repair.tcl flow/eco.tcl $(SDC_FILES) $(BUILD_DIR)/drt.odb
@@ -31,13 +35,14 @@ floorplan_variables = $(filter DIE_% CORE_% TARGET_UTILIZATION UTILIZATION_TOLER
 pdn_variables = $(filter BUMP_% STRAP_% CUT_PITCH_% MACRO_HALO,$(flow_variables))
 place_variables = $(filter PLACE_% SCAN_% MAX_SIGNAL_LAYER SLVT_% SYNTH_PERIOD_PS $(view_variables),$(flow_variables))
 repair_variables = FLOW_DONT_USE HOLD_BUFFER_PATTERN HOLD_MARGIN_PS REPAIR_TNS_PERCENT MAX_SIGNAL_LAYER
-cts_variables = $(filter CTS_% SCAN_ENABLE_% $(repair_variables) $(view_variables),$(flow_variables))
+tree_variables = $(filter CTS_% SCAN_ENABLE_% $(repair_variables) $(view_variables),$(flow_variables))
+cts_variables = $(filter $(repair_variables) $(view_variables),$(flow_variables))
 grt_variables = $(filter GRT_% $(repair_variables) $(view_variables),$(flow_variables))
 drt_variables = $(filter DRT_% MAX_SIGNAL_LAYER $(view_variables),$(flow_variables))
 eco_variables = $(filter ECO_% DRT_% $(repair_variables) $(view_variables),$(flow_variables))
 final_variables = $(filter FILL_CELLS $(view_variables),$(flow_variables))
 
-.PHONY: all ci picture synth floorplan pdn place cts grt drt eco final check-floorplan bumps bumps-current clean-flow FORCE
+.PHONY: all ci picture synth floorplan pdn place tree cts grt drt eco final gds views signoff check-floorplan bumps bumps-current clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -46,11 +51,14 @@ synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.checked
+tree: $(BUILD_DIR)/tree.odb
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 drt: $(BUILD_DIR)/drt.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+views: $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib
 
 # Rewrite a stage's key only when its inputs' content changes
 $(BUILD_DIR)/%.key: FORCE
@@ -61,7 +69,8 @@ $(BUILD_DIR)/%.key: FORCE
 $(BUILD_DIR)/floorplan.key: $(BUILD_DIR)/synth.v
 $(BUILD_DIR)/pdn.key: $(BUILD_DIR)/floorplan.odb
 $(BUILD_DIR)/place.key: $(BUILD_DIR)/pdn.odb
-$(BUILD_DIR)/cts.key: $(BUILD_DIR)/place.checked
+$(BUILD_DIR)/tree.key: $(BUILD_DIR)/place.checked
+$(BUILD_DIR)/cts.key: $(BUILD_DIR)/tree.odb
 $(BUILD_DIR)/grt.key: $(BUILD_DIR)/cts.odb
 $(BUILD_DIR)/drt.key: $(BUILD_DIR)/grt.odb
 $(BUILD_DIR)/eco.key: $(BUILD_DIR)/drt.odb
@@ -91,6 +100,26 @@ $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb
 	  tail -1 $(BUILD_DIR)/check_$$mode.log; \
 	done
 	@touch $@
+
+# GDS from the final DEF
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
+	@echo "gds: log in $(BUILD_DIR)/gds.log"
+	@$(KLAYOUT_PYTHON) flow/gds.py $(BUILD_DIR)/final.def $@ > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
+	@tail -1 $(BUILD_DIR)/gds.log
+
+# Hand-off views, one corner a session
+$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib: CORNER = slow
+$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib: CORNER = fast
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.odb flow/common.tcl flow/views.tcl $(SDC_FILES)
+	@echo "views $(CORNER): log in $(VIEWS_DIR)/views_$(CORNER).log"
+	@mkdir -p $(VIEWS_DIR)
+	@CORNER=$(CORNER) openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl > $(VIEWS_DIR)/views_$(CORNER).log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/views_$(CORNER).log; exit 1; }
+	@tail -1 $(VIEWS_DIR)/views_$(CORNER).log
+
+# Sign-off of the final layout: the sign-off command and the project's own checks
+signoff: $(BUILD_DIR)/final.gds views
+	scripts/signoff.sh
 
 # Bump placement file, regenerated by hand and checked before the grid is built
 bumps:

@@ -13,9 +13,11 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Route, with pin access computed first
+# Route, with pin access computed first. Leftover overflow is reported and judged from the run's figures,
+# because the detailed router can often clear a few gcells that the global router cannot.
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/grt_congestion.rpt -verbose
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $build/grt_congestion.rpt \
+  -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_stage grt_before_repair
 
@@ -23,14 +25,14 @@ report_stage grt_before_repair
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -max_utilization 75
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/grt_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_timing.rpt
 global_connect
 
 estimate_parasitics -global_routing

@@ -20,8 +20,11 @@ proc read_views_both {} {
 proc load_stage_both {stage} {
   read_views_both
   read_db $::build/$stage.odb
+  set_repair_cells
+}
 
-  # Keep repair to cells with good pin access, but let it use the hold buffers
+# Keep repair to cells with good pin access, but let it use the hold buffers
+proc set_repair_cells {} {
   foreach pattern $::env(FLOW_DONT_USE) {
     set_dont_use [get_lib_cells */$pattern]
   }

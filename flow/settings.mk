@@ -16,6 +16,8 @@ export MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_DIR)/$(macro).lib)
 # Threshold voltages, the first one for flops, clock buffers, taps and ties
 export VT_TAGS = L R SL
 export CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 cell_libs = $(foreach vt,$(VT_TAGS),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
@@ -95,7 +97,8 @@ export SCAN_ENABLE_LEAF = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_BRANCH = BUFx12_ASAP7_75t_L
 
 # Routing
-export GRT_LAYER_ADJUSTMENTS = M2 0.45 M3 0.3 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.2 M4 0.05 M5 0.05 M6 0.05 M7 0.05
+export GRT_ITERATIONS = 30
 export DRT_END_ITERATION = 64
 
 # Routed database

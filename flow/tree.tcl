@@ -1,0 +1,375 @@
+# Clock tree
+source flow/common.tcl
+source flow/repair.tcl
+
+load_stage_both place
+read_constraints func
+free_scan_enable
+set_parasitics
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The platform's clock wire estimate is for M2; the tree's trunks run on M5 and above
+set_wire_rc -clock -layer M5
+
+# Take the macros' clock pins off the tree builder's net, which would give them a tree of their own
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+    if {[$iterm getNet] eq "NULL"} continue
+    lappend macro_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "Clock tree: [llength $macro_pins] macro clock pins held out of the tree"
+
+# Build the tree, with the clock gates as branch points
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
+
+# Latest arrival of a rising clock edge at a pin, in ps, at one corner
+proc clock_arrival {pin_name {corner slow}} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] end]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "* $corner *" [$path tag]]} continue
+    set arrival [expr {[$path arrival] * 1e12}]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Earliest, mean and latest clock arrival at the registers, in ps, at the slow corner
+proc register_latency {} {
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match ICG* $cell] || [string match fake* $cell]} continue
+    lappend latencies [clock_arrival [get_full_name $pin]]
+  }
+  return [list [tcl::mathfunc::min {*}$latencies] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+    [tcl::mathfunc::max {*}$latencies]]
+}
+
+# Nets of the tree ahead of the clock gates, with their drivers
+proc ungated_tree {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![string match *BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Tap of the ungated tree for a group buffer at (x, y), whose arrival estimate is the tap's plus the offset
+proc tap_for {target x y offset} {
+  set best ""
+  foreach net [ungated_tree [[$::block findBTerm clk] getNet]] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || [string match *_clock [$net getName]]} continue
+    lassign [[$driver getInst] getLocation] tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+    if {$distance > $::env(CTS_MACRO_TAP_DISTANCE)} continue
+    set arrival [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set error [expr {abs($arrival + $offset + $distance * $::env(CTS_WIRE_PS_PER_UM) - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best [list $net $arrival $distance]
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+proc group_latency {pins} {
+  sta::worst_slack_cmd max
+  set latencies {}
+  foreach iterm $pins {
+    lappend latencies [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# Mean clock arrival at a set of register clock pins, at one corner
+proc mean_arrival {pins corner} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Register clock pins below a clock net, through the tree's buffers
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+# The builder balances the gated subtrees at one corner only, and their wires do not scale with the corner.
+# Move each clock gate along its delay chain to where its registers come nearest the mean arrival of all
+# registers at both SS and FF, which the port budgets count from.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set all_sinks {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    dict set gates $inst $sinks
+    lappend all_sinks {*}$sinks
+  }
+}
+lappend all_sinks {*}[tree_sinks [[$block findBTerm clk] getNet]]
+for {set round 0} {$round < 2} {incr round} {
+  set mean_slow [mean_arrival $all_sinks slow]
+  set mean_fast [mean_arrival $all_sinks fast]
+  puts [format "Clock tree: registers' mean arrival %.1f ps at SS, %.1f ps at FF" $mean_slow $mean_fast]
+  dict for {gate sinks} $gates {
+    set clock_pin [$gate findITerm CLK]
+    set tap [$clock_pin getNet]
+    set driver [net_driver $tap]
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    set offset_slow [expr {[mean_arrival $sinks slow] - [clock_arrival $driver_name slow]}]
+    set offset_fast [expr {[mean_arrival $sinks fast] - [clock_arrival $driver_name fast]}]
+    lassign [$gate getLocation] x y
+    set best $tap
+    set best_error ""
+    foreach net [ungated_tree [[$block findBTerm clk] getNet]] {
+      set candidate [net_driver $net]
+      if {$candidate eq "NULL"} continue
+      lassign [[$candidate getInst] getLocation] cx cy
+      if {abs($cx - $x) + abs($cy - $y) > $::env(CTS_GATE_TAP_DISTANCE) * $dbu} continue
+      set name "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"
+      set error [expr {max(abs([clock_arrival $name slow] + $offset_slow - $mean_slow), \
+        abs([clock_arrival $name fast] + $offset_fast - $mean_fast))}]
+      if {$best_error eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne $tap} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+dict for {gate sinks} $gates {
+  puts [format "Clock tree: %s on %s, registers at %.1f ps at SS, %.1f ps at FF" [$gate getName] \
+    [[[$gate findITerm CLK] getNet] getName] [mean_arrival $sinks slow] [mean_arrival $sinks fast]]
+}
+
+# Group the macros by the unit that holds them
+set groups {}
+foreach pin $macro_pins {
+  set iterm [lindex $pin 0]
+  dict lappend groups [lindex [split [[$iterm getInst] getName] .] 0] $iterm
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Mean clock arrival at the registers that drive a group's macros
+proc fanin_latency {pins} {
+  set inputs {}
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getMTerm] getName] ni {clk wclk rclk}} {
+        lappend inputs [get_pins "[$inst getName]/[[$input getMTerm] getName]"]
+      }
+    }
+  }
+  set latencies {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    set clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $start] -filter "is_clock"]
+    if {[llength $clock_pin] == 1} {
+      set arrival [clock_arrival [get_full_name $clock_pin]]
+      if {$arrival ne ""} {
+        lappend latencies $arrival
+      }
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# Drive each macro clock pin from its own buffer, and each group of them from a buffer at their centre,
+# tapped where the ungated tree makes the macros lead the registers that write them
+set group_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set pin_master [[ord::get_db] findMaster $::env(CTS_MACRO_PIN_BUFFER)]
+set taps {}
+set targets {}
+dict for {group pins} $groups {
+  set target [expr {[fanin_latency $pins] - $::env(CTS_MACRO_LEAD_PS)}]
+  dict set targets $group $target
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    incr x [expr {[$box xCenter] / [llength $pins]}]
+    incr y [expr {[$box yCenter] / [llength $pins]}]
+  }
+  set buffer [odb::dbInst_create $block $group_master ${group}_macro_clock_buffer]
+  set net [odb::dbNet_create $block ${group}_macro_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$x - 6 * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $pins {
+    set name "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]"
+    regsub -all {\.} $name _ name
+    set pin_buffer [odb::dbInst_create $block $pin_master ${name}_buffer]
+    set pin_net [odb::dbNet_create $block ${name}_clock]
+    $pin_net setSigType CLOCK
+    [$pin_buffer findITerm A] connect $net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $iterm connect $pin_net
+    set box [$iterm getBBox]
+    $pin_buffer setLocation [expr {[$box xMin] - 3 * $dbu}] [$box yCenter]
+    $pin_buffer setPlacementStatus PLACED
+  }
+  lassign [tap_for $target $x $y $::env(CTS_MACRO_BUFFER_PS)] tap arrival distance
+  [$buffer findITerm A] connect $tap
+  dict set taps $group [list $buffer $tap $arrival $distance]
+  puts [format "Clock tree: %s macros planned at %.1f ps" $group $target]
+}
+
+# Move each group to a better tap once its own delay is measured
+estimate_parasitics -placement
+dict for {group pins} $groups {
+  lassign [dict get $taps $group] buffer tap arrival distance
+  set offset [expr {[group_latency $pins] - $arrival - $distance * $::env(CTS_WIRE_PS_PER_UM)}]
+  lassign [$buffer getLocation] x y
+  lassign [tap_for [dict get $targets $group] $x $y $offset] tap arrival distance
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap
+}
+estimate_parasitics -placement
+dict for {group pins} $groups {
+  set buffer [lindex [dict get $taps $group] 0]
+  puts [format "Clock tree: %s macros on %s, at %.1f ps" $group [[[$buffer findITerm A] getNet] getName] [group_latency $pins]]
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Build the scan enable's tree by hand, since repair strings its 10,000 loads into one long chain of buffers.
+# Leaf buffers drive the loads in square bins, and branch buffers drive four by four bins of leaves.
+proc bin_of {inst size} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / $size}] [expr {$y / $size}]]
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x [expr {$ix / [llength $iterms]}]
+    incr y [expr {$iy / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+
+proc drive_groups {net groups master prefix} {
+  set inputs {}
+  set index 0
+  dict for {key iterms} $groups {
+    set buffer [odb::dbInst_create $::block $master ${prefix}_$index]
+    set group_net [odb::dbNet_create $::block ${prefix}_net_$index]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$buffer findITerm Y] connect $group_net
+    [$buffer findITerm A] connect $net
+    $buffer setLocation {*}[centre $iterms]
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+    incr index
+  }
+  return $inputs
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+while {[llength [$enable_net getITerms]] == 1} {
+  set enable_net [[[[lindex [$enable_net getITerms] 0] getInst] getFirstOutput] getNet]
+}
+set bin_size [expr {$::env(SCAN_ENABLE_BIN) * $dbu}]
+set leaves {}
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict lappend leaves [bin_of [$iterm getInst] $bin_size] $iterm
+  }
+}
+set leaf_inputs [drive_groups $enable_net $leaves [[ord::get_db] findMaster $::env(SCAN_ENABLE_LEAF)] scan_enable_leaf]
+set branches {}
+foreach iterm $leaf_inputs {
+  dict lappend branches [bin_of [$iterm getInst] [expr {4 * $bin_size}]] $iterm
+}
+drive_groups $enable_net $branches [[ord::get_db] findMaster $::env(SCAN_ENABLE_BRANCH)] scan_enable_branch
+puts "Scan enable: [dict size $leaves] leaf buffers, [dict size $branches] branch buffers"
+detailed_placement
+
+# Time against the built tree, with port budgets from the registers' mean arrival
+set ::clock_tree_built 1
+read_constraints func
+free_scan_enable
+estimate_parasitics -placement
+lassign [register_latency] earliest mean latest
+puts [format "Clock tree: registers at %.1f to %.1f ps, mean %.1f ps" $earliest $latest $mean]
+report_stage tree
+
+repair_design
+detailed_placement
+global_connect
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build/tree.png
+finish_stage tree
