@@ -53,7 +53,8 @@
       "+test=points",
       "+test=saturation",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,11 @@ module agartala_tmr_tb;
   localparam int UNSET = 1 << 30;
   localparam int STALL_LIMIT = 20000;
 
+  // Idle run, with the shortest reset that the interface allows
+  localparam int RESET_MINIMUM = 4;
+  localparam int IDLE_CYCLES = 4000;
+  localparam int IDLE_SETTLE = 8;
+
   // Design ports
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -189,13 +194,30 @@ module agartala_tmr_tb;
     if (reset_entries[0][63:60] != RESET_INITIAL) fail("reset case file missing");
   endtask
 
+  // Build an empty case in place of the files
+  task automatic load_idle_case();
+    foreach (command_entries[i]) command_entries[i] = '1;
+    foreach (reference_entries[i]) reference_entries[i] = '1;
+    foreach (edge_entries[i]) edge_entries[i] = '1;
+    foreach (result_entries[i]) result_entries[i] = '1;
+    foreach (reset_entries[i]) reset_entries[i] = '1;
+    command_entries[0] = {ENTRY_STREAM_END, {(COMMAND_WIDTH - 2){1'b0}}};
+    reference_entries[0] = {ENTRY_STREAM_END, {(REFERENCE_WIDTH - 2){1'b0}}};
+    edge_entries[0] = {ENTRY_STREAM_END, {(EDGE_WIDTH - 2){1'b0}}};
+    result_entries[0] = {ENTRY_STREAM_END, {(RESULT_WIDTH - 2){1'b0}}};
+    reset_entries[0] = {RESET_INITIAL, 12'd100, 16'd0, 16'(RESET_MINIMUM), 8'd64, 8'd0};
+  endtask
+
   // Options and clock
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     foreach (mark_cycle[i]) mark_cycle[i] = UNSET;
-    load_case();
+    if (test == "idle")
+      load_idle_case();
+    else
+      load_case();
 
     // Run settings ride on the initial reset entry
     ready_percent = int'(reset_entries[0][59:48]);
@@ -503,6 +525,21 @@ module agartala_tmr_tb;
   // Drain and report
   initial begin
     do @(negedge clk); while (!finished());
+
+    // Keep the idle run quiet for its whole length
+    if (test == "idle") begin
+      $display("[%0d] idle for %0d cycles", cycle, IDLE_CYCLES);
+      repeat (IDLE_CYCLES) begin
+        @(negedge clk);
+        if (res_valid !== 1'b0)
+          fail("res_valid rose with no block command");
+
+        // A ready needs its unit's gate open, which only a request may do once the reset has cleared
+        if (cycle > reset_rise + IDLE_SETTLE && {cmd_ready, ref_ready, rec_ready} !== 3'b000)
+          fail($sformatf("ready high with no valid offered: cmd_ready %b ref_ready %b rec_ready %b", cmd_ready,
+                         ref_ready, rec_ready));
+      end
+    end
 
     // Watch for a result beyond the last one
     repeat (200) begin

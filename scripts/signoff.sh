@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Sign-off of the final layout
+set -uo pipefail
+cd "$(dirname "$0")/.."
+out=build/signoff_scripts
+mkdir -p "$out"
+failed=()
+
+# Start the sign-off command on the final layout
+echo "signoff: full run in the background (log $out/signoff.log)"
+signoff run signoff/agartala_tmr.toml -j 8 > "$out/signoff.log" 2>&1 &
+signoff_pid=$!
+
+# Start the idle power check, which simulates the netlist for about an hour
+echo "signoff: idle power in the background (log $out/idle_power.log)"
+scripts/idle_power.sh build/flow/final.v build/flow/final.odb > "$out/idle_power.log" 2>&1 &
+idle_pid=$!
+
+# Run each of the project's own checks, and keep its last line
+check() {
+  local name=$1
+  shift
+  echo "signoff: $name (log $out/$name.log)"
+  if "$@" > "$out/$name.log" 2>&1; then
+    tail -1 "$out/$name.log"
+  else
+    tail -3 "$out/$name.log"
+    failed+=("$name")
+  fi
+}
+check scan_shift scripts/scan_shift.sh build/flow/final.v
+check clock_tree scripts/clock_tree.sh
+check slvt_share env DESIGN_FILE=build/flow/final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+check reset_xcheck env BUILD_DIR="$out/reset" scripts/reset_xcheck.sh
+
+# Collect the idle power check
+echo "signoff: waiting for the idle power check"
+if wait $idle_pid; then
+  tail -1 "$out/idle_power.log"
+else
+  tail -3 "$out/idle_power.log"
+  failed+=("idle_power")
+fi
+
+# Collect the sign-off command's verdict
+echo "signoff: waiting for the full run"
+wait $signoff_pid
+status=$?
+tail -25 "$out/signoff.log"
+[ $status -eq 0 ] || failed+=("signoff")
+if grep -q "^SIGNOFF PASS" "$out/signoff.log"; then
+  echo "signoff: SIGNOFF PASS"
+else
+  echo "signoff: the command did not give SIGNOFF PASS"
+  failed+=("signoff-verdict")
+fi
+
+if [ ${#failed[@]} -eq 0 ]; then
+  echo "MAKE SIGNOFF PASS"
+else
+  echo "MAKE SIGNOFF FAIL: ${failed[*]}"
+  exit 1
+fi
