@@ -36,7 +36,10 @@ Test
 
 The block is full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift and also
 opens every clock gate. ``scan_mode`` bypasses the reset synchronizer, whose two flip-flops are the only ones
-outside the chains. The chains invert, because the scan flip-flop of the library has only an inverted output.
+outside the chains. Every stage of a chain inverts, because the scan flip-flop of the library has only an
+inverted output, so a chain of odd length inverts its data and one of even length does not. The chain lengths
+follow the placement (645 flip-flops on chains 0 to 14 and 636 on chain 15 in the current layout), and the
+scan shift check reads them from the netlist.
 Hold ``scan_en`` and ``scan_mode`` low in operation.
 
 Timing at the boundary
@@ -74,5 +77,8 @@ Hand-off views
 --------------
 
 The block is handed off as the GDS, the LEF abstract, the Liberty timing views at SS and FF, the final netlist,
-the extracted SPEF and the SDC of each mode. The flow stops at placement for now, so of these only the SDC of
-each mode exists.
+the extracted SPEF and the SDC of each mode. ``make gds`` writes ``build/flow/final.gds`` and ``make views``
+writes the rest into ``build/views``: ``agartala_tmr.lef``, ``agartala_tmr.v``, ``agartala_tmr_SS.lib`` and
+``agartala_tmr_FF.lib`` (each written in a session of its own, from the functional mode's constraints without the
+driving cell), the SPEF of each corner and the five SDC files. The macros have no layout in the kit, so they are
+empty cells of the right name in the GDS, and the timing views rest on the macros' typical-only models.

@@ -9,9 +9,9 @@ free_scan_enable
 set_parasitics
 set block [ord::get_db_block]
 
-# Read extracted parasitics at both corners
+# Read extracted parasitics at both corners, from the kit's one set of extraction rules
+define_process_corner -ext_model_index 0 X
 proc read_extraction {name} {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::build/$name.spef
   foreach corner {slow fast} {

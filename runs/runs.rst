@@ -58,3 +58,13 @@ the run stopped before global or detailed routing.
      -
      - 10,211
      - place-3.rst
+   * - cts-1
+     - 89ea1a8
+     - clock tree and setup repair
+     - -45.0
+     - -10,320
+     - not repaired
+     -
+     -
+     -
+     - cts-1.rst

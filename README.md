@@ -14,43 +14,64 @@ memories at the south-west and the other pins on the west edge.
 
 ## Status
 
-The design is **not signed off**. It has been built through placement only. Clock tree, routing, GDS and the
-full `signoff` run have not been done yet, so no timing, power, drop, DRC or LVS figure below is a sign-off
-figure. The RTL is not frozen.
+The design is **not signed off**. The flow is written to GDS (clock tree, global and detailed routing, an ECO
+stage on the routed database, fill, GDS stream-out and hand-off views), and `make signoff` runs the `signoff`
+command with the project's own checks. The figures below come from runs up to global routing; no run has yet
+reached a routed database, so no `signoff` figure for timing, power, drop, DRC or LVS exists, and
+`signoff/pending` is not written yet. The RTL is frozen at 89ea1a8 (see below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period at SS, 5% OCV, 25 ps uncertainty | 842 ps | placed: -27.8 ps worst slack, -466 ps total | place-3, flow at 86562bd; repeated by CI from a clean checkout |
-| Placed slack within 5% of the period | -42 ps | -27.8 ps | place-3 |
+| Clock period at SS, 5% OCV, 25 ps uncertainty | 842 ps | after the clock tree: -45.0 ps worst slack, -10.3 ns total (placement parasitics) | cts-1, flow at 5053556 |
+| Hold at FF | 0 ps | not yet repaired | open |
 | Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, 89ea1a8 |
 | Latency from the last template sample | 260 cycles | 250 | bench `latency`, 89ea1a8 |
-| SLVT share of cells | 35% | 14.7% placed, 13.2% synthesized | place-3 |
+| SLVT share of cells | 35% | 14.7% placed | `scripts/slvt_share.tcl` on place-3's database |
+| Idle standard-cell power against full load | 15% | 9.9% placed, ideal clocks | `scripts/idle_power.sh` on place.v |
+| Clock insertion delay at SS, skew at every corner (specification) | 550 ps, 120 ps | 471 ps, 69 ps at SS, 53 ps at FF | `scripts/clock_tree.sh` on cts-1 |
 | Starting utilization | 52% | 51.7% at the floorplan, 52.8% placed | place-3 |
 | Outline | 1.5:1 rectangle | 282 x 188 um | place-3 |
 | Cells (planned size in the locked limits: 100,000) | 150,000 synthesized | 73,853 synthesized, 76,251 placed | place-3 |
 | RTL line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage,mutants`, 89ea1a8 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 85% | same run |
-| Hold at FF, static IR drop, idle power, scan shift | see the specification | not run | open |
+| Static IR drop at 1.25 times peak, scan shift, four-state reset | see the specification | drop not run; scan shift and reset see below | open |
+
+The scan shift simulation (`scripts/scan_shift.sh`) found that placement left the scan outputs' tie buffers
+driving the ports in the written netlist. Placement now removes them, and the check passed all 16 chains on a
+netlist with the buffers taken out; it has not yet been run on a netlist of the corrected flow. The four-state
+reset check passes in CI.
+
+## RTL freeze
+
+The RTL is frozen at 89ea1a8. No run, review finding or failing test of this pass called for an RTL change.
+A later RTL change needs a reason from a report, a review or a failing test, and is listed in `runs/`.
 
 ## Using it
 
-You need the installed tools of this machine: Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog,
-Python 3 with NumPy, the ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is
-the project's sign-off. ImageMagick is needed only to redraw the README picture.
+You need the installed tools of this machine: Yosys (with `read_slang`), OpenROAD, KLayout's Python module,
+Verilator, Icarus Verilog 13 (first on the path), Python 3 with NumPy, the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off. ImageMagick is needed
+only to redraw the README picture.
 
 The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 31 minutes on this 15-core machine from a clean checkout of 86562bd, and gave the same placed figures
-as place-3. It starts `signoff run signoff/agartala_tmr.toml --only
-lock,design,bench,coverage,mutants`, builds the flow through placement (`make place`, which fails on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the
-placed design to the floorplan and scan targets (`make check-floorplan`), runs `signoff run --early` on the placed
-database, and runs the four-state reset check in Icarus (`scripts/reset_xcheck.sh`).
+It took 31 minutes on this 15-core machine from a clean checkout of 86562bd. It starts `signoff run
+signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
+place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
+`signoff run --early` on the placed database, and runs the four-state reset check in Icarus
+(`scripts/reset_xcheck.sh`).
 
-Other targets: `make synth`, `make floorplan`, `make pdn`, `make place` (each stage saves its database in
-`build/flow`, and reruns only when the content of its inputs changes), and `make picture`.
+`make signoff` builds everything to GDS and the hand-off views, then runs `scripts/signoff.sh`: the full
+`signoff run signoff/agartala_tmr.toml`, the scan shift simulation through every chain, the clock tree
+measurement at SS, TT and FF in every mode, the SLVT share, the idle power check (about an hour of gate-level
+simulation) and the four-state reset check. It fails where any of them fails, and only SIGNOFF PASS from the
+command counts as signed off.
+
+Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, `eco`, `final`, `gds` and
+`views`. Each stage saves its database in `build/flow` and reruns only when the content of its inputs changes.
 
 ## Layout of the repository
 
@@ -59,22 +80,26 @@ Other targets: `make synth`, `make floorplan`, `make pdn`, `make place` (each st
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/`, `models/` | RTL, one module per file, and the behavioural models of the two macros |
 | `model/` | reference model and the generator of the test cases |
-| `tb/`, `tests/cases/` | top-level testbench, reset check bench, generated cases |
+| `tb/`, `tests/cases/` | top-level testbench, reset check and scan shift benches, generated cases |
 | `constraints/` | SDC of the modes `func`, `shift` and `capture` |
-| `flow/`, `scripts/` | synthesis, floorplan, power grid and placement scripts, bump placement, checks |
+| `flow/` | one script per stage from synthesis to GDS and views, settings, bump placement |
+| `scripts/` | CI, sign-off driver and the project's own checks |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `runs/` | run table and the records of the runs that decided something |
 
 ## Open items
 
-- Clock tree, routing on M1 to M7, ECO stage, fill, GDS and the hand-off views.
-- The full `signoff` run, with gate-level simulation, equivalence, crossings, timing in every mode at SS and FF,
-  power, static drop at the bumps, DRC and LVS.
-- Own scripts still to write: scan shift simulation through every chain, clock skew, insertion delay and clock
-  slew, idle power against full load, and the SLVT share on the final netlist.
+- A routed database: detailed routing, the ECO stage, fill and GDS have not run to completion yet, so the full
+  `signoff` run, the hand-off views and `signoff/pending` are still to come.
+- Setup at SS: -45 ps after the clock tree with placement parasitics. The worst paths end at the band memories'
+  address inputs and at the SAD array's sum registers.
+- Hold repair (both corners) runs in the global route stage; about 3,800 hold buffers, mostly on scan paths, were
+  needed in a trial.
+- The macro lead came out at 25 to 51 ps at SS against the planned 40 ps.
+- A scratch detailed route of the placed database without a clock tree stopped on unreachable pins next to seven
+  of the macros (DRT-0255, maze route cannot find a path). Each fakeram7_64x256 has 518 signal pins on one edge at
+  every M4 track, and the macros' M1 to M4 are blocked. Whether the real flow meets it is not known yet.
 - The cell count is about 74,000 against the plan's 50,000. The filters of the shared interpolation path and the
   registered read data of the band and template memories are most of it.
 - Mutant survivors (run at 89ea1a8), each needing a better test: the reset synchronizer's input stuck low, one
-  carry bit of an across-line filter, a plan-age clear in the list search, and the writer's ready reset value. The
-  fifth, the reset term of `res_valid`, is caught since the bench holds `res_valid` low for the whole reset
-  window (a scratch run of that mutant failed the `resets` run).
+  carry bit of an across-line filter, a plan-age clear in the list search, and the writer's ready reset value.
