@@ -21,51 +21,54 @@ proc read_extraction {name} {
 read_extraction eco_before
 report_stage eco_before_repair
 
-# Note each cell's master and place, to find the nets that repair touches
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Repair with the routed parasitics, moving only new and resized cells
-global_route -start_incremental
-repair_timing -setup -max_utilization 75
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5 -max_utilization 75
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair only when the settings ask for it; otherwise the routed database goes on as it is
+if {$::env(ECO_REPAIR)} {
+  # Note each cell's master and place, to find the nets that repair touches
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Drop the wires of every net on a new, resized or moved cell, then route them again
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
+  # Repair with the routed parasitics, moving only new and resized cells
+  global_route -start_incremental
+  repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5 -max_utilization 75
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-puts "ECO: wires of $touched nets rerouted"
-global_route -end_incremental
-global_connect
-if {[llength [$block getInsts]] != [dict size $before] || $touched} {
-  detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(MAX_SIGNAL_LAYER) \
-    -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
-    -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $build/eco_violations.rpt -verbose 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Drop the wires of every net on a new, resized or moved cell, then route them again
+  set touched 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr touched
+      }
+    }
+  }
+  puts "ECO: wires of $touched nets rerouted"
+  global_route -end_incremental
+  global_connect
+  if {[llength [$block getInsts]] != [dict size $before] || $touched} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(MAX_SIGNAL_LAYER) \
+      -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
+      -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $build/eco_violations.rpt -verbose 1
+  }
 }
 
 read_extraction eco

@@ -102,5 +102,7 @@ export GRT_ITERATIONS = 30
 export DRT_END_ITERATION = 64
 
 # Routed database
+# Set to 1 to repair timing on the routed database and reroute the touched nets
+export ECO_REPAIR = 0
 export ECO_HOLD_MARGIN_PS = 5
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L

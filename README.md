@@ -27,7 +27,7 @@ reached a routed database, so no `signoff` figure for timing, power, drop, DRC o
 | Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, 89ea1a8 |
 | Latency from the last template sample | 260 cycles | 250 | bench `latency`, 89ea1a8 |
 | SLVT share of cells | 35% | 14.7% placed | `scripts/slvt_share.tcl` on place-3's database |
-| Idle standard-cell power against full load | 15% | 9.9% placed, ideal clocks | `scripts/idle_power.sh` on place.v |
+| Idle standard-cell power against full load | 15% | 7.6% after the clock tree (2.48 of 32.59 mW, placement parasitics) | `scripts/idle_power.sh` on cts-1's netlist |
 | Clock insertion delay at SS, skew at every corner (specification) | 550 ps, 120 ps | 471 ps, 69 ps at SS, 53 ps at FF | `scripts/clock_tree.sh` on cts-1 |
 | Starting utilization | 52% | 51.7% at the floorplan, 52.8% placed | place-3 |
 | Outline | 1.5:1 rectangle | 282 x 188 um | place-3 |
