@@ -8,6 +8,12 @@ read_constraints func
 free_scan_enable
 set_parasitics
 
+# Repair hold on placement parasitics first. Hold buffers are short local insertions, and on global route
+# parasitics the repair of the same 3,854 endpoints had not ended after 48 minutes.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -max_utilization 75
+detailed_placement
+
 # Leave room on the lower layers, where pin access and the M2 rails' vias crowd the tracks
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -29,7 +35,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/g
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_timing.rpt

@@ -68,3 +68,13 @@ the run stopped before global or detailed routing.
      -
      -
      - cts-1.rst
+   * - grt-1
+     - 89ea1a8
+     - global route and setup repair, stopped in hold repair
+     - -24.5
+     - -3,445
+     - -83.1 (FF, before hold repair)
+     - 0
+     -
+     -
+     - grt-1.rst
