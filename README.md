@@ -16,14 +16,16 @@ memories at the south-west and the other pins on the west edge.
 
 The design is **not signed off**. The flow is written to GDS (clock tree, global and detailed routing, an ECO
 stage on the routed database, fill, GDS stream-out and hand-off views), and `make signoff` runs the `signoff`
-command with the project's own checks. The figures below come from runs up to global routing; no run has yet
-reached a routed database, so no `signoff` figure for timing, power, drop, DRC or LVS exists, and
+command with the project's own checks. The figures below come from runs up to global routing (the run table is
+in `runs/runs.rst`); no run has yet reached a routed database, so no `signoff` figure for timing, power, drop, DRC or LVS exists, and
 `signoff/pending` is not written yet. The RTL is frozen at 89ea1a8 (see below).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock period at SS, 5% OCV, 25 ps uncertainty | 842 ps | after the clock tree: -45.0 ps worst slack, -10.3 ns total (placement parasitics) | cts-1, flow at 5053556 |
-| Hold at FF | 0 ps | not yet repaired | open |
+| Same, on global-route parasitics | 842 ps | -24.5 ps worst slack, -3.4 ns total, after setup repair | grt-1, flow at cb334f7 |
+| Global route overflow | 0 | 0 on M2 to M7 | grt-1 |
+| Hold at FF | 0 ps | -83.1 ps before hold repair; repair on route parasitics did not end in 48 minutes | grt-1 |
 | Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, 89ea1a8 |
 | Latency from the last template sample | 260 cycles | 250 | bench `latency`, 89ea1a8 |
 | SLVT share of cells | 35% | 14.7% placed | `scripts/slvt_share.tcl` on place-3's database |
@@ -93,8 +95,10 @@ Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, 
   `signoff` run, the hand-off views and `signoff/pending` are still to come.
 - Setup at SS: -45 ps after the clock tree with placement parasitics. The worst paths end at the band memories'
   address inputs and at the SAD array's sum registers.
-- Hold repair (both corners) runs in the global route stage; about 3,800 hold buffers, mostly on scan paths, were
-  needed in a trial.
+- Hold repair (both corners) now runs on placement parasitics at the start of the global route stage, after it
+  did not end on route parasitics in grt-1. About 3,800 hold buffers, mostly on scan paths, were needed in a trial.
+- The ECO stage is written but set to pass the routed database through (`ECO_REPAIR = 0`) until a routed database
+  exists to judge it on.
 - The macro lead came out at 25 to 51 ps at SS against the planned 40 ps.
 - A scratch detailed route of the placed database without a clock tree stopped on unreachable pins next to seven
   of the macros (DRT-0255, maze route cannot find a path). Each fakeram7_64x256 has 518 signal pins on one edge at
