@@ -78,3 +78,13 @@ the run stopped before global or detailed routing.
      -
      -
      - grt-1.rst
+   * - grt-2
+     - 89ea1a8
+     - global route, hold and setup repair
+     - -69.3
+     - -6,595
+     - -11.5 (FF)
+     - 0
+     -
+     -
+     - grt-2.rst

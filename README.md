@@ -23,9 +23,9 @@ in `runs/runs.rst`); no run has yet reached a routed database, so no `signoff` f
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock period at SS, 5% OCV, 25 ps uncertainty | 842 ps | after the clock tree: -45.0 ps worst slack, -10.3 ns total (placement parasitics) | cts-1, flow at 5053556 |
-| Same, on global-route parasitics | 842 ps | -24.5 ps worst slack, -3.4 ns total, after setup repair | grt-1, flow at cb334f7 |
-| Global route overflow | 0 | 0 on M2 to M7 | grt-1 |
-| Hold at FF | 0 ps | -83.1 ps before hold repair; repair on route parasitics did not end in 48 minutes | grt-1 |
+| Same, on global-route parasitics | 842 ps | -69.3 ps worst slack, -6.6 ns total | grt-2, flow at e2b3e2b |
+| Global route overflow | 0 | 0 on M2 to M7 | grt-2 |
+| Hold at FF | 0 ps | -11.5 ps worst, -0.3 ns total, on route parasitics after 2,326 hold buffers | grt-2 |
 | Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, 89ea1a8 |
 | Latency from the last template sample | 260 cycles | 250 | bench `latency`, 89ea1a8 |
 | SLVT share of cells | 35% | 14.7% placed | `scripts/slvt_share.tcl` on place-3's database |
@@ -59,7 +59,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 31 minutes on this 15-core machine from a clean checkout of 86562bd. It starts `signoff run
+It took 32 minutes on this 15-core machine from a clean checkout of ed5a3ad, with an empty home folder, and
+ended in CI PASS. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
@@ -93,10 +94,10 @@ Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, 
 
 - A routed database: detailed routing, the ECO stage, fill and GDS have not run to completion yet, so the full
   `signoff` run, the hand-off views and `signoff/pending` are still to come.
-- Setup at SS: -45 ps after the clock tree with placement parasitics. The worst paths end at the band memories'
-  address inputs and at the SAD array's sum registers.
-- Hold repair (both corners) now runs on placement parasitics at the start of the global route stage, after it
-  did not end on route parasitics in grt-1. About 3,800 hold buffers, mostly on scan paths, were needed in a trial.
+- Hold repair (both corners) runs on placement parasitics at the start of the global route stage, after it did
+  not end on route parasitics in grt-1. It inserted 2,326 hold buffers, mostly on scan paths, in grt-2.
+- Setup at SS is -69.3 ps at the end of grt-2, 48 ps worse than right after setup repair, because of the
+  incremental reroute. The worst paths end at the SAD array's sum registers.
 - The ECO stage is written but set to pass the routed database through (`ECO_REPAIR = 0`) until a routed database
   exists to judge it on.
 - The macro lead came out at 25 to 51 ps at SS against the planned 40 ps.
