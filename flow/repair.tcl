@@ -47,7 +47,7 @@ proc report_stage {stage} {
   tee -append -file $summary {report_worst_slack -min -digits 1}
   tee -append -file $summary {report_tns -min -digits 0}
   tee -append -file $summary [list puts "slew violations [sta::max_slew_violation_count],\
-    capacitance violations [sta::max_capacitance_violation_count], fanout violations [sta::max_fanout_violation_count]"]
+    capacitance violations [sta::max_capacitance_violation_count]"]
   report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::build/${stage}_setup.rpt
   report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $::build/${stage}_hold.rpt
 }
