@@ -27,8 +27,11 @@ foreach inst [$block getInsts] {
   if {$x % $grid || $y % $grid} {
     error "macro $name is off the manufacturing grid"
   }
-  if {([$box yMin] - $m4_first) % $m4_pitch} {
-    error "macro $name has its pins off the M4 tracks"
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {([[$iterm getBBox] yCenter] - $m4_first) % $m4_pitch} {
+      error "macro $name has its pins off the M4 tracks"
+    }
   }
   foreach other $macros {
     set other_box [$other getBBox]

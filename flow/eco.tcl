@@ -65,8 +65,8 @@ if {$::env(ECO_REPAIR)} {
   global_route -end_incremental
   global_connect
   if {[llength [$block getInsts]] != [dict size $before] || $touched} {
-    detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(MAX_SIGNAL_LAYER) \
-      -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
+    set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
+    detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
       -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $build/eco_violations.rpt -verbose 1
   }
 }

@@ -128,10 +128,27 @@ proc snap {value origin pitch low high} {
   return $snapped
 }
 
+# Height of the centre of a master's first M4 signal pin above its origin
+proc pin_centre {master} {
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          return [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  error "[$master getName] has no signal pin on M4"
+}
+
+# The memories' pins sit 12 nm off a multiple of the track pitch, so the snap puts their centres, not the
+# macro's corner, on the M4 tracks. Off-track pins left the lowest read data pins without an access point.
 proc place_memory {inst x y orient} {
   set master [$inst getMaster]
   set core [$::block getCoreArea]
-  set pin_origin [expr {$::m4_y - $::m4_pitch}]
+  set pin_origin [expr {$::m4_y - [pin_centre $master]}]
   set x_dbu [snap [expr {round($x * $::dbu)}] $::row_x $::site_width [$core xMin] [expr {[$core xMax] - [$master getWidth]}]]
   set y_dbu [snap [expr {round($y * $::dbu)}] $pin_origin $::m4_pitch [$core yMin] [expr {[$core yMax] - [$master getHeight]}]]
   place_macro -macro_name [$inst getName] -location [list [microns $x_dbu] [microns $y_dbu]] -orientation $orient -exact

@@ -88,3 +88,13 @@ the run stopped before global or detailed routing.
      -
      -
      - grt-2.rst
+   * - drt-1
+     - 89ea1a8
+     - detailed route, stopped in pin access
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - drt-1.rst

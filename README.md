@@ -101,9 +101,13 @@ Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, 
 - The ECO stage is written but set to pass the routed database through (`ECO_REPAIR = 0`) until a routed database
   exists to judge it on.
 - The macro lead came out at 25 to 51 ps at SS against the planned 40 ps.
-- A scratch detailed route of the placed database without a clock tree stopped on unreachable pins next to seven
-  of the macros (DRT-0255, maze route cannot find a path). Each fakeram7_64x256 has 518 signal pins on one edge at
-  every M4 track, and the macros' M1 to M4 are blocked. Whether the real flow meets it is not known yet.
+- Detailed routing of grt-2 stopped in pin access (drt-1): the floorplan had put every memory's pins 12 nm off
+  the M4 tracks, and the lowest read data pin of each memory had no access point. The floorplan now puts the pin
+  centres on the tracks, and the layout check fails on an off-track macro pin. The flow must be run again from
+  the floorplan; the figures above are from the old floorplan.
+- Each fakeram7_64x256 has 518 signal pins on one edge at every M4 track and blocks M1 to M4. A scratch detailed
+  route of the old placement without a clock tree stopped on DRT-0255 (maze route cannot find a path) next to
+  seven of the memories, which may share the same cause.
 - The cell count is about 74,000 against the plan's 50,000. The filters of the shared interpolation path and the
   registered read data of the band and template memories are most of it.
 - Mutant survivors (run at 89ea1a8), each needing a better test: the reset synchronizer's input stuck low, one
