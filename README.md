@@ -104,7 +104,8 @@ Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, 
 - Detailed routing of grt-2 stopped in pin access (drt-1): the floorplan had put every memory's pins 12 nm off
   the M4 tracks, and the lowest read data pin of each memory had no access point. The floorplan now puts the pin
   centres on the tracks, and the layout check fails on an off-track macro pin. The flow must be run again from
-  the floorplan; the figures above are from the old floorplan.
+  the floorplan; the figures above are from the old floorplan. The CI run of b89167f placed the new floorplan
+  at -11.3 ps worst setup slack, -320 ps total, with ideal clocks, and passed.
 - Each fakeram7_64x256 has 518 signal pins on one edge at every M4 track and blocks M1 to M4. A scratch detailed
   route of the old placement without a clock tree stopped on DRT-0255 (maze route cannot find a path) next to
   seven of the memories, which may share the same cause.
