@@ -6,9 +6,11 @@ out=build/signoff_scripts
 mkdir -p "$out"
 failed=()
 
-# Start the sign-off command on the final layout
+# Start the sign-off command on the final layout; SIGNOFF_RECORD=1 renews runs/signoff.csv from this run
 echo "signoff: full run in the background (log $out/signoff.log)"
-signoff run signoff/agartala_tmr.toml -j 8 > "$out/signoff.log" 2>&1 &
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
+signoff run signoff/agartala_tmr.toml -j 8 "${record[@]}" > "$out/signoff.log" 2>&1 &
 signoff_pid=$!
 
 # Start the idle power check, which simulates the netlist for about an hour
