@@ -98,3 +98,33 @@ the run stopped before global or detailed routing.
      -
      -
      - drt-1.rst
+   * - grt-3
+     - 89ea1a8
+     - new floorplan, placement to global route
+     - -76.7
+     - -13,416
+     - -9.6 (FF)
+     - 0
+     -
+     -
+     - grt-3.rst
+   * - trial-1
+     - 89ea1a8
+     - sign-off logic and gate-level checks on earlier netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - trial-1.rst
+   * - drt-2
+     - 89ea1a8
+     - detailed route of grt-3
+     -
+     -
+     -
+     - 0
+     - 635 after 8 iterations (running)
+     -
+     - drt-2.rst

@@ -93,9 +93,11 @@ for line in text[header.end():].splitlines():
 if not ports:
     sys.exit("no ports in " + top)
 
-# Write the renamed netlist and the adapter
+# Write the renamed netlist without taps and fill, so that filling the layout does not rebuild the simulation,
+# and the adapter
+body = re.sub(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\);\n", "", text[header.end():], flags=re.M)
 open(netlist_copy, "w").write(text[:header.start()] + re.sub(re.escape(top), top + "_netlist", header.group(0), 1)
-                              + text[header.end():])
+                              + body)
 lines = ["module %s (%s);" % (top, ", ".join(ports))]
 for base, (direction, width, bits) in ports.items():
     vector = width if isinstance(width, str) else "[%d:0] " % (width - 1)

@@ -14,34 +14,32 @@ memories at the south-west and the other pins on the west edge.
 
 ## Status
 
-The design is **not signed off**. The flow is written to GDS (clock tree, global and detailed routing, an ECO
-stage on the routed database, fill, GDS stream-out and hand-off views), and `make signoff` runs the `signoff`
-command with the project's own checks. The figures below come from runs up to global routing (the run table is
-in `runs/runs.rst`); no run has yet reached a routed database, so no `signoff` figure for timing, power, drop, DRC or LVS exists, and
-`signoff/pending` is not written yet. The RTL is frozen at 89ea1a8 (see below).
+The design is **not signed off**. The flow runs from synthesis to GDS and hand-off views, and `make signoff`
+runs the `signoff` command with the project's own checks. The figures below come from grt-3 and drt-2, runs of
+the flow at 0b30b7e listed in `runs/runs.rst` (later commits changed only the sign-off configuration and
+scripts). Detailed routing (drt-2) of this flow converged from 38,919 violations after
+its first pass to 635 after its eighth; the full `signoff` run on its routed database, and `signoff/pending`, are
+still to come.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period at SS, 5% OCV, 25 ps uncertainty | 842 ps | after the clock tree: -45.0 ps worst slack, -10.3 ns total (placement parasitics) | cts-1, flow at 5053556 |
-| Same, on global-route parasitics | 842 ps | -69.3 ps worst slack, -6.6 ns total | grt-2, flow at e2b3e2b |
-| Global route overflow | 0 | 0 on M2 to M7 | grt-2 |
-| Hold at FF | 0 ps | -11.5 ps worst, -0.3 ns total, on route parasitics after 2,326 hold buffers | grt-2 |
+| Clock period at SS, 5% OCV, 25 ps uncertainty | 842 ps | after the clock tree: -37.3 ps worst slack, -12.1 ns total (placement parasitics) | grt-3 (cts stage) |
+| Same, on global-route parasitics | 842 ps | -76.7 ps worst slack, -13.4 ns total | grt-3 |
+| Global route overflow | 0 | 0 on M2 to M7 | grt-3 |
+| Hold at FF | 0 ps | -9.6 ps worst, -26 ps total, on global-route parasitics | grt-3 |
+| Detailed route violations | 0 | 635 after the eighth iteration, still running | drt-2 |
 | Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, 89ea1a8 |
 | Latency from the last template sample | 260 cycles | 250 | bench `latency`, 89ea1a8 |
-| SLVT share of cells | 35% | 14.7% placed | `scripts/slvt_share.tcl` on place-3's database |
-| Idle standard-cell power against full load | 15% | 7.6% after the clock tree (2.48 of 32.59 mW, placement parasitics) | `scripts/idle_power.sh` on cts-1's netlist |
-| Clock insertion delay at SS, skew at every corner (specification) | 550 ps, 120 ps | 471 ps, 69 ps at SS, 53 ps at FF | `scripts/clock_tree.sh` on cts-1 |
-| Starting utilization | 52% | 51.7% at the floorplan, 52.8% placed | place-3 |
-| Outline | 1.5:1 rectangle | 282 x 188 um | place-3 |
-| Cells (planned size in the locked limits: 100,000) | 150,000 synthesized | 73,853 synthesized, 76,251 placed | place-3 |
+| SLVT share of cells | 35% | 14.6% placed | place stage of grt-3 |
+| Idle standard-cell power against full load | 15% | 8.2% (2.73 of 33.45 mW at SS, placement parasitics) | `scripts/idle_power.sh` on grt-3's netlist |
+| Clock insertion delay at SS, skew at every corner (specification) | 550 ps, 120 ps | 471 ps, 69 ps at SS, 53 ps at FF on the old floorplan | `scripts/clock_tree.sh` on cts-1 |
+| Scan shift through all 16 chains | every bit | passed | `scripts/scan_shift.sh` on grt-3's netlist |
+| Starting utilization | 52% | 52.2% at the floorplan | grt-3 |
+| Outline | 1.5:1 rectangle | 282 x 188 um | grt-3 |
+| Cells (planned size in the locked limits: 100,000) | 150,000 synthesized | 73,853 synthesized | place-3 |
 | RTL line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage,mutants`, 89ea1a8 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 85% | same run |
-| Static IR drop at 1.25 times peak, scan shift, four-state reset | see the specification | drop not run; scan shift and reset see below | open |
-
-The scan shift simulation (`scripts/scan_shift.sh`) found that placement left the scan outputs' tie buffers
-driving the ports in the written netlist. Placement now removes them, and the check passed all 16 chains on a
-netlist with the buffers taken out; it has not yet been run on a netlist of the corrected flow. The four-state
-reset check passes in CI.
+| Static IR drop at 1.25 times peak | see the specification | not run | open |
 
 ## RTL freeze
 
@@ -92,23 +90,21 @@ Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, 
 
 ## Open items
 
-- A routed database: detailed routing, the ECO stage, fill and GDS have not run to completion yet, so the full
-  `signoff` run, the hand-off views and `signoff/pending` are still to come.
-- Hold repair (both corners) runs on placement parasitics at the start of the global route stage, after it did
-  not end on route parasitics in grt-1. It inserted 2,326 hold buffers, mostly on scan paths, in grt-2.
-- Setup at SS is -69.3 ps at the end of grt-2, 48 ps worse than right after setup repair, because of the
-  incremental reroute. The worst paths end at the SAD array's sum registers.
-- The ECO stage is written but set to pass the routed database through (`ECO_REPAIR = 0`) until a routed database
-  exists to judge it on.
-- The macro lead came out at 25 to 51 ps at SS against the planned 40 ps.
-- Detailed routing of grt-2 stopped in pin access (drt-1): the floorplan had put every memory's pins 12 nm off
-  the M4 tracks, and the lowest read data pin of each memory had no access point. The floorplan now puts the pin
-  centres on the tracks, and the layout check fails on an off-track macro pin. The flow must be run again from
-  the floorplan; the figures above are from the old floorplan. The CI run of b89167f placed the new floorplan
-  at -11.3 ps worst setup slack, -320 ps total, with ideal clocks, and passed.
-- Each fakeram7_64x256 has 518 signal pins on one edge at every M4 track and blocks M1 to M4. A scratch detailed
-  route of the old placement without a clock tree stopped on DRT-0255 (maze route cannot find a path) next to
-  seven of the memories, which may share the same cause.
+- The routed database: detailed routing (drt-2) had not ended when these figures were taken, so the ECO stage,
+  fill, GDS, hand-off views, the full `signoff` run and `signoff/pending` are still to come. Detailed routing
+  takes about 30 GB of memory and 33 to 43 minutes a pass over the whole die at 8 threads.
+- Two sign-off checks failed in a trial on this flow's netlist (`runs/trial-1.rst`): gatesim, because synthesis
+  splits every bus port into one-bit ports that the bench cannot bind, and rtl, because the generic memory passes
+  of Yosys repack two arrays of the SAD array before mapping, so that 1,072 flops carry the names of other bits.
+  A synthesis that keeps the bus ports and maps the arrays first passed both checks in the same trial; its layout
+  has not been routed.
+- Setup at SS is -76.7 ps after global route (grt-3). The worst paths run from the along filters' phase register
+  to the SAD array's `high_sum` registers. The ECO stage is written but set to pass the routed database through
+  (`ECO_REPAIR = 0`), since its own detailed route would need another routing run.
+- Hold repair on placement parasitics stopped with RSZ-0064 in grt-3 (-37.6 ps on placement parasitics), and
+  hold came out at -9.6 ps at FF on route parasitics.
+- The clock tree figures (insertion, skew, macro lead) are from the old floorplan (cts-1); `make signoff`
+  measures them again on the final database.
 - The cell count is about 74,000 against the plan's 50,000. The filters of the shared interpolation path and the
   registered read data of the band and template memories are most of it.
 - Mutant survivors (run at 89ea1a8), each needing a better test: the reset synchronizer's input stuck low, one
