@@ -28,8 +28,20 @@ set flops [lsort -integer -index 2 $flops]
 set chains $::env(SCAN_CHAINS)
 set length [expr {([llength $flops] + $chains - 1) / $chains}]
 
-proc port_net {name} {
-  set bterm [$::block findBTerm $name]
+# A port bit, whether the netlist declares a bus or one escaped name a bit
+proc port_bterm {name index} {
+  set bterm [$::block findBTerm "$name\[$index\]"]
+  if {$bterm eq "NULL"} {
+    set bterm [$::block findBTerm [format {%s\[%d\]} $name $index]]
+  }
+  if {$bterm eq "NULL"} {
+    error "no port $name\[$index\]"
+  }
+  return $bterm
+}
+
+proc port_net {bterm} {
+  set name [$bterm getName]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block $name]
@@ -39,7 +51,6 @@ proc port_net {name} {
 }
 
 # Stitch each band east along its upper half and back west along its lower half, so both ends sit by the west pins.
-# Note that odb keeps the escapes of bus names.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
@@ -47,7 +58,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set by_y [lsort -integer -index 2 $band]
   set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
   set upper [lsort -integer -index 1 [lrange $by_y $half end]]
-  set net [port_net [format {scan_in\[%d\]} $chain]]
+  set net [port_net [port_bterm scan_in $chain]]
   foreach flop [concat $upper $lower] {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net
@@ -59,7 +70,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Buffer the chain's end onto its output port, which the RTL tied low
-  set bterm [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set bterm [port_bterm scan_out $chain]
   set tie_net [$bterm getNet]
   $bterm disconnect
 

@@ -56,7 +56,6 @@ opt_clean -purge
 setundef -zero
 hilomap -singleton -hicell {*}$::env(SYNTH_TIE_HIGH) -locell {*}$::env(SYNTH_TIE_LOW)
 insbuf -buf {*}$::env(SYNTH_BUFFER)
-splitnets -ports
 opt_clean -purge
 
 # Check the mapping

@@ -193,7 +193,11 @@ proc next_stage {net} {
 }
 
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set net [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [format {scan_in\[%d\]} $chain]]
+  }
+  set net [$bterm getNet]
   set length 0
   while {1} {
     set found [next_stage $net]
@@ -203,7 +207,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     lassign [lindex $found 0] kind target
     if {$kind eq "port"} {
-      if {$target ne [format {scan_out\[%d\]} $chain]} {
+      if {$target ni [list "scan_out\[$chain\]" [format {scan_out\[%d\]} $chain]]} {
         lappend problems "chain $chain ends at $target"
       }
       break

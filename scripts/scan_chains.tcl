@@ -29,7 +29,11 @@ set index -1
 foreach statement $statements {
   incr index
   set statement [string trim $statement]
-  if {[regexp {^input\s+(\S.*)$} $statement -> name]} {
+  if {[regexp {^input\s+\[(\d+):(\d+)\]\s*(\S+)$} $statement -> high low name]} {
+    for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+      lappend drivers($name\[$bit\]) [list port $name\[$bit\]]
+    }
+  } elseif {[regexp {^input\s+(\S.*)$} $statement -> name]} {
     set name [net_name $name]
     lappend drivers($name) [list port $name]
   } elseif {[regexp {^assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|\S+)$} $statement -> left right]} {

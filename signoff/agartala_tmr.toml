@@ -44,12 +44,6 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous to clk and enters a two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "scan_mode bypasses the synchronizer and the tester holds rst_n high while it shifts and captures"
-
 # Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
