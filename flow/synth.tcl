@@ -20,6 +20,12 @@ foreach macro $::env(MACRO_NAMES) {
 read_slang {*}$slang_args {*}[dict get $design files]
 hierarchy -check -top $top
 
+# Map the unpacked arrays to flops before generic synthesis. Its memory passes would otherwise repack
+# them, and a flop would then carry the name of another bit of its register.
+yosys proc
+memory_collect
+memory_map
+
 # Generic synthesis, flattened
 synth -top $top -flatten -noabc
 opt -purge

@@ -64,3 +64,8 @@ sources.VSS = [["M9", 50.000, 44.000], ["M9", 50.000, 47.000], ["M9", 50.000, 50
 patch = "tests/faults/result_valid_no_reset.patch"
 command = "scripts/reset_xcheck.sh"
 says = "RESET CHECK FAIL"
+
+# Registers that synthesis replaced with constants
+[[retimed]]
+registers = ["u_sequencer.high_x[0][1]", "u_sequencer.high_x[0][0]", "u_sequencer.high_x[1][1]", "u_sequencer.high_x[1][0]", "u_sequencer.high_y[0][1]", "u_sequencer.high_y[0][0]", "u_sequencer.high_y[1][1]", "u_sequencer.high_y[1][0]"]
+reason = "the RTL loads high_x and high_y only with 31 or 32767 minus a multiple of 4, so their two low bits are 1 after the first load and have no reset; synthesis replaces them with constants"
