@@ -26,8 +26,10 @@ Diagnosis:
   (``u_sad.across_carry[0][100]_reg`` holds RTL bit 107). The registers downstream of them failed too. The netlist
   itself had passed the bench's workload run at gate level, and equiv against the synthesized netlist.
 
-Changes: synthesis keeps the bus ports and maps the unpacked arrays to flops before generic synthesis; the scan
-scripts and the scan shift bench read bus ports; the reset crossing entry covers only the functional mode.
+Changes tried: a synthesis that keeps the bus ports and maps the unpacked arrays to flops before generic
+synthesis, with scan scripts and a scan shift bench that read bus ports; and a reset crossing entry for the
+functional mode only. The crossing entry went into the configuration at once. The synthesis change needs the
+layout run again from synthesis, and the routed run drt-2 still uses the earlier synthesis.
 
 New synthesized netlist, and its floorplan database as the final netlist, ``--only rtl,gatesim``:
 
