@@ -128,3 +128,13 @@ the run stopped before global or detailed routing.
      - 635 after 8 iterations (running)
      -
      - drt-2.rst
+   * - grt-4
+     - 89ea1a8
+     - bus-port synthesis, synthesis to global route
+     - -70.4
+     - -29,305
+     - -43.0 (FF)
+     - 0
+     -
+     -
+     - grt-4.rst

@@ -15,11 +15,14 @@ memories at the south-west and the other pins on the west edge.
 ## Status
 
 The design is **not signed off**. The flow runs from synthesis to GDS and hand-off views, and `make signoff`
-runs the `signoff` command with the project's own checks. The figures below come from grt-3 and drt-2, runs of
-the flow at 0b30b7e listed in `runs/runs.rst` (later commits changed only the sign-off configuration and
-scripts). Detailed routing (drt-2) of this flow converged from 38,919 violations after
-its first pass to 635 after its eighth; the full `signoff` run on its routed database, and `signoff/pending`, are
-still to come.
+runs the `signoff` command with the project's own checks, but no run has yet reached a routed database, so no
+`signoff` figure for timing, power, drop, DRC or LVS exists and `signoff/pending` is not written.
+
+The figures below come from grt-3 and drt-2, runs of the flow at 0b30b7e listed in `runs/runs.rst`. Detailed
+routing (drt-2) converged from 38,919 violations after its first pass to 635 after its eighth, and had not ended
+when these figures were taken. Since then the synthesis keeps the bus ports and maps the unpacked arrays to flops
+first (see Open items): the flow at this commit has been run to global route (grt-4: -70.4 ps worst setup slack,
+0 overflow, hold -43.0 ps at FF), and not further.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,16 +30,17 @@ still to come.
 | Same, on global-route parasitics | 842 ps | -76.7 ps worst slack, -13.4 ns total | grt-3 |
 | Global route overflow | 0 | 0 on M2 to M7 | grt-3 |
 | Hold at FF | 0 ps | -9.6 ps worst, -26 ps total, on global-route parasitics | grt-3 |
+| Same, this commit's synthesis | 842 ps | -70.4 ps worst slack, -29.3 ns total; hold -43.0 ps at FF | grt-4 |
 | Detailed route violations | 0 | 635 after the eighth iteration, still running | drt-2 |
 | Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, 89ea1a8 |
 | Latency from the last template sample | 260 cycles | 250 | bench `latency`, 89ea1a8 |
 | SLVT share of cells | 35% | 14.6% placed | place stage of grt-3 |
 | Idle standard-cell power against full load | 15% | 8.2% (2.73 of 33.45 mW at SS, placement parasitics) | `scripts/idle_power.sh` on grt-3's netlist |
 | Clock insertion delay at SS, skew at every corner (specification) | 550 ps, 120 ps | 471 ps, 69 ps at SS, 53 ps at FF on the old floorplan | `scripts/clock_tree.sh` on cts-1 |
-| Scan shift through all 16 chains | every bit | passed | `scripts/scan_shift.sh` on grt-3's netlist |
+| Scan shift through all 16 chains | every bit | passed | `scripts/scan_shift.sh` on grt-3's netlist, and on grt-4's after the clock tree |
 | Starting utilization | 52% | 52.2% at the floorplan | grt-3 |
 | Outline | 1.5:1 rectangle | 282 x 188 um | grt-3 |
-| Cells (planned size in the locked limits: 100,000) | 150,000 synthesized | 73,853 synthesized | place-3 |
+| Cells (planned size in the locked limits: 100,000) | 150,000 synthesized | 73,557 synthesized | grt-4 |
 | RTL line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage,mutants`, 89ea1a8 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 85% | same run |
 | Static IR drop at 1.25 times peak | see the specification | not run | open |
@@ -93,11 +97,15 @@ Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, 
 - The routed database: detailed routing (drt-2) had not ended when these figures were taken, so the ECO stage,
   fill, GDS, hand-off views, the full `signoff` run and `signoff/pending` are still to come. Detailed routing
   takes about 30 GB of memory and 33 to 43 minutes a pass over the whole die at 8 threads.
-- Two sign-off checks failed in a trial on this flow's netlist (`runs/trial-1.rst`): gatesim, because synthesis
-  splits every bus port into one-bit ports that the bench cannot bind, and rtl, because the generic memory passes
-  of Yosys repack two arrays of the SAD array before mapping, so that 1,072 flops carry the names of other bits.
-  A synthesis that keeps the bus ports and maps the arrays first passed both checks in the same trial; its layout
-  has not been routed.
+- Two sign-off checks failed in a trial on grt-3's netlist (`runs/trial-1.rst`): gatesim, because synthesis
+  split every bus port into one-bit ports that the bench cannot bind, and rtl, because the generic memory passes
+  of Yosys repacked two arrays of the SAD array before mapping, so that 1,072 flops carried the names of other
+  bits. This commit's synthesis keeps the bus ports and maps the arrays first; its netlist passed both checks in
+  the same trial, with the two constant low bits of `high_x` and `high_y`, which synthesis removes, listed under
+  `[[retimed]]`. Its layout (grt-4) has been taken to global route only, so drt-2's routed database is of the
+  earlier synthesis.
+- grt-4 misses hold by 43.0 ps at FF on route parasitics after the hold repair on placement parasitics met its
+  margin; hold repair after global route, or in the ECO stage, is still to be added.
 - Setup at SS is -76.7 ps after global route (grt-3). The worst paths run from the along filters' phase register
   to the SAD array's `high_sum` registers. The ECO stage is written but set to pass the routed database through
   (`ECO_REPAIR = 0`), since its own detailed route would need another routing run.
