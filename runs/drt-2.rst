@@ -20,8 +20,16 @@ Iteration  Violations  Time (minutes)
 6          867         5
 7          682         5
 8          635         7
+9          493         9
+10         391         13
 =========  ==========  =================
 
 The first three passes rip up and reroute the whole die. After the first, most violations were end-of-line
 keep-outs and shorts on M2 to M4 (M2: 9,003 keep-outs and 3,384 shorts), spread over the die rather than at
 the memories' pin edges.
+
+Iterations 9 and 10 shared the machine with a CI run. The run had not ended when the session stopped, and a
+stop ends every run, so its database was not written; none of the later stages ran on it.
+
+What follows: route the database of this commit's synthesis (grt-4). The first three passes took 110 minutes
+and the second and third gained little, so the rest of the time comes from the incremental passes.

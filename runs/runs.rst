@@ -125,7 +125,7 @@ the run stopped before global or detailed routing.
      -
      -
      - 0
-     - 635 after 8 iterations (running)
+     - 391 after 10 iterations, stopped unfinished
      -
      - drt-2.rst
    * - grt-4

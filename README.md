@@ -19,8 +19,8 @@ runs the `signoff` command with the project's own checks, but no run has yet rea
 `signoff` figure for timing, power, drop, DRC or LVS exists and `signoff/pending` is not written.
 
 The figures below come from grt-3 and drt-2, runs of the flow at 0b30b7e listed in `runs/runs.rst`. Detailed
-routing (drt-2) converged from 38,919 violations after its first pass to 635 after its eighth, and had not ended
-when these figures were taken. Since then the synthesis keeps the bus ports and maps the unpacked arrays to flops
+routing (drt-2) converged from 38,919 violations after its first pass to 391 after its tenth, and had not ended
+when the session stopped, so its database was not written. Since then the synthesis keeps the bus ports and maps the unpacked arrays to flops
 first (see Open items): the flow at this commit has been run to global route (grt-4: -70.4 ps worst setup slack,
 0 overflow, hold -43.0 ps at FF), and not further.
 
@@ -31,7 +31,7 @@ first (see Open items): the flow at this commit has been run to global route (gr
 | Global route overflow | 0 | 0 on M2 to M7 | grt-3 |
 | Hold at FF | 0 ps | -9.6 ps worst, -26 ps total, on global-route parasitics | grt-3 |
 | Same, this commit's synthesis | 842 ps | -70.4 ps worst slack, -29.3 ns total; hold -43.0 ps at FF | grt-4 |
-| Detailed route violations | 0 | 635 after the eighth iteration, still running | drt-2 |
+| Detailed route violations | 0 | 391 after the tenth iteration, unfinished | drt-2 |
 | Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, 89ea1a8 |
 | Latency from the last template sample | 260 cycles | 250 | bench `latency`, 89ea1a8 |
 | SLVT share of cells | 35% | 14.6% placed | place stage of grt-3 |
@@ -94,7 +94,7 @@ Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, 
 
 ## Open items
 
-- The routed database: detailed routing (drt-2) had not ended when these figures were taken, so the ECO stage,
+- The routed database: detailed routing (drt-2) had not ended when the session stopped, so the ECO stage,
   fill, GDS, hand-off views, the full `signoff` run and `signoff/pending` are still to come. Detailed routing
   takes about 30 GB of memory and 33 to 43 minutes a pass over the whole die at 8 threads.
 - Two sign-off checks failed in a trial on grt-3's netlist (`runs/trial-1.rst`): gatesim, because synthesis
