@@ -18,10 +18,34 @@ proc read_extraction {name} {
     read_spef -corner $corner $::build/$name.spef
   }
 }
+# Write the stage's database, then extract and report it. Extraction drops the router's patches (the small
+# metal pieces that meet minimum area and end-of-line rules), so the database is written first.
+proc finish_eco {} {
+  write_db $::build/eco.odb
+  read_extraction eco
+  report_stage eco
+  write_verilog $::build/eco.v
+  set status [read [open /proc/self/status]]
+  regexp {VmHWM:\s+(\d+)} $status -> peak_kb
+  set line [format "eco: %.0f s, peak memory %.2f GB, %d threads, repair %s" \
+    [expr {([clock milliseconds] - $::stage_start) / 1000.0}] [expr {$peak_kb / 1048576.0}] $::env(THREADS) \
+    $::env(ECO_REPAIR)]
+  puts $line
+  set runtimes [open $::build/runtimes.txt a]
+  puts $runtimes $line
+  close $runtimes
+}
+
+# Without repair the routed database goes on as it is
+if {!$::env(ECO_REPAIR)} {
+  finish_eco
+  exit
+}
+
+# Repair reads parasitics extracted from the routed database, which drops its patches; whether the reroute
+# below puts them back on the nets that it does not touch has not been checked on a routed database.
 read_extraction eco_before
 report_stage eco_before_repair
-
-# Repair only when the settings ask for it; otherwise the routed database goes on as it is
 if {$::env(ECO_REPAIR)} {
   # Note each cell's master and place, to find the nets that repair touches
   set before {}
@@ -71,6 +95,4 @@ if {$::env(ECO_REPAIR)} {
   }
 }
 
-read_extraction eco
-report_stage eco
-finish_stage eco
+finish_eco
