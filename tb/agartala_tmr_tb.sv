@@ -111,7 +111,10 @@ module agartala_tmr_tb;
   int    stall_cycles = 0;
   int    ready_low_left = 0;
   bit    result_held = 1'b0;
+  bit    result_hold = 1'b0;
   bit    restart = 1'b0;
+  bit    command_second = 1'b0;
+  int    bands_owed = 0;
   logic [63:0] held_data = '0;
 
   // Reset timing, in rising edges: rst_n falls after edge reset_fall and rises after edge reset_rise
@@ -275,6 +278,10 @@ module agartala_tmr_tb;
         break;
       wait_for_trigger(entry, number - 1);
 
+      // Keep a held result offered until the reset reaches the logic
+      if (entry[63:60] == RESET_WHILE_HELD)
+        result_hold = 1'b1;
+
       // Fall within the cycle: after the edge, or after the falling clock edge while beats wait
       if (entry[63:60] == RESET_WHILE_OFFERED || entry[63:60] == RESET_WHILE_HELD) begin
         offset = period_ns / 2.0 + period_ns / 2.0 * real'(entry[15:8]) / 256.0;
@@ -294,6 +301,7 @@ module agartala_tmr_tb;
       #(offset);
       rst_n = 1'b1;
       reset_rise = cycle;
+      result_hold = 1'b0;
     end
     resets_finished = 1'b1;
   end
@@ -376,6 +384,8 @@ module agartala_tmr_tb;
     edge_waited = 0;
     result_held = 1'b0;
     restart = 1'b1;
+    command_second = 1'b0;
+    bands_owed = 0;
     foreach (mark_cycle[i]) mark_cycle[i] = UNSET;
 
     // Offered beats must be taken within four cycles of the release
@@ -410,6 +420,10 @@ module agartala_tmr_tb;
     if (cycle >= 5 && ($isunknown(res_valid) || $isunknown(cmd_ready) || $isunknown(ref_ready) || $isunknown(rec_ready)))
       fail("unknown valid or ready after reset");
 
+    // No reference line is taken unless a taken block command waits for a band
+    if (!discarding && epoch >= 0 && ref_ready === 1'b1 && bands_owed == 0)
+      fail("ref_ready high while no taken block command waits for a band");
+
     // Results hold until taken
     if (!discarding && epoch >= 0) begin
       if (result_held && (res_valid !== 1'b1 || res_data !== held_data))
@@ -436,6 +450,18 @@ module agartala_tmr_tb;
         reference_index++;
         reference_waited = 0;
       end
+
+      // Count the bands of the searched blocks taken
+      if (command_taken && command_second) begin
+        command_second = 1'b0;
+      end else if (command_taken && cmd_data[63:60] == 4'd1) begin
+        command_second = 1'b1;
+        if ((cmd_data[27] || cmd_data[26]) && (cmd_data[25] || cmd_data[24]))
+          bands_owed += int'(cmd_data[27]) + int'(cmd_data[26]);
+      end
+      if (reference_taken && ref_last)
+        bands_owed--;
+
       if (edge_taken) begin
         if (edge_entries[edge_index][99:68] != 0)
           mark_cycle[int'(edge_entries[edge_index][99:68]) - 1] = cycle;
@@ -498,7 +524,7 @@ module agartala_tmr_tb;
       ready_low_left = $urandom_range(300, 100);
     if (ready_low_left > 0)
       ready_low_left--;
-    res_ready <= ready_percent >= 100 || (ready_low_left == 0 && $urandom_range(99) < ready_percent);
+    res_ready <= !result_hold && (ready_percent >= 100 || (ready_low_left == 0 && $urandom_range(99) < ready_percent));
 
     // Watchdog
     if (command_taken || reference_taken || edge_taken || result_taken || discarding)
