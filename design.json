@@ -54,6 +54,7 @@
       "+test=saturation",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=mixed",
+      "+test=capture",
       "+test=idle"
     ]
   },

@@ -28,6 +28,7 @@ ESTIMATE_SHIFT = 20
 # Run flags in the initial reset entry
 RUN_THROUGHPUT = 1
 RUN_LATENCY = 2
+RUN_CAPTURE = 4
 
 # Array sizes of the testbench
 MAX_COMMANDS = 1024
@@ -569,6 +570,23 @@ def reachable(phase):
     return found
 
 
+def predicted_scene(spec, reference, target):
+    """Bands from reference(y, x), and a template equal to the first used list's prediction at target."""
+    bands = {number: band_lines(reference, spec) for number in (0, 1) if spec.uses[number]}
+    number = 0 if spec.uses[0] else 1
+    above = np.zeros((4, spec.width), dtype=np.int64)
+    left = np.zeros((4, spec.height), dtype=np.int64)
+    block = model.decode_commands([spec.header(), spec.payload()])[0]
+    segments = model.make_segments(block, bands[number], above, left)
+    for segment, (part, s) in zip(segments, block.segments()):
+        first = model.SEGMENT_SAMPLES * s
+        if part == "above":
+            above[:, first:first + 16] = model.predict(segment.picture, 4, 16, *target)[:, :spec.width - first]
+        else:
+            left[:, first:first + 16] = model.predict(segment.picture, 16, 4, *target).T[:, :spec.height - first]
+    return Scene(above, left, bands)
+
+
 def saturated_scene(rng, spec, target):
     """Bands of two-sample runs of 0 and 255, and a template equal to list 0's prediction at target."""
     cells = rng.integers(0, 2, (32, 32)) * 255
@@ -577,17 +595,17 @@ def saturated_scene(rng, spec, target):
     def reference(y, x):
         return cells[((y + offset_y) // 2) % 32, ((x + offset_x) // 2) % 32]
 
-    bands = {number: band_lines(reference, spec) for number in (0, 1) if spec.uses[number]}
-    number = 0 if spec.uses[0] else 1
-    empty = np.zeros((4, spec.width), dtype=np.int64), np.zeros((4, spec.height), dtype=np.int64)
-    block = model.decode_commands([spec.header(), spec.payload()])[0]
-    above, left = empty
-    for segment in model.make_segments(block, bands[number], *empty):
-        if segment.part == "above":
-            above = model.predict(segment.picture, 4, 16, *target)[:, :spec.width]
-        else:
-            left = model.predict(segment.picture, 16, 4, *target).T[:, :spec.height]
-    return Scene(above, left, bands)
+    return predicted_scene(spec, reference, target)
+
+
+def noise_scene(rng, spec, target):
+    """Bands of random samples, and a template equal to the used list's prediction at target."""
+    cells = rng.integers(0, 256, (64, 64))
+
+    def reference(y, x):
+        return cells[(y + 16) % 64, (x + 16) % 64]
+
+    return predicted_scene(spec, reference, target)
 
 
 def saturation():
@@ -702,7 +720,39 @@ def mixed():
     return case
 
 
-RUNS = [workload, latency, sizes, vectors, band_errors, backpressure, points, saturation, resets, mixed]
+def capture():
+    """Scan capture mode, with a reset while a result is held, over bands of random samples at fractional targets."""
+    case = Case("capture", 1101, ready=40, flags=RUN_CAPTURE)
+    rng = case.rng
+    phases = [(0, 2), (2, 0), (1, 2), (2, 1), (3, 2), (2, 3), (0, 2), (2, 0), (1, 2), (2, 1), (3, 2), (2, 3), (0, 1),
+              (3, 0), (0, 3), (1, 0)]
+    for tag, phase in enumerate(phases):
+        setting = (int(rng.integers(0, 4)), 0, 2)
+        width, height = (32, 16, 32)[tag % 3], (32, 32, 16, 32)[tag % 4]
+        uses = ((True, False), (False, True))[tag % 2]
+
+        # Keep a block only if its search ends at the target
+        while True:
+            spec = random_spec(rng, 0x70 + tag, width, height, uses)
+            targets = reachable(phase)
+            target = targets[int(rng.integers(0, len(targets)))]
+            scene = noise_scene(rng, spec, target)
+            result = preview(spec, scene, setting)
+            number = 0 if spec.uses[0] else 1
+            found = result.vectors[number]
+            start = (spec.vectors[number][0] & ~3, spec.vectors[number][1] & ~3)
+            if (found[0] - start[0], found[1] - start[1]) == target:
+                break
+        case.configure(*setting)
+        case.block(spec, scene)
+
+        # Reset while the second block's result waits for res_ready
+        if tag == 1:
+            case.reset(RESET_WHILE_HELD, count=1, length=4, phase=150)
+    return case
+
+
+RUNS = [workload, latency, sizes, vectors, band_errors, backpressure, points, saturation, resets, mixed, capture]
 
 
 def main():

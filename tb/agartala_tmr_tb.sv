@@ -93,6 +93,7 @@ module agartala_tmr_tb;
   int    ready_percent = 100;
   bit    measure_latency = 1'b0;
   bit    measure_throughput = 1'b0;
+  bit    capture = 1'b0;
   int    max_cycles = 200000;
 
   // Bench state
@@ -120,6 +121,7 @@ module agartala_tmr_tb;
   // Reset timing, in rising edges: rst_n falls after edge reset_fall and rises after edge reset_rise
   int    reset_fall = 0;
   int    reset_rise = UNSET;
+  int    reset_delay = 2;
   bit    resets_finished = 1'b0;
   int    command_deadline = UNSET;
   int    edge_deadline = UNSET;
@@ -226,7 +228,13 @@ module agartala_tmr_tb;
     ready_percent = int'(reset_entries[0][59:48]);
     measure_throughput = reset_entries[0][32];
     measure_latency = reset_entries[0][33];
-    $display("agartala_tmr_tb: test %s, period %.3f ns, res_ready %0d%%", test, period_ns, ready_percent);
+    capture = reset_entries[0][34];
+
+    // Scan capture mode bypasses the two synchronizer stages and takes the reset straight from rst_n
+    scan_mode = capture;
+    reset_delay = capture ? 0 : 2;
+    $display("agartala_tmr_tb: test %s, period %.3f ns, res_ready %0d%%, scan_mode %b", test, period_ns, ready_percent,
+             scan_mode);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -409,8 +417,8 @@ module agartala_tmr_tb;
     reference_taken = ref_valid && ref_ready;
     edge_taken = rec_valid && rec_ready;
     result_taken = res_valid && res_ready;
-    in_reset = cycle >= reset_fall + 3 && cycle <= reset_rise + 2;
-    discarding = cycle >= reset_fall + 3 && cycle <= reset_rise;
+    in_reset = cycle >= reset_fall + 1 + reset_delay && cycle <= reset_rise + reset_delay;
+    discarding = cycle >= reset_fall + 1 + reset_delay && cycle <= reset_rise;
 
     // No beat is taken while the logic is in reset
     if (in_reset && (cmd_ready !== 1'b0 || ref_ready !== 1'b0 || rec_ready !== 1'b0))
@@ -515,6 +523,14 @@ module agartala_tmr_tb;
           if (counts_gap(control, results_in_epoch)) edge_waited++;
         end
       end
+    end
+
+    // Withdraw the offered beats in reset, since without the synchronizer the logic leaves reset before the next epoch
+    // offers its first beat
+    if (discarding && capture) begin
+      cmd_valid <= 1'b0;
+      ref_valid <= 1'b0;
+      rec_valid <= 1'b0;
     end
 
     restart = 1'b0;
