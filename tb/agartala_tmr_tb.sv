@@ -262,9 +262,14 @@ module agartala_tmr_tb;
     if (kind == RESET_WHILE_OFFERED)
       while (!(cmd_valid && ref_valid && rec_valid))
         @(negedge clk);
-    if (kind == RESET_WHILE_HELD)
+
+    // Hold res_ready low from here to the reset, so that the next result waits whatever the seed, and is still
+    // offered when the reset reaches the logic
+    if (kind == RESET_WHILE_HELD) begin
+      result_hold = 1'b1;
       while (!(res_valid && !res_ready))
         @(negedge clk);
+    end
   endtask
 
   initial begin : resets
@@ -285,10 +290,6 @@ module agartala_tmr_tb;
       if (entry[63:60] == RESET_END)
         break;
       wait_for_trigger(entry, number - 1);
-
-      // Keep a held result offered until the reset reaches the logic
-      if (entry[63:60] == RESET_WHILE_HELD)
-        result_hold = 1'b1;
 
       // Fall within the cycle: after the edge, or after the falling clock edge while beats wait
       if (entry[63:60] == RESET_WHILE_OFFERED || entry[63:60] == RESET_WHILE_HELD) begin
