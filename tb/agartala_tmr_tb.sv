@@ -93,6 +93,7 @@ module agartala_tmr_tb;
   int    ready_percent = 100;
   bit    measure_latency = 1'b0;
   bit    measure_throughput = 1'b0;
+  bit    capture = 1'b0;
   int    max_cycles = 200000;
 
   // Bench state
@@ -111,12 +112,16 @@ module agartala_tmr_tb;
   int    stall_cycles = 0;
   int    ready_low_left = 0;
   bit    result_held = 1'b0;
+  bit    result_hold = 1'b0;
   bit    restart = 1'b0;
+  bit    command_second = 1'b0;
+  int    bands_owed = 0;
   logic [63:0] held_data = '0;
 
   // Reset timing, in rising edges: rst_n falls after edge reset_fall and rises after edge reset_rise
   int    reset_fall = 0;
   int    reset_rise = UNSET;
+  int    reset_delay = 2;
   bit    resets_finished = 1'b0;
   int    command_deadline = UNSET;
   int    edge_deadline = UNSET;
@@ -223,7 +228,13 @@ module agartala_tmr_tb;
     ready_percent = int'(reset_entries[0][59:48]);
     measure_throughput = reset_entries[0][32];
     measure_latency = reset_entries[0][33];
-    $display("agartala_tmr_tb: test %s, period %.3f ns, res_ready %0d%%", test, period_ns, ready_percent);
+    capture = reset_entries[0][34];
+
+    // Scan capture mode bypasses the two synchronizer stages and takes the reset straight from rst_n
+    scan_mode = capture;
+    reset_delay = capture ? 0 : 2;
+    $display("agartala_tmr_tb: test %s, period %.3f ns, res_ready %0d%%, scan_mode %b", test, period_ns, ready_percent,
+             scan_mode);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -251,9 +262,14 @@ module agartala_tmr_tb;
     if (kind == RESET_WHILE_OFFERED)
       while (!(cmd_valid && ref_valid && rec_valid))
         @(negedge clk);
-    if (kind == RESET_WHILE_HELD)
+
+    // Hold res_ready low from here to the reset, so that the next result waits whatever the seed, and is still
+    // offered when the reset reaches the logic
+    if (kind == RESET_WHILE_HELD) begin
+      result_hold = 1'b1;
       while (!(res_valid && !res_ready))
         @(negedge clk);
+    end
   endtask
 
   initial begin : resets
@@ -294,6 +310,7 @@ module agartala_tmr_tb;
       #(offset);
       rst_n = 1'b1;
       reset_rise = cycle;
+      result_hold = 1'b0;
     end
     resets_finished = 1'b1;
   end
@@ -376,6 +393,8 @@ module agartala_tmr_tb;
     edge_waited = 0;
     result_held = 1'b0;
     restart = 1'b1;
+    command_second = 1'b0;
+    bands_owed = 0;
     foreach (mark_cycle[i]) mark_cycle[i] = UNSET;
 
     // Offered beats must be taken within four cycles of the release
@@ -399,8 +418,8 @@ module agartala_tmr_tb;
     reference_taken = ref_valid && ref_ready;
     edge_taken = rec_valid && rec_ready;
     result_taken = res_valid && res_ready;
-    in_reset = cycle >= reset_fall + 3 && cycle <= reset_rise + 2;
-    discarding = cycle >= reset_fall + 3 && cycle <= reset_rise;
+    in_reset = cycle >= reset_fall + 1 + reset_delay && cycle <= reset_rise + reset_delay;
+    discarding = cycle >= reset_fall + 1 + reset_delay && cycle <= reset_rise;
 
     // No beat is taken while the logic is in reset
     if (in_reset && (cmd_ready !== 1'b0 || ref_ready !== 1'b0 || rec_ready !== 1'b0))
@@ -409,6 +428,10 @@ module agartala_tmr_tb;
       fail($sformatf("res_valid is %b in reset", res_valid));
     if (cycle >= 5 && ($isunknown(res_valid) || $isunknown(cmd_ready) || $isunknown(ref_ready) || $isunknown(rec_ready)))
       fail("unknown valid or ready after reset");
+
+    // No reference line is taken unless a taken block command waits for a band
+    if (!discarding && epoch >= 0 && ref_ready === 1'b1 && bands_owed == 0)
+      fail("ref_ready high while no taken block command waits for a band");
 
     // Results hold until taken
     if (!discarding && epoch >= 0) begin
@@ -436,6 +459,18 @@ module agartala_tmr_tb;
         reference_index++;
         reference_waited = 0;
       end
+
+      // Count the bands of the searched blocks taken
+      if (command_taken && command_second) begin
+        command_second = 1'b0;
+      end else if (command_taken && cmd_data[63:60] == 4'd1) begin
+        command_second = 1'b1;
+        if ((cmd_data[27] || cmd_data[26]) && (cmd_data[25] || cmd_data[24]))
+          bands_owed += int'(cmd_data[27]) + int'(cmd_data[26]);
+      end
+      if (reference_taken && ref_last)
+        bands_owed--;
+
       if (edge_taken) begin
         if (edge_entries[edge_index][99:68] != 0)
           mark_cycle[int'(edge_entries[edge_index][99:68]) - 1] = cycle;
@@ -491,6 +526,14 @@ module agartala_tmr_tb;
       end
     end
 
+    // Withdraw the offered beats in reset, since without the synchronizer the logic leaves reset before the next epoch
+    // offers its first beat
+    if (discarding && capture) begin
+      cmd_valid <= 1'b0;
+      ref_valid <= 1'b0;
+      rec_valid <= 1'b0;
+    end
+
     restart = 1'b0;
 
     // Random back-pressure on results, with an occasional long stall
@@ -498,7 +541,7 @@ module agartala_tmr_tb;
       ready_low_left = $urandom_range(300, 100);
     if (ready_low_left > 0)
       ready_low_left--;
-    res_ready <= ready_percent >= 100 || (ready_low_left == 0 && $urandom_range(99) < ready_percent);
+    res_ready <= !result_hold && (ready_percent >= 100 || (ready_low_left == 0 && $urandom_range(99) < ready_percent));
 
     // Watchdog
     if (command_taken || reference_taken || edge_taken || result_taken || discarding)
