@@ -116,7 +116,8 @@ capture      1          0           842 ps
 ===========  =========  ==========  ===========
 
 ``scan_en`` drives the test enable of every clock gate, so every gated register shifts. In both test modes the
-synchronizer is bypassed and ``rst_n`` is held high.
+synchronizer is bypassed and ``rst_n`` drives the reset directly; the tester holds it high while it shifts and
+captures.
 
 Search engine
 -------------
