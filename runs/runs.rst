@@ -138,3 +138,43 @@ the run stopped before global or detailed routing.
      -
      -
      - grt-4.rst
+   * - grt-5
+     - 89ea1a8
+     - grt-4 from the tree stage, leaf clusters of 20 um
+     - -125.0
+     - -20,437
+     - -8.2 (FF)
+     - 0
+     -
+     -
+     - grt-5.rst
+   * - drt-3
+     - 89ea1a8
+     - detailed route of grt-4
+     -
+     -
+     -
+     - 0
+     - 4 after 64 iterations
+     -
+     - drt-3.rst
+   * - grt-6
+     - 679dc62
+     - select copies and 20 um leaf clusters, synthesis to global route
+     - -19.6
+     - -290
+     - -22.3 (FF)
+     - 0
+     -
+     - 10,175 (placement)
+     - grt-6.rst
+   * - trial-2
+     - 679dc62
+     - sign-off logic and gate-level checks of grt-6's netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - trial-2.rst
