@@ -105,4 +105,4 @@ export DRT_END_ITERATION = 64
 # Set to 1 to repair timing on the routed database and reroute the touched nets
 export ECO_REPAIR = 0
 export ECO_HOLD_MARGIN_PS = 5
-export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
