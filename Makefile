@@ -142,6 +142,6 @@ ci:
 	scripts/ci.sh
 
 # README picture of the placed layout, reduced with ImageMagick
-picture: $(BUILD_DIR)/place.odb
-	DATABASE=$(BUILD_DIR)/place.odb PICTURE=$(BUILD_DIR)/layout_full.png openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+picture: $(BUILD_DIR)/final.odb
+	DATABASE=$(BUILD_DIR)/final.odb PICTURE=$(BUILD_DIR)/layout_full.png openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/layout_full.png -resize 50% -colors 32 PNG8:doc/layout.png
