@@ -178,3 +178,23 @@ the run stopped before global or detailed routing.
      -
      -
      - trial-2.rst
+   * - grt-7
+     - 679dc62
+     - grt-6 from the floorplan, 1 um between the stacked band memories
+     - -22.0
+     - -1,675
+     - -63.4 (FF)
+     - 0
+     -
+     - 10,174 (placement)
+     - grt-7.rst
+   * - signoff-1
+     - 89ea1a8
+     - make signoff on drt-3: ECO pass-through, fill, GDS, views, full sign-off
+     - -169.3
+     - -168,900
+     - -66.4 (shift, SS)
+     - 0
+     - 4
+     - 11,007
+     - signoff-1.rst
