@@ -41,7 +41,9 @@ goals, faults.
 
 The project's own checks: scan shift PASS (16 chains, 353 s of simulation); SLVT PASS (20.8% of 82,364 cells);
 reset check PASS; clock tree FAIL, register skew 148.9 ps at SS, 134.4 at TT, 127.2 at FF against 120 ps,
-insertion 527.5 ps at SS against 550, with the front end 1 domain's own skew 110.5 ps; idle power: see below.
+insertion 527.5 ps at SS against 550, with the front end 1 domain's own skew 110.5 ps; idle power PASS, idle
+2.89 mW against 36.20 mW under the workload, 8.0% (limit 15%; 70 minutes, most of it the two gate-level
+simulations). ``make signoff`` ended with ``MAKE SIGNOFF FAIL: clock_tree signoff signoff-verdict``.
 
 Diagnosis:
 

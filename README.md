@@ -6,49 +6,58 @@ above and four columns left against the reference picture around each list's ini
 refined vector of least cost (SAD plus a vector-distance term). It runs at 1.188 GHz (842 ps) in ASAP7, holds
 12 SRAM macros and about 74,000 cells, and is implemented flat as the level `agartala_tmr`.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed design on its 282 x 188 um die: the band memory clusters of list 0 and list 1 at
-the north corners, the reference pins between them, the template memories at the south centre, the edge
-memories at the south-west and the other pins on the west edge.
+The picture shows the final layout of signoff-1 on its 282 x 188 um die, without the supply grid: the band memory
+clusters of list 0 and list 1 at the north corners, the template memories at the south centre and the edge
+memories at the south-west.
 
 ## Status
 
-The design is **not signed off**. The flow runs from synthesis to GDS and hand-off views, and `make signoff`
-runs the `signoff` command with the project's own checks, but no run has yet reached a routed database, so no
-`signoff` figure for timing, power, drop, DRC or LVS exists and `signoff/pending` is not written.
+The design is **not signed off**. One `make signoff` has run to the end on the full design (signoff-1, at
+c4e364f, RTL 89ea1a8): the flow to GDS and the hand-off views, the full `signoff run
+signoff/agartala_tmr.toml` and the project's own checks. The command's verdict was SIGNOFF FAIL, and every
+item that failed now stands in `signoff/pending` with its figure. The stages up to detailed routing came from
+the build cache, whose keys are the content of this commit's inputs; from a clean checkout they take about 6.5
+hours at 8 threads (drt-3 alone took 4.4 hours).
 
-The figures below come from grt-3 and drt-2, runs of the flow at 0b30b7e listed in `runs/runs.rst`. Detailed
-routing (drt-2) converged from 38,919 violations after its first pass to 391 after its tenth, and had not ended
-when the session stopped, so its database was not written. Since then the synthesis keeps the bus ports and maps the unpacked arrays to flops
-first (see Open items): the flow at this commit has been run to global route (grt-4: -70.4 ps worst setup slack,
-0 overflow, hold -43.0 ps at FF), and not further.
+The main misses are setup at SS (-169.3 ps), the clock tree's skew and slew, and the static drop at an edge
+memory. Since signoff-1 the flow has moved on (see Open items and `runs/`): with copies of four high-fanout
+select registers and leaf clusters of 20 um, the design reaches global route at -19.6 ps worst setup slack
+(grt-6, against -70.4 ps in grt-4), and has not yet been routed.
+
+Figures from signoff-1 unless the Run column says otherwise:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock period at SS, 5% OCV, 25 ps uncertainty | 842 ps | after the clock tree: -37.3 ps worst slack, -12.1 ns total (placement parasitics) | grt-3 (cts stage) |
-| Same, on global-route parasitics | 842 ps | -76.7 ps worst slack, -13.4 ns total | grt-3 |
-| Global route overflow | 0 | 0 on M2 to M7 | grt-3 |
-| Hold at FF | 0 ps | -9.6 ps worst, -26 ps total, on global-route parasitics | grt-3 |
-| Same, this commit's synthesis | 842 ps | -70.4 ps worst slack, -29.3 ns total; hold -43.0 ps at FF | grt-4 |
-| Detailed route violations | 0 | 391 after the tenth iteration, unfinished | drt-2 |
-| Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, 89ea1a8 |
-| Latency from the last template sample | 260 cycles | 250 | bench `latency`, 89ea1a8 |
-| SLVT share of cells | 35% | 14.6% placed | place stage of grt-3 |
-| Idle standard-cell power against full load | 15% | 8.2% (2.73 of 33.45 mW at SS, placement parasitics) | `scripts/idle_power.sh` on grt-3's netlist |
-| Clock insertion delay at SS, skew at every corner (specification) | 550 ps, 120 ps | 471 ps, 69 ps at SS, 53 ps at FF on the old floorplan | `scripts/clock_tree.sh` on cts-1 |
-| Scan shift through all 16 chains | every bit | passed | `scripts/scan_shift.sh` on grt-3's netlist, and on grt-4's after the clock tree |
-| Starting utilization | 52% | 52.2% at the floorplan | grt-3 |
-| Outline | 1.5:1 rectangle | 282 x 188 um | grt-3 |
-| Cells (planned size in the locked limits: 100,000) | 150,000 synthesized | 73,557 synthesized | grt-4 |
-| RTL line and branch coverage | 90% | 100% lines, 99.7% branches | `signoff --only coverage,mutants`, 89ea1a8 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 85% | same run |
-| Static IR drop at 1.25 times peak | see the specification | not run | open |
+| Setup at SS, func and capture, 5% OCV, 25 ps uncertainty | 842 ps | -169.3 ps worst, 2,480 of 23,394 endpoints, -168.9 ns total | signoff-1 |
+| Hold, every mode and corner | 0 ps | -66.4 ps worst (shift, SS, from `scan_in[12]`); -24.8 ps in func at FF | signoff-1 |
+| Setup at global route, select copies | 842 ps | -19.6 ps worst, -0.29 ns total; hold -22.3 ps at FF | grt-6 (679dc62) |
+| Detailed route violations | 0 | 4 after 64 iterations, M4 spacing at the stacked band memories; the sign-off routing check finds the same 4 | drt-3, signoff-1 |
+| DRC (kit deck) and LVS | clean | both passed | signoff-1 |
+| Static IR drop at SS, peak workload (at 1.25 times peak: 3%) | 2.4% | VDD 5.83% (36.8 mV), VSS 13.0% (82 mV), at the south-west edge memory | signoff-1 |
+| Power at SS, peak workload (`test=workload`) | none set | 111.3 mW: memories 75.1, clock 6.7, leakage 3.2; 100% of 277,062 pins annotated | signoff-1 |
+| Clock skew between registers (specification) | 120 ps | 148.9 ps at SS, 127.2 ps at FF | `scripts/clock_tree.sh`, signoff-1 |
+| Clock insertion delay at SS | 550 ps | 527.5 ps | same |
+| Clock slew at register pins | 60 ps (SDC, TT) | 308 ps at `u_front_end1.data[0][250]_reg`, 51 pins over | signoff-1 |
+| Idle standard-cell power against full load | 15% | 8.0% (2.89 of 36.20 mW at SS, extracted parasitics) | `scripts/idle_power.sh`, signoff-1 |
+| SLVT share of cells | 35% | 20.8% | `scripts/slvt_share.tcl`, signoff-1 |
+| Scan shift through all 16 chains | every bit | passed | `scripts/scan_shift.sh`, signoff-1 |
+| No unknown control output after reset (Icarus, four-state) | none | passed | `scripts/reset_xcheck.sh`, signoff-1 |
+| Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, signoff-1 |
+| Latency from the last template sample | 260 cycles | 250 | bench `latency`, signoff-1 |
+| RTL line and branch coverage | 90% | 100% lines, 100% branches | signoff-1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% | signoff-1 |
+| Outline, starting utilization | 1.5:1, 52% | 282 x 188 um, 52.2% | grt-4 |
+| Cells (planned size in the locked limits: 100,000) | 150,000 synthesized | 73,557 synthesized, 82,364 placed with buffers | signoff-1 |
 
 ## RTL freeze
 
-The RTL is frozen at 89ea1a8. No run, review finding or failing test of this pass called for an RTL change.
-A later RTL change needs a reason from a report, a review or a failing test, and is listed in `runs/`.
+The RTL was frozen at 89ea1a8, and signoff-1 ran on it. One change has been made since, at 679dc62, for a
+reason from the reports: the setup misses of grt-4, grt-5 and signoff-1 start at four select registers with
+hundreds of loads each (`runs/grt-5.rst`), and the change gives each of them copies near its loads
+(`runs/grt-6.rst`; trial-2 passed rtl, equiv and gatesim on its netlist). A later RTL change again needs a
+reason from a report, a review or a failing test, and is listed in `runs/`.
 
 ## Using it
 
@@ -61,8 +70,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It took 32 minutes on this 15-core machine from a clean checkout of ed5a3ad, with an empty home folder, and
-ended in CI PASS. It starts `signoff run
+It ended in CI PASS in 27 minutes on this 15-core machine from a clean checkout of 0bdbf17, with an empty home
+folder. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
@@ -71,8 +80,8 @@ unconnected supply), holds the placed design to the floorplan and scan targets (
 
 `make signoff` builds everything to GDS and the hand-off views, then runs `scripts/signoff.sh`: the full
 `signoff run signoff/agartala_tmr.toml`, the scan shift simulation through every chain, the clock tree
-measurement at SS, TT and FF in every mode, the SLVT share, the idle power check (about an hour of gate-level
-simulation) and the four-state reset check. It fails where any of them fails, and only SIGNOFF PASS from the
+measurement at SS, TT and FF in every mode, the SLVT share, the idle power check (70 minutes of gate-level
+simulation and power analysis in signoff-1) and the four-state reset check. It fails where any of them fails, and only SIGNOFF PASS from the
 command counts as signed off.
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, `eco`, `final`, `gds` and
@@ -94,26 +103,31 @@ Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, 
 
 ## Open items
 
-- The routed database: detailed routing (drt-2) had not ended when the session stopped, so the ECO stage,
-  fill, GDS, hand-off views, the full `signoff` run and `signoff/pending` are still to come. Detailed routing
-  takes about 30 GB of memory and 33 to 43 minutes a pass over the whole die at 8 threads.
-- Two sign-off checks failed in a trial on grt-3's netlist (`runs/trial-1.rst`): gatesim, because synthesis
-  split every bus port into one-bit ports that the bench cannot bind, and rtl, because the generic memory passes
-  of Yosys repacked two arrays of the SAD array before mapping, so that 1,072 flops carried the names of other
-  bits. This commit's synthesis keeps the bus ports and maps the arrays first; its netlist passed both checks in
-  the same trial, with the two constant low bits of `high_x` and `high_y`, which synthesis removes, listed under
-  `[[retimed]]`. Its layout (grt-4) has been taken to global route only, so drt-2's routed database is of the
-  earlier synthesis.
-- grt-4 misses hold by 43.0 ps at FF on route parasitics after the hold repair on placement parasitics met its
-  margin; hold repair after global route, or in the ECO stage, is still to be added.
-- Setup at SS is -76.7 ps after global route (grt-3). The worst paths run from the along filters' phase register
-  to the SAD array's `high_sum` registers. The ECO stage is written but set to pass the routed database through
-  (`ECO_REPAIR = 0`), since its own detailed route would need another routing run.
-- Hold repair on placement parasitics stopped with RSZ-0064 in grt-3 (-37.6 ps on placement parasitics), and
-  hold came out at -9.6 ps at FF on route parasitics.
-- The clock tree figures (insertion, skew, macro lead) are from the old floorplan (cts-1); `make signoff`
-  measures them again on the final database.
+Every item below that the `signoff` command judges is in `signoff/pending`.
+
+- Setup at SS: -169.3 ps after extraction in signoff-1, from `u_sad.b_along_phase` through six levels of
+  fan-out buffers to the along-line filters' `high_sum` registers. The select copies of 679dc62 took global
+  route to -19.6 ps (grt-6); that database is still to be routed and signed off. The ECO stage passes the
+  routed database through (`ECO_REPAIR = 0`); its repair path has not run on a routed database.
+- Hold: 40 endpoints at FF in func, worst -24.8 ps, and 22 to 54 scan inputs in shift, worst -66.4 ps, from
+  the `scan_in` ports, which drive the first flop of each chain with no buffer (the electrical check's
+  `port_buffers` item fails on the same 16 ports).
+- Clock tree: skew 148.9 ps at SS against 120 ps, and 308 ps of slew at register pins against the SDC's 60 ps.
+  Both come from leaf nets whose registers lie on both sides of a memory; the global router leaves leaf nets
+  on the signal layers and took them round the memory on M2 and M3. Leaf clusters of 20 um (grt-5) leave 3 such
+  nets of 536.
+- Slew: 816 pins over 320 ps at SS, on the same paths.
+- Static drop: 5.8% on VDD and 13.0% on VSS at the south-west edge memory, against 2.4%. The grid around the
+  edge memories, where the power grid stage drops about 14 vias next to the macro halos (PDN-0195), is not yet
+  examined.
+- Detailed routing left 4 M4 spacing markers, one at the lowest read data pin of each upper band memory, which
+  sits 48 nm above the memory below it. A gap of 1 um between the stacked band memories is in the flow since
+  then (grt-7), not yet routed.
+- Clock port skew: 3 registers at the ports arrive up to 54 ps from the mean at SS against 42 ps.
+- A mutant survives: `push` stuck at 0 in the list search's `last_plan_age` clear. The counter has always
+  reached 2 by the time it is read, so no test at the ports can see it (reasoned from the RTL and the pipeline
+  table, not proved).
 - The cell count is about 74,000 against the plan's 50,000. The filters of the shared interpolation path and the
   registered read data of the band and template memories are most of it.
-- Mutant survivors (run at 89ea1a8), each needing a better test: the reset synchronizer's input stuck low, one
-  carry bit of an across-line filter, a plan-age clear in the list search, and the writer's ready reset value.
+- Detailed routing takes 4.4 hours and 34 GB at 8 threads, so a full run from a clean checkout needs more than
+  one working session; the stages are content-keyed, so a cached stage is reused only when its inputs match.
