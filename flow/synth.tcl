@@ -26,6 +26,9 @@ yosys proc
 memory_collect
 memory_map
 
+# Keep the RTL's copies of high-fanout selects, registers named *_copy, which generic synthesis would merge
+setattr -set keep 1 w:*_copy {%ci1:+$dff[Q]} c:* %i
+
 # Generic synthesis, flattened
 synth -top $top -flatten -noabc
 opt -purge

@@ -206,6 +206,7 @@ module agartala_tmr
   logic [1:0]        start_grant;
   logic [1:0]        pair_valid;
   logic [1:0]        pair_beat;
+  logic [1:0][8:0]   pair_beat_copy;
   logic [1:0][151:0] pair_first;
   logic [1:0][151:0] pair_second;
   logic [1:0][1:0]   pair_across_phase;
@@ -253,6 +254,7 @@ module agartala_tmr
     .start_grant        (start_grant[0]),
     .pair_valid         (pair_valid[0]),
     .pair_beat          (pair_beat[0]),
+    .pair_beat_copy     (pair_beat_copy[0]),
     .pair_first         (pair_first[0]),
     .pair_second        (pair_second[0]),
     .pair_across_phase  (pair_across_phase[0]),
@@ -293,6 +295,7 @@ module agartala_tmr
     .start_grant        (start_grant[1]),
     .pair_valid         (pair_valid[1]),
     .pair_beat          (pair_beat[1]),
+    .pair_beat_copy     (pair_beat_copy[1]),
     .pair_first         (pair_first[1]),
     .pair_second        (pair_second[1]),
     .pair_across_phase  (pair_across_phase[1]),
@@ -320,6 +323,7 @@ module agartala_tmr
     .weight                 (weight),
     .pair_valid             (pair_valid),
     .pair_beat              (pair_beat),
+    .select_copy            (pair_beat_copy[1]),
     .pair_first             (pair_first),
     .pair_second            (pair_second),
     .pair_across_phase      (pair_across_phase),

@@ -35,6 +35,7 @@ module tmr_front_end
 
   output logic         pair_valid,
   output logic         pair_beat,
+  output logic [8:0]   pair_beat_copy,
   output logic [151:0] pair_first,
   output logic [151:0] pair_second,
   output logic [1:0]   pair_across_phase,
@@ -238,8 +239,6 @@ module tmr_front_end
   // Follow the read data with its description
   logic       held_valid;
   logic       held_beat;
-  logic       held_buffer;
-  logic       held_odd;
   logic [1:0] held_across_phase;
   logic [1:0] held_along_phase;
   logic [3:0] held_along_start;
@@ -260,9 +259,25 @@ module tmr_front_end
       held_beat <= issued_valid & issued_beat;
     end
 
+  // Copy the buffer and bank selects for each quarter of a line, so that each copy drives 64 sample bits. Synthesis
+  // keeps every register whose name ends in _copy.
+  logic [3:0] buffer_copy;
+  logic [3:0] odd_copy;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_select_copy
+    logic buffer_select_copy;
+    logic odd_select_copy;
+
+    always_ff @(posedge clk) begin
+      buffer_select_copy <= issued_buffer;
+      odd_select_copy <= issued_odd;
+    end
+
+    assign buffer_copy[quarter] = buffer_select_copy;
+    assign odd_copy[quarter] = odd_select_copy;
+  end
+
   always_ff @(posedge clk) begin
-    held_buffer <= issued_buffer;
-    held_odd <= issued_odd;
     held_across_phase <= issued_across_phase;
     held_along_phase <= issued_along_phase;
     held_along_start <= issued_along_start;
@@ -278,8 +293,10 @@ module tmr_front_end
   logic [255:0] line_first;
   logic [255:0] line_second;
 
-  assign line_first = data[held_buffer][held_odd];
-  assign line_second = data[held_buffer][~held_odd];
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    assign line_first[64 * quarter +: 64] = data[buffer_copy[quarter]][odd_copy[quarter]][64 * quarter +: 64];
+    assign line_second[64 * quarter +: 64] = data[buffer_copy[quarter]][~odd_copy[quarter]][64 * quarter +: 64];
+  end
 
   // Cut the 19 samples of each line that the filter taps reach, and register them for the array
   always_ff @(posedge clk)
@@ -291,6 +308,19 @@ module tmr_front_end
       pair_valid <= held_valid;
       pair_beat <= held_beat;
     end
+
+  // Copy the beat flag for the array's list selects, which each drive one window line or one group of filters
+  for (genvar k = 0; k < 9; k++) begin : g_beat_copy
+    logic beat_copy;
+
+    always_ff @(posedge clk)
+      if (reset)
+        beat_copy <= 1'b0;
+      else
+        beat_copy <= held_beat;
+
+    assign pair_beat_copy[k] = beat_copy;
+  end
 
   always_ff @(posedge clk) begin
     pair_first <= line_first[8 * held_along_start +: 152];

@@ -18,6 +18,7 @@ module tmr_sad
 
   input  logic [1:0]           pair_valid,
   input  logic [1:0]           pair_beat,
+  input  logic [8:0]           select_copy,
   input  logic [1:0][151:0]    pair_first,
   input  logic [1:0][151:0]    pair_second,
   input  logic [1:0][1:0]      pair_across_phase,
@@ -47,18 +48,28 @@ module tmr_sad
     end
 
   // Take the window of the list with a beat. The sequencer never lets both front ends deliver a beat in one cycle.
+  // Each window line and each group of across-line filters has its own copy of the list select, which is the
+  // second front end's beat flag.
   logic         select;
   logic [151:0] window [5];
 
   assign select = pair_beat[1];
 
   always_comb begin
-    window[0] = history[select][0];
-    window[1] = history[select][1];
-    window[2] = history[select][2];
-    window[3] = pair_first[select];
-    window[4] = pair_second[select];
+    window[0] = history[select_copy[0]][0];
+    window[1] = history[select_copy[1]][1];
+    window[2] = history[select_copy[2]][2];
+    window[3] = pair_first[select_copy[3]];
+    window[4] = pair_second[select_copy[4]];
   end
+
+  // Select the across-line phase for each half row of filters
+  logic [1:0] across_phase [2][2];
+
+  always_comb
+    for (int row = 0; row < 2; row++)
+      for (int half = 0; half < 2; half++)
+        across_phase[row][half] = pair_across_phase[select_copy[5 + 2 * row + half]];
 
   // Sum the across-line taps of two rows, 19 samples each, as carry-save pairs
   logic [15:0] across_sum [2][19];
@@ -69,7 +80,7 @@ module tmr_sad
   for (genvar row = 0; row < 2; row++) begin : g_across_row
     for (genvar j = 0; j < 19; j++) begin : g_across_sample
       tmr_across_filter u_filter (
-        .phase (pair_across_phase[select]),
+        .phase (across_phase[row][j / 10]),
         .tap0  (window[row][8 * j +: 8]),
         .tap1  (window[row + 1][8 * j +: 8]),
         .tap2  (window[row + 2][8 * j +: 8]),
@@ -138,7 +149,6 @@ module tmr_sad
 
   logic       b_valid;
   logic       b_list;
-  logic [1:0] b_along_phase;
   logic [2:0] b_beat_index;
   logic       b_first;
   logic       b_last;
@@ -153,9 +163,18 @@ module tmr_sad
     else
       b_valid <= a_valid;
 
+  // Copy the along-line phase for each half row of filters. Synthesis keeps every register whose name ends in _copy.
+  for (genvar row = 0; row < 2; row++) begin : g_along_phase_row
+    for (genvar half = 0; half < 2; half++) begin : g_along_phase_half
+      logic [1:0] along_phase_copy;
+
+      always_ff @(posedge clk)
+        along_phase_copy <= a_along_phase;
+    end
+  end
+
   always_ff @(posedge clk) begin
     b_list <= a_list;
-    b_along_phase <= a_along_phase;
     b_beat_index <= a_beat_index;
     b_first <= a_first;
     b_last <= a_last;
@@ -176,7 +195,7 @@ module tmr_sad
   for (genvar row = 0; row < 2; row++) begin : g_along_row
     for (genvar i = 0; i < 16; i++) begin : g_along_sample
       tmr_along_filter u_filter (
-        .phase      (b_along_phase),
+        .phase      (g_along_phase_row[row].g_along_phase_half[i / 8].along_phase_copy),
         .tap0       (value[row][i]),
         .tap1       (value[row][i + 1]),
         .tap2       (value[row][i + 2]),
@@ -295,7 +314,6 @@ module tmr_sad
   logic [5:0] d_x;
   logic [5:0] d_y;
   logic [9:0] d_distance;
-  logic       d_template_buffer;
 
   always_ff @(posedge clk)
     if (reset)
@@ -311,7 +329,6 @@ module tmr_sad
     d_x <= c_x;
     d_y <= c_y;
     d_distance <= c_distance;
-    d_template_buffer <= c_template_buffer;
   end
 
   // Take absolute differences, masking samples 8 to 15 of each row in a part of 8
@@ -319,7 +336,15 @@ module tmr_sad
   logic [7:0]   difference [32];
   logic [7:0]   difference_next [32];
 
-  assign template_word = template_data[d_template_buffer];
+  // Copy the template buffer select for each quarter of the word
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_template_quarter
+    logic template_buffer_copy;
+
+    always_ff @(posedge clk)
+      template_buffer_copy <= c_template_buffer;
+
+    assign template_word[64 * quarter +: 64] = template_data[template_buffer_copy][64 * quarter +: 64];
+  end
 
   always_comb
     for (int lane = 0; lane < 32; lane++) begin
