@@ -169,12 +169,13 @@ set channel $::env(MACRO_CHANNEL)
 set pair_width [expr {2 * $ram_width + $channel}]
 set channels {}
 
-# Band clusters in the north corners, buffer 0 above buffer 1, banks facing across a pin channel
+# Band clusters in the north corners, buffer 0 above buffer 1, banks facing across a pin channel. A gap between
+# the two buffers keeps the wire of buffer 0's lowest pin clear of buffer 1's obstruction.
 foreach list {0 1} {
   set left [expr {$list == 0 ? $core_left : $core_right - $pair_width}]
-  set bottom $core_top
+  set bottom [expr {$core_top + $::env(BAND_MEMORY_GAP)}]
   foreach buffer {0 1} {
-    set bottom [expr {$bottom - $ram_height}]
+    set bottom [expr {$bottom - $ram_height - $::env(BAND_MEMORY_GAP)}]
     place_memory [dict get $band $list,$buffer,0] $left $bottom MY
     set bottom [microns [[[dict get $band $list,$buffer,0] getBBox] yMin]]
     place_memory [dict get $band $list,$buffer,1] [expr {$left + $ram_width + $channel}] $bottom R0
