@@ -23,8 +23,9 @@ hours at 8 threads (drt-3 alone took 4.4 hours).
 
 The main misses are setup at SS (-169.3 ps), the clock tree's skew and slew, and the static drop at an edge
 memory. Since signoff-1 the flow has moved on (see Open items and `runs/`): with copies of four high-fanout
-select registers and leaf clusters of 20 um, the design reaches global route at -19.6 ps worst setup slack
-(grt-6, against -70.4 ps in grt-4), and has not yet been routed.
+select registers, leaf clusters of 20 um and a 1 um gap between the stacked band memories, the flow at this
+commit reaches global route at -22.0 ps worst setup slack and -63.4 ps hold at FF (grt-7; grt-6 without the gap:
+-19.6 ps and -22.3 ps; grt-4, which signoff-1 routed: -70.4 ps and -43.0 ps). It has not yet been routed.
 
 Figures from signoff-1 unless the Run column says otherwise:
 
