@@ -79,3 +79,9 @@ max = 300
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 260
+
+# Outline fixed at RTL freeze: 282 x 188 um, 1.5:1, from the frozen netlist's
+# cell and macro area at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53016
