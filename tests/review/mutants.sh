@@ -1,0 +1,53 @@
+#!/bin/bash
+# Search review mutants
+set -u
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/review}
+cd "$root"
+[ -d "$out/cases" ] || python3 tests/review/make_review_cases.py "$out/cases" || exit 1
+
+# Name, file, edit, case; each edit is applied to a copy of the RTL in the build folder
+mutants=(
+  "tie_equal|tmr_list_search.sv|s/(cost < best_cost)/(cost <= best_cost)/|ties"
+  "range_high|tmr_sequencer.sv|s/17'sd32767 - /17'sd32768 - /|edge"
+  "phase_swap|tmr_along_filter.sv|s/2'd1: begin/2'd9: begin/;s/2'd3: begin/2'd1: begin/;s/2'd9: begin/2'd3: begin/|phases"
+  "revisit_off|tmr_round_planner.sv|s/diamond_in_range \& ~diamond_revisit/diamond_in_range/|ranges"
+  "arbiter_spec|tmr_sequencer.sv|s/winner = favour;/winner = ~favour;/|stream"
+)
+
+status=0
+for mutant in "${mutants[@]}"; do
+  IFS='|' read -r name file edit case <<< "$mutant"
+  folder="$out/mutants/$name"
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  cp -r rtl "$folder/rtl"
+  sed -i "$edit" "$folder/rtl/$file"
+
+  # Refuse an edit that changed nothing
+  if cmp -s "rtl/$file" "$folder/rtl/$file"; then
+    echo "review: FAIL mutant $name: the edit did not apply"
+    status=1
+    continue
+  fi
+  files=$(python3 -c "import json; print(' '.join('$folder/rtl/' + f[4:] for f in json.load(open('design.json'))['files']))")
+  /usr/local/bin/iverilog -g2012 -o "$folder/sim.vvp" -s search_review_tb $files models/fakeram7_64x256.sv \
+    models/fakeregfile_128x64.sv tests/review/search_review_tb.sv 2>&1 | grep -v "sorry: constant selects"
+  echo "review: running mutant $name on $case"
+  /usr/local/bin/vvp -n "$folder/sim.vvp" +case="$out/cases/$case" > "$folder/run.log" 2>&1 &
+done
+wait
+
+# Report which check each mutant tripped
+for mutant in "${mutants[@]}"; do
+  IFS='|' read -r name file edit case <<< "$mutant"
+  log="$out/mutants/$name/run.log"
+  [ -f "$log" ] || continue
+  results=$(grep -o "results and protocol [A-Z]*" "$log" | awk '{print $4}')
+  arbitration=$(grep -o "arbitration rule [A-Z]*" "$log" | awk '{print $3}')
+  first=$(grep -m1 "FAIL result\|FAIL list" "$log" | sed 's/^review: //')
+  cycles=$(grep -o "[0-9]* cycles$" "$log" | tail -1)
+  printf "review: mutant %-13s results %-5s arbitration %-5s %s; %s\n" "$name" "${results:-NONE}" \
+    "${arbitration:-NONE}" "$cycles" "${first:-no result miss}"
+done
+exit $status
