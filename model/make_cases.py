@@ -396,7 +396,7 @@ def sizes():
 
 
 def vectors():
-    """Vectors at the ends of the range, fractional vectors, every configuration code and unknown packets."""
+    """Vectors at the ends of the range, fractional vectors, every configuration code, unknown packets and equal costs."""
     case = Case("vectors", 404)
     rng = case.rng
     settings = [(0, 0, 0), (15, 1, 1), (7, 3, 3), (4, 2, 0), (0, 2, 1), (15, 0, 2), (9, 1, 3), (2, 3, 2), (4, 2, 2)]
@@ -419,7 +419,63 @@ def vectors():
         if number % 3 == 0:
             for kind in (0, 3 + number, 15):
                 case.command(kind << 60 | int(rng.integers(0, 1 << 60)))
+
+    # Equal costs, where only the first position in visiting order may become the best: flat bands, then
+    # four-level pictures kept only where a cost equals the best when it is compared
+    setting = (0, 2, 2)
+    case.configure(*setting)
+    tag = 0xA0
+    for uses, width, height in (((True, True), 16, 16), ((True, False), 8, 32), ((False, True), 32, 8)):
+        spec = random_spec(rng, tag, width, height, uses)
+        case.block(spec, flat_scene(rng, spec, [30, 90, 200]))
+        tag += 1
+    while tag < 0xA8:
+        spec = random_spec(rng, tag, 16, 16)
+        scene = coarse_scene(rng, spec, random_targets(rng, 12))
+        if equal_costs(spec, scene, setting) == 0:
+            continue
+        case.block(spec, scene)
+        tag += 1
     return case
+
+
+def equal_costs(spec, scene, configuration):
+    """Candidates of each used list whose cost equals the best cost when they are compared."""
+    block = model.decode_commands([spec.header(), spec.payload()])[0]
+    result = preview(spec, scene, configuration)
+    weight = configuration[0]
+    count = 0
+    for number in (0, 1):
+        if not spec.uses[number]:
+            continue
+        segments = model.make_segments(block, scene.bands[number], scene.above, scene.left)
+        best = None
+        for _, members in result.rounds[number]:
+            for px, py in members:
+                cost = model.sad(segments, px, py) + weight * (abs(px) + abs(py))
+                if best is not None and cost == best:
+                    count += 1
+                if best is None or cost < best:
+                    best = cost
+    return count
+
+
+def flat_scene(rng, spec, levels):
+    """A template of a few sample levels, and flat bands, so that every position of a list costs the same."""
+    above = rng.choice(levels, (4, spec.width))
+    left = rng.choice(levels, (4, spec.height))
+    bands = {number: band_lines(lambda y, x, value=int(rng.choice(levels)): np.full(np.shape(y), value), spec)
+             for number in (0, 1) if spec.uses[number]}
+    return Scene(above, left, bands)
+
+
+def coarse_scene(rng, spec, targets):
+    """A smooth scene cut to four sample levels, in which positions often cost the same."""
+    scene = smooth_scene(rng, spec, targets, noise=0)
+    step = 64
+    cut = {number: [pack(step * np.rint(np.frombuffer(line.to_bytes(32, "little"), dtype=np.uint8) / step).clip(0, 3))
+                    for line in lines] for number, lines in scene.bands.items()}
+    return Scene(step * np.rint(scene.above / step).clip(0, 3), step * np.rint(scene.left / step).clip(0, 3), cut)
 
 
 def band_errors():
