@@ -132,6 +132,7 @@ module search_review_tb;
 
   // Drive the input streams, holding each beat until it is taken
   logic driving = 1'b0;
+  int cycle = 0;
   logic paused = 1'b0;
 
   always @(posedge clk) begin
@@ -261,6 +262,36 @@ module search_review_tb;
       cost_checks++;
     end
 
+  // Measure each list's loop between the reads that complete a round's last beat and the next round's first
+  int loop_histogram [2][32];
+  int last_beat_issue [2] = '{0, 0};
+  int round_push [2] = '{-1, -1};
+  logic [1:0] issues;
+  logic [1:0] beat_issues;
+  logic [1:0] plan_pushes;
+
+  assign issues = {dut.u_front_end1.issue, dut.u_front_end0.issue};
+  assign beat_issues = {dut.u_front_end1.issue & dut.u_front_end1.beat, dut.u_front_end0.issue & dut.u_front_end0.beat};
+  assign plan_pushes = {dut.u_sequencer.g_list[1].u_search.plan_push, dut.u_sequencer.g_list[0].u_search.plan_push};
+
+  initial
+    foreach (loop_histogram[list, length])
+      loop_histogram[list][length] = 0;
+
+  always @(posedge clk)
+    for (int list = 0; list < 2; list++) begin
+      if (beat_issues[list] & round_push[list] >= 0) begin
+        loop_histogram[list][(cycle - last_beat_issue[list] > 31) ? 31 : cycle - last_beat_issue[list]]++;
+        round_push[list] = -1;
+      end
+      if (beat_issues[list])
+        last_beat_issue[list] = cycle;
+      if (plan_pushes[list])
+        round_push[list] = cycle;
+      if (dut.reset)
+        round_push[list] = -1;
+    end
+
   // Check that the array never takes beats of both lists in one cycle
   int both_beats = 0;
 
@@ -307,7 +338,6 @@ module search_review_tb;
 
   // Count cycles from the release of the reset pin to the first ready of each port
   int release_cycle = -1;
-  int cycle = 0;
   int cmd_back = -1;
   int ref_back = -1;
   int rec_back = -1;
@@ -419,6 +449,14 @@ module search_review_tb;
     end
     $display("review: ports back %0d (cmd), %0d (ref), %0d (rec) cycles after the reset pin rose", cmd_back, ref_back,
              rec_back);
+    for (int list = 0; list < 2; list++) begin
+      string line;
+      line = "";
+      for (int length = 0; length < 32; length++)
+        if (loop_histogram[list][length] != 0)
+          line = {line, $sformatf(" %0d:%0d", length, loop_histogram[list][length])};
+      $display("review: list %0d round loops, cycles:count%s", list, line);
+    end
     if (pause_cycles > 0)
       $display("review: result port held %0d cycles, in which %0d list searches started and %0d blocks finished",
                paused_count, paused_searches, paused_finishes);
