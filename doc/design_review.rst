@@ -107,3 +107,233 @@ marked as planned.
      - serious
      - Only available parts have segments, and a block that is not searched has no band and no ``ref_last``.
      - ``sizes`` and ``bands``, with such blocks between normal ones
+
+Review of the search engine as built
+------------------------------------
+
+The search engine as built departs from the plan reviewed above. It has no row queue, and the interpolation
+filters sit in ``u_sad``, shared by both lists. It was reviewed once against the specification (sections Units,
+Memories, Clocks and clock gating, Reset, Search engine and Cycle budget) and the interface document. The RTL read
+was that of the search engine and of the units that feed and use it: ``tmr_front_end``, ``tmr_sad`` with
+``tmr_across_filter`` and ``tmr_along_filter``, ``tmr_sequencer`` with ``tmr_list_search``, ``tmr_round_planner``
+and ``tmr_round_offset``, ``tmr_writer``, ``tmr_template``, ``tmr_command``, ``tmr_result``, ``tmr_clock_gate``,
+``tmr_reset_sync``, ``tmr_pkg`` and the top level. Findings 16 to 30 were written down from these sources alone.
+Only then were the testbench, the case generator, the search function of the reference model and findings 1 to
+15 read, to find which cases the bench lacked. The run records were not read.
+
+Each case was worked through the RTL by hand and then run in the review bench, ``tests/review``. Its expected
+results come from its own reading of the interface document's Search and Interpolation sections over a
+synthetic picture, not from the reference model. Besides every result beat, it compares the cost of every
+position that reaches the compare, in visiting order, and the number of positions that each list search sends
+to its front end. It also probes the arbiter, the array's list select, the ports in reset and each list's loop
+between rounds. You run it with ``tests/review/run_review.sh`` (iverilog 13). ``tests/review/mutants.sh`` runs
+it on copies of the RTL with one deliberate fault each, and the RTL itself is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 36 20
+
+   * - #
+     - Checked
+     - Outcome
+     - Test or run
+   * - 16
+     - Two lists in the same round whose beats would meet at the array. The specification (Search engine) gives
+       the beat cycles to the list that did not start the last segment. ``tmr_sequencer`` gives them to the
+       list that did (``winner`` is ``favour``, the list granted last), which is what the next sentence of the
+       specification, one list running its round through, describes.
+     - Real disagreement between RTL and specification. Results are the same under either rule. The
+       specification's rule takes 2 to 6% more cycles (table below), and the Cycle budget figures were
+       measured with the RTL's rule. The sentence or the RTL must change.
+     - Review bench arbitration check, which fails in 10 of 11 runs. The run at 75% stalls had no clash in one
+       round. The project bench cannot see the arbiter.
+   * - 17
+     - Pipeline of the Search engine table. Read issued in cycle f, data registered f + 1, window f + 2,
+       across-line terms and add f + 3 and f + 4, along-line terms and template read f + 5, rounding f + 6,
+       differences f + 7, sums f + 8, accumulation f + 9, compare and next candidate f + 10, first read f + 11.
+     - Agrees. From the read that completes a round's last beat to the one that completes the next round's
+       first, no loop is shorter than 11 cycles, and 11 and 13 are the most frequent, as the table gives for
+       an integer and a fractional first segment. Longer loops wait for the other list.
+     - Loop histograms of every review run
+   * - 18
+     - Filters in ``u_sad``. Each coefficient as shifted terms, with the ones owed by the inverted terms in the
+       free low bits, a 16-bit across-line sum, a 22-bit along-line sum, 32 added at bit 6 before the last
+       shift, and the clip on bits 21 and 20.
+     - Agrees. All 9,349 position costs of the six cases match.
+     - ``phases``, ``ranges``, ``edge``, ``ties``, ``stream``, ``reset_*``. Mutant ``phase_swap`` is caught.
+   * - 19
+     - Phases reached. The search rules visit only 11 of the 16 fraction pairs. (1, 1), (1, 3), (3, 1),
+       (3, 3) and (2, 2) are never visited.
+     - The 11 pairs are all costed and agree. The other five cannot be reached through the ports and are
+       unchecked.
+     - ``phases``
+   * - 20
+     - Lines and windows. First line 7 + a for an integer segment and 5 + a for a fractional one, bank address
+       10 s + l div 2, window start 6 + b, with a and b from -6 to 5. At offset -23 a fractional segment's first
+       read is line -1, which reads address 63 or the previous segment's address 9.
+     - Agrees. Line -1 never enters a beat's window. Positions at 23 quarter samples on both axes are costed
+       exactly.
+     - ``edge``, ``ranges``, ``phases``
+   * - 21
+     - Ends of the 16-bit range. The rooms ``room_up`` and ``room_down`` clamped to 31 and -32, the start
+       round's filter and the planner's 7-bit checks.
+     - Agrees. 201 positions are skipped in the ``edge`` case and every position count matches.
+     - ``edge``. Mutant ``range_high`` is caught.
+   * - 22
+     - Revisit filter. The second diamond's masks for all eight centres, and the cross rounds, which cannot
+       reach a visited position.
+     - Agrees. A revisit repeats a cost that the strict compare ignores, so only the position count can show a
+       broken filter.
+     - Every review run. Mutant ``revisit_off`` is caught by the count.
+   * - 23
+     - Equal costs. Only a strictly lower cost replaces the best, in visiting order, and a round's centre keeps
+       its place.
+     - Agrees. The project bench had no case built for this. A ``<=`` compare failed ``latency``,
+       ``backpressure`` and ``mixed`` only through chance ties. Blocks with flat bands and four-level pictures
+       at weight 0 were added to ``vectors``, which now fails on that fault.
+     - ``ties``, and ``+test=vectors``
+   * - 24
+     - Round sequence. ``rounds`` and ``finest`` from 0 to 3, a second diamond only when the first moved the
+       best, a second diamond with every point skipped going on to the integer cross.
+     - Agrees. Lists visit from 5 to 26 positions.
+     - ``ranges``
+   * - 25
+     - Back-to-back blocks of both streams, with 0, 40 and 75% stalls on every port.
+     - Agrees. No cycle carries beats of both lists to the array.
+     - ``stream``, ``stream_stall40``, ``stream_stall75``
+   * - 26
+     - Result port held for 1,500 cycles from the first offered result. The interface document (Requests that
+       meet) says that the next block's search waits for a held result.
+     - No result is dropped or reordered. ``u_result`` holds one result, so the block after the held one is
+       still searched and finishes, and the block after that waits. In the run, two list searches started and
+       one block finished while the port was held. The sentence leaves out that one result of slack.
+     - ``stream_held``
+   * - 27
+     - Reset in a search. ``rst_n`` low for 4 cycles while one list searches and while both do, and for 8
+       cycles late in a bi-predicted search.
+     - Agrees. No beat is taken or offered while the logic is in reset, ``cmd_ready`` and ``rec_ready`` return
+       3 cycles after ``rst_n`` rises, and every later block is exact.
+     - ``reset_early``, ``reset_search``, ``reset_late``
+   * - 28
+     - Bi-prediction through the shared filters. The window and the across-line phases follow list 1's beat
+       flag copies, and history, accumulators and counts are kept per list while the segments of both lists
+       interleave.
+     - Agrees.
+     - Every review run with bi-predicted blocks
+   * - 29
+     - Buffer handoff. The sequencer's registered copies of the band and template status see a release before
+       the next block can use them. With ``finish`` in cycle t, the next block is taken in t + 2 at the
+       earliest and its status is first used in t + 3.
+     - Agrees, with one cycle of margin. A result handshake one cycle shorter would let a search start on a
+       stale status.
+     - Traced by hand only
+   * - 30
+     - Templates of blocks at CTU columns and rows 240 to 255, which wrap at 256 in the edge memories.
+     - Agrees.
+     - ``edge``
+
+The review runs below are those of ``tests/review/run_review.sh`` at this commit. Cycles count the whole run,
+including the initial reset and 200 cycles of drain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 10 10 10 12
+
+   * - Run
+     - Contents
+     - Result beats
+     - Position costs
+     - Cycles
+     - Arbitration
+   * - ``edge``
+     - 20 bi-predicted blocks next to both ends of the range, 6 blocks at the CTU's edges, 5 of whose
+       templates wrap
+     - 52
+     - 1,145
+     - 6,094
+     - fails
+   * - ``phases``
+     - 48 blocks, truths at every fraction pair, weights 0, 4 and 15
+     - 96
+     - 2,411
+     - 9,919
+     - fails
+   * - ``ranges``
+     - 32 blocks of 8x8 and 32x32, every ``rounds`` and ``finest`` code
+     - 64
+     - 1,160
+     - 8,210
+     - fails
+   * - ``ties``
+     - 86 blocks on flat bands and four-level pictures, 335 equal costs
+     - 172
+     - 4,231
+     - 20,042
+     - fails
+   * - ``stream``
+     - 24 mixed blocks with band errors and configurations, no stalls
+     - 48
+     - 324
+     - 1,982
+     - fails
+   * - ``stream_stall40``
+     - as ``stream``, 40% stalls
+     - 48
+     - 324
+     - 2,168
+     - fails
+   * - ``stream_stall75``
+     - as ``stream``, 75% stalls
+     - 48
+     - 324
+     - 3,546
+     - passes
+   * - ``stream_held``
+     - as ``stream``, result port held 1,500 cycles
+     - 48
+     - 324
+     - 3,303
+     - fails
+   * - ``reset_early``, ``reset_search``, ``reset_late``
+     - 6 blocks, a reset, 6 more blocks
+     - 12 each
+     - 78 each
+     - 755, 980, 1,044
+     - fails
+
+Every run's results, position counts, costs and port checks pass. Each fault below is applied to a copy of the
+RTL by ``tests/review/mutants.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Fault
+     - Change
+     - Outcome
+   * - ``tie_equal``
+     - ``cost <= best_cost`` in ``tmr_list_search``
+     - caught in ``ties`` at the 10th position of the first list search
+   * - ``range_high``
+     - 32,768 for 32,767 in ``room_up``
+     - caught in ``edge`` at the 3rd position
+   * - ``phase_swap``
+     - along-line phases 1 and 3 exchanged
+     - caught in ``phases`` at the 23rd position
+   * - ``revisit_off``
+     - no revisit mask in the second diamond
+     - caught in ``ranges`` by the position count, with no result changed
+   * - ``arbiter_spec``
+     - ``winner = ~favour``, the specification's rule
+     - results pass, cycles 6,480 for 6,094 (``edge``), 10,519 for 9,919 (``phases``), 8,524 for 8,210
+       (``ranges``), 20,898 for 20,042 (``ties``), 2,020 for 1,982 (``stream``)
+
+The project bench was run through sign-off (``signoff run --only bench``) on this branch, with the equal-cost
+blocks in ``vectors``. All 15 items passed, and ``vectors`` checked 17 blocks where it had checked 9. The run
+measured 233.4 cycles per block (``workload``) and a latency of 250 cycles (``latency``), the figures of the
+Cycle budget section. The same twelve runs also pass in iverilog 13.
+
+Left unchecked: the five fraction pairs that the search never visits, the Cycle budget's split of the 250
+cycles (only the total was seen, in the project bench's ``latency`` run), the review cases in Verilator, and
+the unknown data that the line -1 read returns in a gate-level simulation. The review bench's own reading of
+the rules was not compared with the reference model beyond the results both produce.

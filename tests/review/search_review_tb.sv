@@ -305,11 +305,9 @@ module search_review_tb;
   int clash_other = 0;
   int clash_rounds = 0;
   logic last_starter = 1'b0;
-  logic [1:0] request;
   logic [1:0] grant;
   logic clash;
 
-  assign request = dut.u_sequencer.free;
   assign grant = dut.start_grant;
   assign clash = dut.u_sequencer.clash;
 
