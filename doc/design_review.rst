@@ -118,8 +118,9 @@ was that of the search engine and of the units that feed and use it: ``tmr_front
 ``tmr_across_filter`` and ``tmr_along_filter``, ``tmr_sequencer`` with ``tmr_list_search``, ``tmr_round_planner``
 and ``tmr_round_offset``, ``tmr_writer``, ``tmr_template``, ``tmr_command``, ``tmr_result``, ``tmr_clock_gate``,
 ``tmr_reset_sync``, ``tmr_pkg`` and the top level. Findings 16 to 30 were written down from these sources alone.
-Only then were the testbench, the case generator, the search function of the reference model and findings 1 to
-15 read, to find which cases the bench lacked. The run records were not read.
+Only then were the testbench, the case generator, the search and schedule functions of the reference model and
+findings 1 to 15 read, to find which cases the bench lacked, and the remarks on the project bench in findings
+16 and 23 come from that reading. The run records were not read.
 
 Each case was worked through the RTL by hand and then run in the review bench, ``tests/review``. Its expected
 results come from its own reading of the interface document's Search and Interpolation sections over a
