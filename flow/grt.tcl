@@ -19,6 +19,23 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Scale the kit's layer parasitics for the global route estimate. With the kit's values, global route on grt-4
+# read the worst 400 endpoints 71 ps better than extraction after detailed routing (signoff-1), mostly on long
+# fan-out nets whose routed wire carried a third more capacitance; these factors bring the median to within 7 ps.
+set scaled 0
+set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    set_layer_rc -layer $layer -resistance [expr {$resistance * $::env(GRT_WIRE_RES_SCALE)}] \
+      -capacitance [expr {$capacitance * $::env(GRT_WIRE_CAP_SCALE)}]
+    incr scaled
+  }
+}
+close $file
+if {$scaled != 6} {
+  error "found $scaled of the six signal layers' parasitics in setRC.tcl"
+}
+
 # Route, with pin access computed first. Leftover overflow is reported and judged from the run's figures,
 # because the detailed router can often clear a few gcells that the global router cannot.
 pin_access
