@@ -144,10 +144,12 @@ it on copies of the RTL with one deliberate fault each, and the RTL itself is un
        list that did (``winner`` is ``favour``, the list granted last), which is what the next sentence of the
        specification, one list running its round through, describes.
      - Real disagreement between RTL and specification. Results are the same under either rule. The
-       specification's rule takes 2 to 6% more cycles (table below), and the Cycle budget figures were
-       measured with the RTL's rule. The sentence or the RTL must change.
-     - Review bench arbitration check, which fails in 10 of 11 runs. The run at 75% stalls had no clash in one
-       round. The project bench cannot see the arbiter.
+       written rule takes 2 to 6% more cycles (table below), and the Cycle budget figures were measured with
+       the RTL's rule. Since the next sentence and the Cycle budget both rest on the RTL's rule, the sentence
+       was corrected to it (the list that started the last segment wins), and the RTL is unchanged.
+     - Review bench arbitration check. Against the former sentence it failed in 10 of 11 runs (the run at 75%
+       stalls had no clash in one round). It now checks the corrected sentence and passes in all 11, and the
+       ``arbiter_swap`` fault fails it. The project bench cannot see the arbiter.
    * - 17
      - Pipeline of the Search engine table. Read issued in cycle f, data registered f + 1, window f + 2,
        across-line terms and add f + 3 and f + 4, along-line terms and template read f + 5, rounding f + 6,
@@ -207,7 +209,8 @@ it on copies of the RTL with one deliberate fault each, and the RTL itself is un
        meet) says that the next block's search waits for a held result.
      - No result is dropped or reordered. ``u_result`` holds one result, so the block after the held one is
        still searched and finishes, and the block after that waits. In the run, two list searches started and
-       one block finished while the port was held. The sentence leaves out that one result of slack.
+       one block finished while the port was held. The sentence left out that one result of slack, and the
+       interface document now says so.
      - ``stream_held``
    * - 27
      - Reset in a search. ``rst_n`` low for 4 cycles while one list searches and while both do, and for 8
@@ -324,9 +327,9 @@ RTL by ``tests/review/mutants.sh``.
    * - ``revisit_off``
      - no revisit mask in the second diamond
      - caught in ``ranges`` by the position count, with no result changed
-   * - ``arbiter_spec``
-     - ``winner = ~favour``, the specification's rule
-     - results pass, cycles 6,480 for 6,094 (``edge``), 10,519 for 9,919 (``phases``), 8,524 for 8,210
+   * - ``arbiter_swap``
+     - ``winner = ~favour``, the rule of the specification's former sentence
+     - caught by the arbitration check; results pass, cycles 6,480 for 6,094 (``edge``), 10,519 for 9,919 (``phases``), 8,524 for 8,210
        (``ranges``), 20,898 for 20,042 (``ties``), 2,020 for 1,982 (``stream``)
 
 The project bench was run through sign-off (``signoff run --only bench``) on this branch, with the equal-cost

@@ -267,8 +267,9 @@ a band write and a search of the same list   The band goes to the list's other b
                                              ``ref_ready`` stays low until the older search ends.
 a configuration packet and a block in        The block keeps the values in force when its header was taken.
 flight
-result back-pressure and a finished search   The result is held, and the next block's search waits for it. No
-                                             result is dropped or reordered.
+result back-pressure and a finished search   The result is held. The next block is still searched, and the
+                                             search of the block after it waits. No result is dropped or
+                                             reordered.
 a reset and a beat in flight                 Everything taken and not yet answered is discarded. No beat is taken
                                              in the cycle in which the reset reaches the logic.
 ===========================================  =====================================================================

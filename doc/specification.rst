@@ -152,8 +152,8 @@ needs three reads.
 There is no row queue. A segment starts only when its beats cannot meet the other list's beats at the array. An
 integer segment delivers its two beats in its first two cycles and a fractional one in its last two, and the
 sequencer keeps a three-cycle reservation of the array's beat cycles. When both lists can start in one cycle and
-would meet, the list in the earlier round wins, and in the same round the list that did not start the last
-segment. One list then runs its round through while the other list's loop is hidden behind it.
+would meet, the list in the earlier round wins, and in the same round the list that started the last segment.
+One list then runs its round through while the other list's loop is hidden behind it.
 
 The revisit filter needs no table. Only the second diamond round can return to a visited position, and such a
 position has ``|px| + |py|`` of 0 or 8 in quarter samples, which is every position of the start and the first

@@ -7,16 +7,18 @@ cd "$root"
 [ -d "$out/cases" ] || python3 tests/review/make_review_cases.py "$out/cases" || exit 1
 
 # Name, file, edit, cases; each edit is applied to a copy of the RTL in the build folder. The arbiter mutant
-# follows the specification's rule and is run for its cycle counts, not to be caught.
+# gives a same-round clash to the other list, which changes cycles but no result, so only the arbitration check
+# can catch it.
 mutants=(
   "tie_equal|tmr_list_search.sv|s/(cost < best_cost)/(cost <= best_cost)/|ties"
   "range_high|tmr_sequencer.sv|s/17'sd32767 - /17'sd32768 - /|edge"
   "phase_swap|tmr_along_filter.sv|s/2'd1: begin/2'd9: begin/;s/2'd3: begin/2'd1: begin/;s/2'd9: begin/2'd3: begin/|phases"
   "revisit_off|tmr_round_planner.sv|s/diamond_in_range \& ~diamond_revisit/diamond_in_range/|ranges"
-  "arbiter_spec|tmr_sequencer.sv|s/winner = favour;/winner = ~favour;/|edge,phases,ranges,ties,stream"
+  "arbiter_swap|tmr_sequencer.sv|s/winner = favour;/winner = ~favour;/|edge,phases,ranges,ties,stream"
 )
 
 status=0
+arbiter_caught=0
 for mutant in "${mutants[@]}"; do
   IFS='|' read -r name file edit case <<< "$mutant"
   folder="$out/mutants/$name"
@@ -56,11 +58,18 @@ for mutant in "${mutants[@]}"; do
     printf "review: mutant %-13s %-7s results %-5s arbitration %-5s %s (unchanged RTL %s); %s\n" "$name" "$one" \
       "${results:-NONE}" "${arbitration:-NONE}" "$cycles" "${unchanged:-not run}" "${first:-no result miss}"
 
-    # Every mutant but the arbiter's must fail the result checks
-    if [ "$name" != arbiter_spec ] && [ "$results" != FAIL ]; then
+    # Every mutant but the arbiter's must fail the result checks, and the arbiter's the arbitration check
+    if [ "$name" != arbiter_swap ] && [ "$results" != FAIL ]; then
       echo "review: FAIL mutant $name was not caught on $one"
       status=1
     fi
+    if [ "$name" = arbiter_swap ] && [ "$arbitration" = FAIL ]; then
+      arbiter_caught=1
+    fi
   done
 done
+if [ $arbiter_caught -eq 0 ]; then
+  echo "review: FAIL mutant arbiter_swap was not caught by the arbitration check on any case"
+  status=1
+fi
 exit $status

@@ -472,12 +472,12 @@ module search_review_tb;
       $display("review: results and protocol PASS");
     else
       $display("review: results and protocol FAIL with %0d failures", failures);
-    if (clash_last_starter == 0)
+    if (clash_other == 0)
       $display("review: arbitration rule PASS");
     else
-      $display("review: arbitration rule FAIL: %0d same-round clash cycles went to the list that started the last segment",
-               clash_last_starter);
-    if (failures == 0 && clash_last_starter == 0)
+      $display("review: arbitration rule FAIL: %0d same-round clash cycles went to the list that did not start the last segment",
+               clash_other);
+    if (failures == 0 && clash_other == 0)
       $display("review: PASS %s", case_name);
     else
       $display("review: FAIL %s", case_name);
