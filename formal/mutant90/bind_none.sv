@@ -1,0 +1,1 @@
+// No assumption on the list search
