@@ -107,3 +107,111 @@ marked as planned.
      - serious
      - Only available parts have segments, and a block that is not searched has no band and no ``ref_last``.
      - ``sizes`` and ``bands``, with such blocks between normal ones
+
+Surviving mutant 90
+-------------------
+
+The sign-off's mutant check catches 19 of the 20 control mutants. The one that survives, mutant 90, holds ``push``
+at 0 in ``reset | start | push``, the clear of ``last_plan_age`` in the second list search
+(``u_sequencer.g_list[1].u_search``, line 313 of ``tmr_list_search.sv``). The sign-off's own equivalence proof
+does not finish on it, so that check still lists it as a survivor.
+
+With the mutant, ``last_plan_age`` is no longer cleared when a candidate is pushed, so ``last_plan_good`` can be
+high while the last planner still works on an older candidate. The flag is read only when a round ends, and a
+round ends on the cost of its last candidate, which comes back through the front end and the SAD array many
+cycles after the push. By then the counter has reached 2 in both designs. This is proved in two parts:
+
+1. A miter of ``tmr_list_search`` and its mutated copy compares every output in every cycle, from a start of
+   zeros and with all inputs free. It assumes only that the unmutated copy's ``last_plan_good`` is high whenever
+   ``round_end`` is. ABC's PDR proves the miter without a bound.
+2. The whole design (``agartala_tmr``) meets that assumption in both list searches in every cycle. A k-induction
+   of depth 4 proves it together with these invariants (``formal/mutant90/search_lemmas.sv``):
+
+   - ``in_flight`` equals the list's candidates in its front end's queue plus its last beats in the stages of
+     the front end and the SAD array.
+   - Every beat in a stage follows the last beat of its own candidate, which is in the same or an earlier stage
+     or still queued.
+   - The beats that a front end owes in mid-segment are reserved, so the two front ends never deliver a beat in
+     the same cycle.
+   - A unit that holds candidates is clocked, and a list holds them only while it searches.
+   - A reset lasts at least 4 cycles and opens every gate.
+
+The RTL has no hierarchical references, so the list search acts on the rest of the design only through its
+outputs. The two parts together show that the mutated design drives every port exactly as the original does, in
+every cycle, for every input sequence that meets the conditions below, from a start of zeros.
+
+The second part assumes the reset rule of the integration notes (Clock and reset): ``rst_n`` is held low for at
+least 4 cycles and ``scan_mode`` is low. ``scan_en`` is free. The second part also turns these signals into free
+inputs, which can only add behaviour:
+
+- the read data of all twelve memories
+- ``cost``, ``cost_x`` and ``cost_y`` of the SAD array
+- the outputs of the command, writer, template and result units to the search engine
+- the candidates' positions and the planners' results
+
+Each gated unit is clocked by ``clk`` with its gate as an enable (Yosys ``formalff -declockgate``), and the script
+fails if any flip-flop is left on a gated clock.
+
+Run ``formal/mutant90/run.sh``. It makes the mutated copies in ``build/formal/mutant90`` with
+``formal/mutant90/make_mutant.py`` and never touches ``rtl/``. It runs each task below, compares its status with
+the expected one and ends with ``MUTANT 90 PROOF PASS``. A task that times out or is undecided fails the script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Task
+     - Checks
+     - Expected and found
+     - Time (s)
+   * - ``list_search mutant94``
+     - the miter on mutant 94 (``best_plan_age + 2'd0``), which ``test=vectors`` kills
+     - FAIL, step 5
+     - 6
+   * - ``list_search mutant99``
+     - the miter on mutant 99 (``best_plan_good`` held at 1 in the increment), which ``test=vectors`` kills
+     - FAIL, step 4
+     - 5
+   * - ``list_search mutant90_free``
+     - the miter on mutant 90 without the assumption
+     - FAIL, step 4
+     - 6
+   * - ``list_search mutant90_cover``
+     - a round's end under the assumption
+     - reached, step 3
+     - 1
+   * - ``list_search mutant90``
+     - the miter on mutant 90 (abc pdr)
+     - PASS, no bound
+     - 39
+   * - ``environment free_cost``
+     - the plan age at a round's end with ``cost_valid`` free as well
+     - FAIL, step 17
+     - 26
+   * - ``environment reach_lemmas``
+     - a round's end under the free signals and input rule of the next task
+     - reached, step 15
+     - 15
+   * - ``environment lemmas``
+     - the plan age at a round's end and the invariants (k-induction)
+     - PASS, induction closes at depth 4
+     - 8
+   * - ``environment bounded``
+     - the plan age at a round's end with only the memories and costs free and any inputs (abc bmc3)
+     - PASS, steps 0 to 59
+     - 209
+   * - ``environment reach``
+     - a round's end with only the memories and costs free and any inputs
+     - reached, step 41
+     - 195
+
+The figures come from one run of ``formal/mutant90/run.sh`` at the commit that added them, which took 8.5
+minutes in one thread. Its logs are in ``build/formal/mutant90``. The bounded task covers the first round of a
+search and little more.
+
+Resets shorter than 4 cycles and ``scan_mode`` high are not proved. Without the reset rule, the invariants fail
+on the design with the free signals above: a free band error can leave a queued candidate in an idle list, and a
+one-cycle reset while the sequencer's gate is closed then clears the queue and not ``in_flight``. Without the
+invariants and the input rule, ABC's PDR did not finish the plan age property in 32 minutes (task
+``environment lean``, a separate run). The proofs are two-valued, so an unknown value at power-up is left to the
+four-state reset check.

@@ -2,7 +2,6 @@
 module legal_inputs (
   input logic clk,
   input logic rst_n,
-  input logic scan_en,
   input logic scan_mode
 );
 
@@ -12,9 +11,8 @@ module legal_inputs (
   always_ff @(posedge clk)
     low_cycles <= rst_n ? 3'd0 : (low_cycles == 3'd4) ? 3'd4 : low_cycles + 3'd1;
 
-  // Hold scan off and rst_n low for at least 4 cycles
+  // Hold scan_mode low and rst_n low for at least 4 cycles, and leave scan_en free
   always_comb begin
-    assume (!scan_en);
     assume (!scan_mode);
     if (rst_n && (low_cycles != 3'd0))
       assume (low_cycles == 3'd4);
@@ -22,4 +20,4 @@ module legal_inputs (
 
 endmodule
 
-bind agartala_tmr legal_inputs u_legal_inputs (.clk, .rst_n, .scan_en, .scan_mode);
+bind agartala_tmr legal_inputs u_legal_inputs (.clk, .rst_n, .scan_mode);

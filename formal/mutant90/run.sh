@@ -49,8 +49,9 @@ run environment free_cost FAIL
 run environment reach_lemmas FAIL
 run environment lemmas PASS
 
-# Check the whole design for a bounded number of cycles, with any inputs
+# Check the whole design for a bounded number of cycles, with any inputs, and find its first round's end
 run environment bounded PASS
+run environment reach FAIL
 
 if [ "$failed" = 0 ]; then
   echo "MUTANT 90 PROOF PASS"
