@@ -124,25 +124,27 @@ cycles after the push. By then the counter has reached 2 in both designs. This i
 1. A miter of ``tmr_list_search`` and its mutated copy compares every output in every cycle, from a start of
    zeros and with all inputs free. It assumes only that the unmutated copy's ``last_plan_good`` is high whenever
    ``round_end`` is. ABC's PDR proves the miter without a bound.
-2. The whole design (``agartala_tmr``) meets that assumption in both list searches in every cycle. A k-induction
-   of depth 4 proves it together with these invariants (``formal/mutant90/search_lemmas.sv``):
+2. The whole design (``agartala_tmr``) meets that assumption in both list searches in every cycle of ``clk``,
+   whether the sequencer's gate is open or not, from a start of zeros and with every port input free, ``rst_n``,
+   ``scan_en`` and ``scan_mode`` included. A k-induction of depth 4 proves it together with these invariants
+   (``formal/mutant90/search_lemmas.sv``):
 
    - ``in_flight`` equals the list's candidates in its front end's queue plus its last beats in the stages of
-     the front end and the SAD array.
+     the front end and the SAD array, or exceeds that by one in a list that holds no candidate and does not
+     search yet.
    - Every beat in a stage follows the last beat of its own candidate, which is in the same or an earlier stage
      or still queued.
    - The beats that a front end owes in mid-segment are reserved, so the two front ends never deliver a beat in
      the same cycle.
-   - A unit that holds candidates is clocked, and a list holds them only while it searches.
-   - A reset lasts at least 4 cycles and opens every gate.
+   - A unit that holds candidates is clocked, and a list holds them only while it searches, except for its
+     primed start candidate.
+   - While ``last_plan_age`` is below 2, the list has a queued candidate or no cost in the last stage.
 
 The RTL has no hierarchical references, so the list search acts on the rest of the design only through its
 outputs. The two parts together show that the mutated design drives every port exactly as the original does, in
-every cycle, for every input sequence that meets the conditions below, from a start of zeros.
+every cycle and for every input sequence, from a start of zeros.
 
-The second part assumes the reset rule of the integration notes (Clock and reset): ``rst_n`` is held low for at
-least 4 cycles and ``scan_mode`` is low. ``scan_en`` is free. The second part also turns these signals into free
-inputs, which can only add behaviour:
+The second part turns these signals into free inputs, which can only add behaviour:
 
 - the read data of all twelve memories
 - ``cost``, ``cost_x`` and ``cost_y`` of the SAD array
@@ -150,7 +152,8 @@ inputs, which can only add behaviour:
 - the candidates' positions and the planners' results
 
 Each gated unit is clocked by ``clk`` with its gate as an enable (Yosys ``formalff -declockgate``), and the script
-fails if any flip-flop is left on a gated clock.
+fails if any flip-flop is left on a gated clock. The clock gate cell is modelled from the state table of its
+Liberty view, a latch that is open while ``CLK`` is low.
 
 Run ``formal/mutant90/run.sh``. It makes the mutated copies in ``build/formal/mutant90`` with
 ``formal/mutant90/make_mutant.py`` and never touches ``rtl/``. It runs each task below, compares its status with
@@ -166,16 +169,16 @@ the expected one and ends with ``MUTANT 90 PROOF PASS``. A task that times out o
      - Time (s)
    * - ``list_search mutant94``
      - the miter on mutant 94 (``best_plan_age + 2'd0``), which ``test=vectors`` kills
-     - FAIL, step 5
-     - 6
+     - FAIL, step 6
+     - 4
    * - ``list_search mutant99``
      - the miter on mutant 99 (``best_plan_good`` held at 1 in the increment), which ``test=vectors`` kills
      - FAIL, step 4
-     - 5
+     - 7
    * - ``list_search mutant90_free``
      - the miter on mutant 90 without the assumption
      - FAIL, step 4
-     - 6
+     - 5
    * - ``list_search mutant90_cover``
      - a round's end under the assumption
      - reached, step 3
@@ -183,35 +186,33 @@ the expected one and ends with ``MUTANT 90 PROOF PASS``. A task that times out o
    * - ``list_search mutant90``
      - the miter on mutant 90 (abc pdr)
      - PASS, no bound
-     - 39
+     - 43
    * - ``environment free_cost``
      - the plan age at a round's end with ``cost_valid`` free as well
      - FAIL, step 17
-     - 26
+     - 25
    * - ``environment reach_lemmas``
-     - a round's end under the free signals and input rule of the next task
+     - a round's end with the signals of the next task free
      - reached, step 15
-     - 15
+     - 11
    * - ``environment lemmas``
      - the plan age at a round's end and the invariants (k-induction)
      - PASS, induction closes at depth 4
-     - 8
+     - 6
    * - ``environment bounded``
-     - the plan age at a round's end with only the memories and costs free and any inputs (abc bmc3)
+     - the plan age at a round's end with only the memories and costs free (abc bmc3)
      - PASS, steps 0 to 59
-     - 209
+     - 139
    * - ``environment reach``
-     - a round's end with only the memories and costs free and any inputs
+     - a round's end with only the memories and costs free
      - reached, step 41
-     - 195
+     - 149
 
-The figures come from one run of ``formal/mutant90/run.sh`` at the commit that added them, which took 8.5
-minutes in one thread. Its logs are in ``build/formal/mutant90``. The bounded task covers the first round of a
-search and little more.
+The figures come from one run of ``formal/mutant90/run.sh`` at the commit that added them, which took 6.5
+minutes in one thread. Its logs are in ``build/formal/mutant90``. The step of a failed check is the length of the
+trace that the engine found, not necessarily the shortest.
 
-Resets shorter than 4 cycles and ``scan_mode`` high are not proved. Without the reset rule, the invariants fail
-on the design with the free signals above: a free band error can leave a queued candidate in an idle list, and a
-one-cycle reset while the sequencer's gate is closed then clears the queue and not ``in_flight``. Without the
-invariants and the input rule, ABC's PDR did not finish the plan age property in 32 minutes (task
-``environment lean``, a separate run). The proofs are two-valued, so an unknown value at power-up is left to the
-four-state reset check.
+The proofs are two-valued and start from zeros, as the sign-off's own mutant proofs do, so an unknown value at
+power-up is left to the four-state reset check. ABC's PDR alone, without the invariants, did not finish the plan
+age property in 35 minutes on the same free signals (task ``environment lean``, a separate run stopped at frame
+18).

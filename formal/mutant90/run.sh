@@ -45,11 +45,11 @@ run list_search mutant90 PASS
 # Show that the plan age check fails with costs that need not wait for their candidates
 run environment free_cost FAIL
 
-# Show that a round's end is reached under the same cuts and inputs, then prove the plan age there
+# Show that a round's end is reached with the same signals free, then prove the plan age there
 run environment reach_lemmas FAIL
 run environment lemmas PASS
 
-# Check the whole design for a bounded number of cycles, with any inputs, and find its first round's end
+# Check the whole design with fewer signals free for a bounded number of cycles, and find its first round's end
 run environment bounded PASS
 run environment reach FAIL
 

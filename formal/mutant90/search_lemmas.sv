@@ -1,10 +1,5 @@
 // Candidate tokens of the search engine
 module search_lemmas (
-  input logic       clk,
-  input logic       reset,
-  input logic       sample,
-  input logic [2:0] low_cycles,
-  input logic [7:0] enables,
   input logic       sequencer_enable,
   input logic       sad_enable,
   input logic [1:0] state,
@@ -17,6 +12,7 @@ module search_lemmas (
   input logic [1:0] last_plan_age [2],
   input logic       candidate_valid [2],
   input logic       start [2],
+  input logic       primed [2],
   input logic [1:0] pending,
 
   // Front ends
@@ -41,22 +37,6 @@ module search_lemmas (
 );
 
   localparam logic [1:0] STATE_SEARCH = 2'd1;
-
-  // Count the cycles that the reset has been high before this one
-  logic [1:0] reset_run = 2'd0;
-
-  always_ff @(posedge clk)
-    reset_run <= !reset ? 2'd0 : (reset_run == 2'd3) ? 2'd3 : reset_run + 2'd1;
-
-  // The synchronizer stretches no reset, so every reset lasts at least 4 cycles and opens every gate
-  always_comb begin
-    assert (sample == (low_cycles != 3'd0));
-    assert ((low_cycles < 3'd2) || reset);
-    assert ((low_cycles < 3'd3) || (reset_run >= 2'd1));
-    assert ((low_cycles < 3'd4) || (reset_run >= 2'd2));
-    assert (!(reset && (low_cycles == 3'd0)) || (reset_run >= 2'd2));
-    assert (!(reset && (reset_run != 2'd0)) || (&enables));
-  end
 
   // Last beats, one for each candidate past its front end's queue, by stage from the queue
   logic [9:0] token [2];
@@ -98,8 +78,11 @@ module search_lemmas (
       assert (!held_beat[list] || held_valid[list]);
       assert (!pair_beat[list] || pair_valid[list]);
 
-      // Every candidate pushed and not yet costed is counted once
-      assert (reset || (5'(in_flight[list]) == tokens[list]));
+      // Count every candidate pushed and not yet costed. A reset that reaches a front end but not the gated
+      // sequencer can take a primed start candidate from the queue and leave it in in_flight, and then the list
+      // holds no candidate until it searches.
+      assert ((5'(in_flight[list]) == tokens[list]) || (5'(in_flight[list]) == tokens[list] + 5'd1));
+      assert ((5'(in_flight[list]) == tokens[list]) || searching[list] || ((count[list] == 2'd0) && primed[list]));
 
       // Every entry follows the last beat of its own candidate, which is behind it or still queued
       for (int stage = 0; stage < 10; stage++)
@@ -111,6 +94,7 @@ module search_lemmas (
       assert (!waiting[list] || (searching[list] && (in_flight[list] == 4'd0)));
       assert (!searching[list] || (state == STATE_SEARCH));
       assert (!start[list] || !searching[list]);
+      assert (searching[list] || (count[list] == 2'd0) || ((count[list] == 2'd1) && primed[list]));
       assert (!searching[list] || !pending[list]);
       assert (!candidate_valid[list] || (state == STATE_SEARCH));
       assert (!((count[list] != 2'd0) || (|entry[list][2:0])) || front_end_enable[list]);
@@ -136,12 +120,6 @@ module search_lemmas (
 endmodule
 
 bind agartala_tmr search_lemmas u_search_lemmas (
-  .clk              (clk),
-  .reset            (reset),
-  .sample           (u_reset_sync.sample),
-  .low_cycles       (u_legal_inputs.low_cycles),
-  .enables          ({u_gate_command.enable, u_gate_writer.enable, u_gate_template.enable, u_gate_front_end0.enable,
-                      u_gate_front_end1.enable, u_gate_sad.enable, u_gate_sequencer.enable, u_gate_result.enable}),
   .sequencer_enable (u_gate_sequencer.enable),
   .sad_enable       (u_gate_sad.enable),
   .state            (u_sequencer.state),
@@ -152,6 +130,7 @@ bind agartala_tmr search_lemmas u_search_lemmas (
   .last_plan_age    ('{u_sequencer.g_list[0].u_search.last_plan_age, u_sequencer.g_list[1].u_search.last_plan_age}),
   .candidate_valid  ('{u_sequencer.g_list[0].u_search.candidate_valid, u_sequencer.g_list[1].u_search.candidate_valid}),
   .pending          (u_sequencer.pending),
+  .primed           ('{u_sequencer.g_list[0].u_search.primed, u_sequencer.g_list[1].u_search.primed}),
   .start            ('{u_sequencer.g_list[0].u_search.start, u_sequencer.g_list[1].u_search.start}),
   .front_end_enable ('{u_gate_front_end0.enable, u_gate_front_end1.enable}),
   .count            ('{u_front_end0.count, u_front_end1.count}),
