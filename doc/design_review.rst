@@ -169,16 +169,16 @@ the expected one and ends with ``MUTANT 90 PROOF PASS``. A task that times out o
      - Time (s)
    * - ``list_search mutant94``
      - the miter on mutant 94 (``best_plan_age + 2'd0``), which ``test=vectors`` kills
-     - FAIL, step 6
-     - 4
+     - FAIL, step 3
+     - 6
    * - ``list_search mutant99``
      - the miter on mutant 99 (``best_plan_good`` held at 1 in the increment), which ``test=vectors`` kills
      - FAIL, step 4
-     - 7
+     - 6
    * - ``list_search mutant90_free``
      - the miter on mutant 90 without the assumption
      - FAIL, step 4
-     - 5
+     - 6
    * - ``list_search mutant90_cover``
      - a round's end under the assumption
      - reached, step 3
@@ -186,29 +186,33 @@ the expected one and ends with ``MUTANT 90 PROOF PASS``. A task that times out o
    * - ``list_search mutant90``
      - the miter on mutant 90 (abc pdr)
      - PASS, no bound
-     - 43
+     - 45
    * - ``environment free_cost``
      - the plan age at a round's end with ``cost_valid`` free as well
      - FAIL, step 17
-     - 25
+     - 22
+   * - ``environment free_cost_lemmas``
+     - the invariants with ``cost_valid`` free as well (k-induction)
+     - FAIL, base case step 1
+     - 5
    * - ``environment reach_lemmas``
      - a round's end with the signals of the next task free
      - reached, step 15
-     - 11
+     - 12
    * - ``environment lemmas``
      - the plan age at a round's end and the invariants (k-induction)
      - PASS, induction closes at depth 4
-     - 6
+     - 7
    * - ``environment bounded``
      - the plan age at a round's end with only the memories and costs free (abc bmc3)
      - PASS, steps 0 to 59
-     - 139
+     - 233
    * - ``environment reach``
      - a round's end with only the memories and costs free
      - reached, step 41
-     - 149
+     - 144
 
-The figures come from one run of ``formal/mutant90/run.sh`` at the commit that added them, which took 6.5
+The figures come from one run of ``formal/mutant90/run.sh`` at the commit that added them, which took 8
 minutes in one thread. Its logs are in ``build/formal/mutant90``. The step of a failed check is the length of the
 trace that the engine found, not necessarily the shortest.
 

@@ -44,6 +44,7 @@ run list_search mutant90 PASS
 
 # Show that the plan age check fails with costs that need not wait for their candidates
 run environment free_cost FAIL
+run environment free_cost_lemmas FAIL
 
 # Show that a round's end is reached with the same signals free, then prove the plan age there
 run environment reach_lemmas FAIL
