@@ -341,3 +341,116 @@ Left unchecked: the five fraction pairs that the search never visits, the Cycle 
 cycles (only the total was seen, in the project bench's ``latency`` run), the review cases in Verilator, and
 the unknown data that the line -1 read returns in a gate-level simulation. The review bench's own reading of
 the rules was not compared with the reference model beyond the results both produce.
+
+Surviving mutant 90
+-------------------
+
+The sign-off's mutant check catches 19 of the 20 control mutants. The one that survives, mutant 90, holds ``push``
+at 0 in ``reset | start | push``, the clear of ``last_plan_age`` in the second list search
+(``u_sequencer.g_list[1].u_search``, line 313 of ``tmr_list_search.sv``). The sign-off's own equivalence proof
+does not finish on it, so that check still lists it as a survivor.
+
+With the mutant, ``last_plan_age`` is no longer cleared when a candidate is pushed, so ``last_plan_good`` can be
+high while the last planner still works on an older candidate. The flag is read only when a round ends, and a
+round ends on the cost of its last candidate, which comes back through the front end and the SAD array many
+cycles after the push. By then the counter has reached 2 in both designs. This is proved in two parts:
+
+1. A miter of ``tmr_list_search`` and its mutated copy compares every output in every cycle, from a start of
+   zeros and with all inputs free. It assumes only that the unmutated copy's ``last_plan_good`` is high whenever
+   ``round_end`` is. ABC's PDR proves the miter without a bound.
+2. The whole design (``agartala_tmr``) meets that assumption in both list searches in every cycle of ``clk``,
+   whether the sequencer's gate is open or not, from a start of zeros and with every port input free, ``rst_n``,
+   ``scan_en`` and ``scan_mode`` included. A k-induction of depth 4 proves it together with these invariants
+   (``formal/mutant90/search_lemmas.sv``):
+
+   - ``in_flight`` equals the list's candidates in its front end's queue plus its last beats in the stages of
+     the front end and the SAD array, or exceeds that by one in a list that holds no candidate and does not
+     search yet.
+   - Every beat in a stage follows the last beat of its own candidate, which is in the same or an earlier stage
+     or still queued.
+   - The beats that a front end owes in mid-segment are reserved, so the two front ends never deliver a beat in
+     the same cycle.
+   - A unit that holds candidates is clocked, and a list holds them only while it searches, except for its
+     primed start candidate.
+   - While ``last_plan_age`` is below 2, the list has a queued candidate or no cost in the last stage.
+
+The RTL has no hierarchical references, so the list search acts on the rest of the design only through its
+outputs. The two parts together show that the mutated design drives every port exactly as the original does, in
+every cycle and for every input sequence, from a start of zeros.
+
+The second part turns these signals into free inputs, which can only add behaviour:
+
+- the read data of all twelve memories
+- ``cost``, ``cost_x`` and ``cost_y`` of the SAD array
+- the outputs of the command, writer, template and result units to the search engine
+- the candidates' positions and the planners' results
+
+Each gated unit is clocked by ``clk`` with its gate as an enable (Yosys ``formalff -declockgate``), and the script
+fails if any flip-flop is left on a gated clock. The clock gate cell is modelled from the state table of its
+Liberty view, a latch that is open while ``CLK`` is low.
+
+Run ``formal/mutant90/run.sh``. It makes the mutated copies in ``build/formal/mutant90`` with
+``formal/mutant90/make_mutant.py`` and never touches ``rtl/``. It runs each task below, compares its status with
+the expected one and ends with ``MUTANT 90 PROOF PASS``. A task that times out or is undecided fails the script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
+
+   * - Task
+     - Checks
+     - Expected and found
+     - Time (s)
+   * - ``list_search mutant94``
+     - the miter on mutant 94 (``best_plan_age + 2'd0``), which ``test=vectors`` kills
+     - FAIL, step 3
+     - 6
+   * - ``list_search mutant99``
+     - the miter on mutant 99 (``best_plan_good`` held at 1 in the increment), which ``test=vectors`` kills
+     - FAIL, step 4
+     - 6
+   * - ``list_search mutant90_free``
+     - the miter on mutant 90 without the assumption
+     - FAIL, step 4
+     - 6
+   * - ``list_search mutant90_cover``
+     - a round's end under the assumption
+     - reached, step 3
+     - 1
+   * - ``list_search mutant90``
+     - the miter on mutant 90 (abc pdr)
+     - PASS, no bound
+     - 45
+   * - ``environment free_cost``
+     - the plan age at a round's end with ``cost_valid`` free as well
+     - FAIL, step 17
+     - 22
+   * - ``environment free_cost_lemmas``
+     - the invariants with ``cost_valid`` free as well (k-induction)
+     - FAIL, base case step 1
+     - 5
+   * - ``environment reach_lemmas``
+     - a round's end with the signals of the next task free
+     - reached, step 15
+     - 12
+   * - ``environment lemmas``
+     - the plan age at a round's end and the invariants (k-induction)
+     - PASS, induction closes at depth 4
+     - 7
+   * - ``environment bounded``
+     - the plan age at a round's end with only the memories and costs free (abc bmc3)
+     - PASS, steps 0 to 59
+     - 233
+   * - ``environment reach``
+     - a round's end with only the memories and costs free
+     - reached, step 41
+     - 144
+
+The figures come from one run of ``formal/mutant90/run.sh`` at the commit that added them, which took 8
+minutes in one thread. Its logs are in ``build/formal/mutant90``. The step of a failed check is the length of the
+trace that the engine found, not necessarily the shortest.
+
+The proofs are two-valued and start from zeros, as the sign-off's own mutant proofs do, so an unknown value at
+power-up is left to the four-state reset check. ABC's PDR alone, without the invariants, did not finish the plan
+age property in 35 minutes on the same free signals (task ``environment lean``, a separate run stopped at frame
+18).
