@@ -19,9 +19,9 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Scale the kit's layer parasitics for the global route estimate. With the kit's values, global route on grt-4
-# read the worst 400 endpoints 71 ps better than extraction after detailed routing (signoff-1), mostly on long
-# fan-out nets whose routed wire carried a third more capacitance; these factors bring the median to within 7 ps.
+# Scale the kit's layer parasitics for the global route estimate. With the kit's values, global route read the
+# worst endpoints 71 ps (grt-4) and 33 ps (grt-7) better than extraction after detailed routing, mostly on long
+# fan-out nets whose routed wire carried a third more capacitance; these factors bring both within 14 ps.
 set scaled 0
 set file [open $::env(PLATFORM_DIR)/setRC.tcl]
 foreach line [split [read $file] "\n"] {

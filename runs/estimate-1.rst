@@ -42,10 +42,24 @@ C, R factors     median est - ext   worst 50 median       WNS (ps)     TNS (ns)
 1.3, 1.3         -53.2              -48.8                 -203.5       -333.1
 ===============  =================  ====================  ===========  ===========
 
-Capacitance weighs more than resistance. The flow's global route stage now scales the kit's values by 1.25 for
-capacitance and 1.1 for resistance (``GRT_WIRE_CAP_SCALE``, ``GRT_WIRE_RES_SCALE``), which reads the worst
-endpoints as extraction does at the median and errs a few ps to the pessimistic side in total. The factors were
-fitted on this one database, so they are checked on the next routed run, whose extraction was not used here.
-The placement estimate (``set_wire_rc``) and the clock tree's estimate were not changed.
+Capacitance weighs more than resistance. The factors were then checked on grt-7, whose routed database
+(drt-4) was extracted by the ECO stage after they were fitted, and 1.2 and 1.1 were measured on both:
 
-The probe scripts ran from the flow's environment with OpenROAD at 2 threads, about 7 minutes a session.
+=========================  ===============  ===============  ================  ==============
+Database, C and R factors  median est-ext   worst 50 median  WNS est/ext (ps)  TNS est/ext (ns)
+=========================  ===============  ===============  ================  ==============
+grt-7, 1.0 and 1.0         +32.9            +52.9            -22.0 / -96.2     -1.7 / -21.1
+grt-7, 1.25 and 1.1        -24.4            -14.8            -112.3 / -96.2    -74.7 / -21.1
+grt-7, 1.2 and 1.1         -13.3            -0.6             -93.3 / -96.2     -51.6 / -21.1
+grt-4, 1.2 and 1.1         +7.1             +13.7            -135.6 / -169.3   -174.5 / -168.7
+=========================  ===============  ===============  ================  ==============
+
+The flow's global route stage now scales the kit's values by 1.2 for capacitance and 1.1 for resistance
+(``GRT_WIRE_CAP_SCALE``, ``GRT_WIRE_RES_SCALE``). The median endpoint is then within 14 ps of extraction on both
+databases, and the worst endpoint within 3 ps on grt-7. The total stays loose: on grt-7 the estimate reads 2.4
+times the extracted TNS, since the scaling also slows the many short nets whose extracted capacitance is lower
+than estimated. The placement estimate (``set_wire_rc``) and the clock tree's estimate were not changed.
+
+grt-4 was compared with signoff-1's SS SPEF and grt-7 with the ECO stage's SPEF of drt-4, which uses the same
+extraction rules and gives the same worst slack as the sign-off run (-96.2 ps). The probe scripts ran from the
+flow's environment with OpenROAD at 2 threads, about 7 minutes a session.
