@@ -50,8 +50,8 @@ if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
 set root_net [$clock_port getNet]
 puts "result database $database"
 
-# Extract a routed database, or estimate an unrouted one from placement as the clock tree stage does.
-# The SPEF is written by the first session and read by the others.
+# Extract a routed database, estimate a globally routed one from its guides, or estimate an unplaced tree from
+# placement as the clock tree stage does. The SPEF is written by the first session and read by the others.
 if {[$root_net getWire] ne "NULL"} {
   set spef $::env(SPEF)
   if {![file exists $spef]} {
@@ -63,12 +63,21 @@ if {[$root_net getWire] ne "NULL"} {
   puts "$session: reading parasitics from $spef"
   read_spef $spef
   puts "result parasitics extracted $spef"
+} elseif {[llength [$root_net getGuides]]} {
+  puts "$session: global routing guides, so parasitics are estimated from them"
+  set_parasitics
+  estimate_parasitics -global_routing
+  puts "result parasitics estimated global_routing"
 } else {
   puts "$session: no routing, so parasitics are estimated from placement"
   set_parasitics
-  set_wire_rc -clock -layer M5
+  if {[llength $::env(CLOCK_WIRE_LAYERS)] == 1} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYERS)
+  } else {
+    set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
+  }
   estimate_parasitics -placement
-  puts "result parasitics estimated placement"
+  puts "result parasitics estimated placement_[join $::env(CLOCK_WIRE_LAYERS) _]"
 }
 
 # Read the mode's constraints against the built tree, so that port budgets count from the registers' mean
@@ -111,6 +120,7 @@ set tree_pins [dict create clk [sta::find_pin clk]]
 set registers {}
 set macros {}
 set gates {}
+set gate_pins {}
 set buffers 0
 set loads 0
 set others {}
@@ -146,6 +156,7 @@ while {[llength $pending]} {
     } else {
       set next [get_full_name $cell]
       lappend gates $next
+      dict set gate_pins $name $pin
     }
     set outputs 0
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
@@ -215,8 +226,10 @@ puts [format "result skew %.1f" [expr {$latest - $earliest}]]
 foreach domain [lsort [dict keys $domains]] {
   set values [dict get $domains $domain]
   set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-  puts [format "%s: domain %s, %d registers, skew %.1f ps" $session $domain [llength $values] $skew]
-  puts [format "result domain %s %d %.1f" $domain [llength $values] $skew]
+  set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values] - $mean}]
+  puts [format "%s: domain %s, %d registers, skew %.1f ps, mean %+.1f ps from all registers' mean" $session $domain \
+    [llength $values] $skew $offset]
+  puts [format "result domain %s %d %.1f %.1f" $domain [llength $values] $skew $offset]
 }
 
 # Report each macro clock pin and its lead on the registers' mean
@@ -260,5 +273,36 @@ if {[dict size $slew_limits]} {
 } else {
   puts "$session: no clock path slew limit is set in the constraints"
   puts "result slew_limit none 0"
+}
+# Check the slew at every clock pin, of registers, clock gates and macros, against the specification's limit
+set clock_slews {}
+set clock_over 0
+set limit $::env(CLOCK_SLEW_LIMIT_PS)
+foreach pins [list $registers $gate_pins $macros] {
+  dict for {name entry} $pins {
+    set pin [lindex $entry 0]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {![finite $slew]} {
+      stop "clock pin $name has no slew"
+    }
+    lappend clock_slews [list $slew $name]
+    if {$slew > $limit} {
+      incr clock_over
+    }
+  }
+}
+set clock_slews [lsort -real -decreasing -index 0 $clock_slews]
+lassign [lindex $clock_slews 0] worst worst_pin
+set total 0.0
+foreach entry $clock_slews {
+  set total [expr {$total + [lindex $entry 0]}]
+}
+puts [format "%s: clock pin slew worst %.1f ps at %s, mean %.1f ps, %d of %d pins over %s ps" $session $worst $worst_pin \
+  [expr {$total / [llength $clock_slews]}] $clock_over [llength $clock_slews] $limit]
+puts [format "result clock_slew %.1f %.1f %d %d %s" $worst [expr {$total / [llength $clock_slews]}] $clock_over \
+  [llength $clock_slews] $worst_pin]
+foreach entry [lrange $clock_slews 0 9] {
+  lassign $entry slew name
+  puts [format "result pin_slew %.1f %s" $slew $name]
 }
 puts "result done"
