@@ -212,11 +212,10 @@ BEGIN {
   if (unlimited) printf "No clock path slew limit is set in %d of the sessions, so their slews are reported only\n", unlimited
 
   # Skew inside each domain
-  printf "\nSkew inside each domain, worst of the modes\n"
+  printf "\nSkew inside each domain, worst of the modes, and the domain's mean less all registers' mean, func\n"
   printf "%-28s %9s", "Domain", "Registers"
-  for (c = 1; c in corner_list; c++) printf " %7s", corner_list[c]
-  printf "   Mean from all registers' mean in func:"
-  for (c = 1; c in corner_list; c++) printf " %7s", corner_list[c]
+  for (c = 1; c in corner_list; c++) printf " %7s", "Skew " corner_list[c]
+  for (c = 1; c in corner_list; c++) printf " %7s", "Mean " corner_list[c]
   printf "\n"
   count = 0
   for (domain in domains) order[++count] = domain
@@ -224,7 +223,6 @@ BEGIN {
   for (i = 1; i <= count; i++) {
     printf "%-28s %9s", order[i], domain_registers[order[i]]
     for (c = 1; c in corner_list; c++) printf " %7s", domain_skew[order[i], corner_list[c]]
-    printf "   %39s", ""
     for (c = 1; c in corner_list; c++) printf " %7s", domain_offset[order[i], corner_list[c]]
     printf "\n"
   }
