@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_constraints func
 free_scan_enable
 set_parasitics
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75
 detailed_placement

@@ -82,8 +82,10 @@ export HOLD_MARGIN_PS = 15
 export REPAIR_TNS_PERCENT = 25
 
 # Clock tree
-export CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_PORT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+# BUFx16f took 39 ps off the latest clock arrival at SS and 20 ps off the skew against BUFx12 (cts-2)
+export CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L

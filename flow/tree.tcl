@@ -30,6 +30,24 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
+# Drive the port's wire to the root from a strong buffer beside the pin. The port is on the west edge, about
+# 100 um from the root, and its own driver gave the root buffer 150 ps of slew.
+set port_net [[$block findBTerm clk] getNet]
+set port_loads [$port_net getITerms]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)] clk_port_buffer]
+set port_clock [odb::dbNet_create $block clk_port]
+$port_clock setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $port_clock
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_clock
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$port_buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [expr {[$port_box yCenter] - 1 * $dbu}]
+$port_buffer setPlacementStatus PLACED
+puts "Clock tree: port buffer $::env(CTS_PORT_BUFFER) drives [llength $port_loads] loads"
+
 # Latest arrival of a rising clock edge at a pin, in ps, at one corner
 proc clock_arrival {pin_name {corner slow}} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] end]
