@@ -72,26 +72,78 @@ reset one cycle after the ungated logic does. In scan shift the gates are opened
 Clock tree
 ----------
 
-The tree builder treats each clock gate as one sink with the latency of the subtree below it, and pads the gates
-with delay buffers so that every gated register, and the ungated ones, see about the same latency. It balances
-at one corner, and the subtrees' wires do not scale with the corner, so each gate is then moved along its delay
-chain to where its registers come nearest the mean latency of all registers at both SS and FF. The port budgets
-count from that mean. The macros'
-clock pins are taken off ``clk`` before the tree is built, because the builder would give them a tree of their
-own that reaches them far from the registers' arrival. After the tree is built, each macro clock pin gets its
-own buffer beside the pin, and the macros of one unit (``u_front_end0``, ``u_front_end1``, ``u_sad``,
-``u_template``) share a group buffer at the centre of their pins. Each group buffer is tapped on the ungated tree
-where the macros are clocked 40 ps ahead of the mean latency of the registers that drive their inputs, at SS.
+The tree is timed with the 5% derates of the constraints, late on the launch clock and early on the capture
+clock, below the point that the two share. A path whose clocks split at latency ``c`` therefore loses
+``0.05 (La + Lb) - 0.1 c`` of its period, where ``La`` and ``Lb`` are the latencies at its two ends, on top of
+the skew between them. The clock gates sit at the root, so two units share only the port buffer (``c`` of about
+30 ps at SS), and every path between units loses about a tenth of the insertion delay. The targets below follow
+from that and from the enable paths.
 
-The lead trades the memories' hold time against the write paths. Their views ask for 50 ps of hold at every
+An enable path runs from a gate's enable register, clocked like every other register at the insertion delay
+``L``, to the ``ENA`` pin of its ICG, which is clocked at the root at ``g``. It is the one register path whose
+capture clock does not see the insertion below the gate, so at SS it must meet::
+
+   1.05 L - 0.95 g <= T - U - t_cq - t_enable - t_setup
+
+The period ``T`` less the setup uncertainty ``U`` is 817 ps. In grt-7 the enable register's clock-to-output delay
+is about 60 ps, and the ICG's setup time is about 95 ps with the slow edge that its enable has. Allow 240 ps for
+``t_enable``, which covers the inverter that also drives the unit's ready logic and one hold buffer. That leaves
+422 ps. The earliest gate is clocked at about 170 ps at SS, so ``L`` must stay under 556 ps, and the limit
+below is 550 ps at SS.
+
+The derates set the target. At 550 ps a path between units would lose 52 ps to them, more than twice the setup
+uncertainty. The tree is built so that they cost at most 5% of the period (42 ps), which puts the latest register
+at no more than 450 ps at SS.
+
+Skew is judged against the registers' mean arrival, from which the port budgets count. Every register on a port
+path must stay within 5% of the period (42 ps) of that mean at every corner. These registers are in
+``u_command``, ``u_writer``, ``u_template`` and ``u_result``, so the mean of each of those units must lie within
+about 10 ps of the overall mean, and their own skew must stay under 60 ps. The enable paths and the derates do
+not call for a tighter limit between any two registers, and 120 ps is kept.
+
+==============================================================  ========  ========
+Figure                                                          Limit     Target
+==============================================================  ========  ========
+Latest register clock arrival at SS                             550 ps    450 ps
+Skew between any two registers, at every corner                 120 ps
+Mean of a unit with port registers, from all registers' mean              10 ps
+Skew inside a unit with port registers                                    60 ps
+Clock pin slew at TT                                            60 ps
+==============================================================  ========  ========
+
+The tree is built in this order:
+
+1. The macros' clock pins are taken off ``clk``, because the builder would give them a tree of their own that
+   reaches them far from the registers' arrival.
+2. The builder treats each clock gate as one sink with the latency of the subtree below it and pads the gates
+   with delay buffers, so that every gated register and the ungated ones see about the same latency. It builds
+   with BUFx16f throughout, and its clusters hold at most 20 registers within 20 um. The global router keeps only
+   the upper nets of the tree on M4 to M7, and a leaf net takes M2 and M3 and goes round any memory in its way,
+   so leaf nets must be short.
+3. A BUFx24 beside the ``clk`` pin on the west edge drives the 100 um of wire to the root buffer.
+4. The builder balances at one corner, and the subtrees' wires do not scale with the corner, so each gate is then
+   moved along its delay chain to where its registers come nearest the mean latency of all registers at both SS
+   and FF.
+5. Each macro clock pin gets its own buffer beside the pin, and the macros of one unit (``u_front_end0``,
+   ``u_front_end1``, ``u_sad``, ``u_template``) share a group buffer at the centre of their pins. Each group buffer
+   is tapped on the ungated tree where the macros are clocked 40 ps ahead of the mean latency of the registers
+   that drive their inputs, at SS.
+
+The tree stage and the setup repair after it estimate every clock wire with the resistance of M5 (19 ohm/um),
+where the kit's default for clock wire is 51 ohm/um. The upper nets are routed on M4 to M7, and the short leaf
+nets on M2 and M3 add only 1 to 8 ps (grt-7, on its route guides). Note that the hold repair at the start of
+global routing still times the clock with the kit's default.
+
+The macro lead trades the memories' hold time against the write paths. Their views ask for 50 ps of hold at every
 input, which becomes 55 ps with the 10% derate and 63 ps with the hold uncertainty. At FF the lead shrinks to
 about 20 ps and the driving register's clock-to-output delay adds about 25 ps, so each input needs a hold buffer
 or two. At SS the lead costs the write paths 40 ps of their budget and gives the same to the read paths, which
 already start 218 ps late.
 
-The project's own clock check measures the tree on the final layout, at SS, TT and FF in every mode. The insertion
-delay at the registers must stay under 550 ps at SS, and the skew between any two registers under 120 ps at every
-corner.
+The project's own clock check, ``scripts/clock_tree.sh``, measures the tree at SS, TT and FF in every mode. It
+extracts a routed database, estimates a globally routed one from its route guides, and estimates a placed one
+from placement. It fails on an insertion delay over 550 ps at SS, on a skew over 120 ps at any corner, and on any
+clock pin of a register, clock gate or macro with over 60 ps of slew at TT.
 
 Reset
 -----
