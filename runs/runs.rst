@@ -198,3 +198,13 @@ the run stopped before global or detailed routing.
      - 4
      - 11,007
      - signoff-1.rst
+   * - cts-2
+     - 679dc62
+     - grt-7 from the tree stage, with a port buffer and BUFx16f on the clock tree
+     - -9.1
+     - -114
+     - -29.3 (FF)
+     - 0
+     -
+     -
+     - cts-2.rst
