@@ -75,9 +75,9 @@ Clock tree
 The tree is timed with the 5% derates of the constraints, late on the launch clock and early on the capture
 clock, below the point that the two share. A path whose clocks split at latency ``c`` therefore loses
 ``0.05 (La + Lb) - 0.1 c`` of its period, where ``La`` and ``Lb`` are the latencies at its two ends, on top of
-the skew between them. The clock gates sit at the root, so two units share only the port buffer (``c`` of about
-30 ps at SS), and every path between units loses about a tenth of the insertion delay. The targets below follow
-from that and from the enable paths.
+the skew between them. The clock gates sit at the root, so two units share only the port's wire and the first
+buffers (``c`` of about 40 ps at SS in grt-7), and every path between units loses about a tenth of the insertion
+delay. The targets below follow from that and from the enable paths.
 
 An enable path runs from a gate's enable register, clocked like every other register at the insertion delay
 ``L``, to the ``ENA`` pin of its ICG, which is clocked at the root at ``g``. It is the one register path whose
@@ -91,9 +91,9 @@ is about 60 ps, and the ICG's setup time is about 95 ps with the slow edge that 
 422 ps. The earliest gate is clocked at about 170 ps at SS, so ``L`` must stay under 556 ps, and the limit
 below is 550 ps at SS.
 
-The derates set the target. At 550 ps a path between units would lose 52 ps to them, more than twice the setup
+The derates set the target. At 550 ps a path between units would lose 51 ps to them, twice the setup
 uncertainty. The tree is built so that they cost at most 5% of the period (42 ps), which puts the latest register
-at no more than 450 ps at SS.
+at no more than 421 ps plus ``c``, about 450 ps, at SS.
 
 Skew is judged against the registers' mean arrival, from which the port budgets count. Every register on a port
 path must stay within 5% of the period (42 ps) of that mean at every corner. These registers are in
