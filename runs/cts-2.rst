@@ -57,11 +57,11 @@ skew at SS / TT / FF (ps)                      90.9/66.2/53.8   94.8/65.5/51.3  
 worst clock pin slew at TT (ps)                46.2             60.7             46.2
 setup WNS / TNS at SS (ps)                     -7.4 / -62       -3.2 / -24       -4.1 / -24
 After global routing, route guides
-latest register at SS (ps)                     514.8            GRT_E1_LATEST    470.1
-skew at SS / TT / FF (ps)                      107.9/83.4/73.0  GRT_E1_SKEW      93.8/83.3/79.0
-worst clock pin slew at TT (ps)                48.4             GRT_E1_SLEW      48.4
-setup WNS / TNS at SS (ps)                     -22.0 / -1,675   GRT_E1_SETUP     -9.1 / -114
-hold WNS / TNS at FF (ps)                      -63.4 / -232     GRT_E1_HOLD      -29.3 / -234
+latest register at SS (ps)                     514.8            492.5            470.1
+skew at SS / TT / FF (ps)                      107.9/83.4/73.0  96.8/77.7/67.4   93.8/83.3/79.0
+worst clock pin slew at TT (ps)                48.4             69.7             48.4
+setup WNS / TNS at SS (ps)                     -22.0 / -1,675   -15.5 / -172     -9.1 / -114
+hold WNS / TNS at FF (ps)                      -63.4 / -232     -23.6 / -54      -29.3 / -234
 =============================================  ===============  ===============  ===============
 
 grt-7's cts figures were timed with clock wire at 51 ohm/um, E1's and cts-2's at M5. The clock figures are for
@@ -75,6 +75,16 @@ On the route guides the gain shrinks. The latest register is 45 ps earlier than 
 get 192 ps of slew from the trunk net that drives them, and its macros' group buffer input gets 302 ps from its
 tap wire. Setup and the
 worst hold path at the end of global routing are better than grt-7's, and the hold TNS is 2 ps worse.
+
+The macros' lead on the registers' mean moved with the tree. On the route guides in func it is 33 to 35 ps at SS
+and 15 to 16 ps at FF for the first front end, 5 ps and -21 ps for the second, 54 ps and 43 ps for the SAD
+array's template memories, and 26 to 29 ps and 31 to 33 ps for the template builder's (grt-7: 77 to 79 ps and
+32 to 33 ps, 31 to 32 ps and -11 ps, 28 to 29 ps and 15 to 16 ps, 8 to 11 ps and -3 to -1 ps). The second front
+end's memories thus come 21 ps after its writers at FF, and their inputs need more hold buffers.
+
+E1 was also routed (1,088,137 um of wire). It holds better than cts-2 (-54 ps of hold TNS), but its front end
+gate's clock pin reaches 69.7 ps at TT, over the limit, and its latest register is 22 ps later, so cts-2's
+settings are the ones committed.
 
 Units
 -----
@@ -101,6 +111,9 @@ status 1.
 
 Not run or unchecked
 --------------------
+
+The tree stage of cts-2 was run a second time from the committed settings, at 8 threads, and gave a database
+with the same content.
 
 Detailed routing, extraction and the sign-off command were not run, so the port skew and clock slew items of
 signoff-1 are not judged on this tree. BUFx16f adds clock power, and the idle power check was not run.
