@@ -41,9 +41,9 @@ does. The tree stage's own lines::
    Clock tree: u_gate_template.u_cell on delaynet_5_clk, registers at 400.1 ps at SS, 249.0 ps at FF
    Clock tree: registers at 359.2 to 435.8 ps, mean 395.5 ps
 
-The port buffer alone (E1) gave no gain: 470.1 ps latest and 94.8 ps of skew at SS, and it left the clock pin of
-``u_gate_front_end0.u_cell`` at 60.7 ps at TT, on the delay net that also feeds the long tap wire of the front
-end's macros. BUFx16f took 39 ps off the latest arrival and 20 ps off the skew at SS.
+The port buffer alone (E1) gained little at cts, 470.1 ps latest and 94.8 ps of skew at SS. It left the clock pin
+of ``u_gate_front_end0.u_cell`` at 60.7 ps at TT, on ``delaynet_3_clk``, which also drives the long tap wire of
+the front end's macros. BUFx16f took 39 ps off the latest arrival and 20 ps off the skew at SS.
 
 Results
 -------
