@@ -8,10 +8,13 @@ read_constraints func
 free_scan_enable
 set_parasitics
 
-# Repair hold on placement parasitics first. Hold buffers are short local insertions, and on global route
-# parasitics the repair of the same 3,854 endpoints had not ended after 48 minutes.
+# Repair hold on placement parasitics first, since on global route parasitics each buffer reroutes its nets.
+# Clock wires are estimated on M5, where the tree's trunks run. The platform's estimate, which is for M2, put
+# the gated branches' registers up to 70 ps later at FF than global route does, and hold repair then chased
+# thousands of endpoints that routing would have met.
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20 -max_utilization 75
+repair_hold $::env(HOLD_MARGIN_PS) 20
 detailed_placement
 
 # Leave room on the lower layers, where pin access and the M2 rails' vias crowd the tracks
@@ -38,6 +41,14 @@ repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_timing.rpt
+
+# Repair the hold that routing and setup repair left, on route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+repair_hold $::env(HOLD_MARGIN_PS) 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_hold.rpt
 global_connect
 
 estimate_parasitics -global_routing

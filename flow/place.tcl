@@ -16,17 +16,59 @@ $block setMaxRoutingLayer [[$tech findLayer $::env(MAX_SIGNAL_LAYER)] getRouting
 # Global placement with the pins fixed
 global_placement -skip_io -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
-# Sort the scan flops into bands from south to north
-set flops {}
+# Clock domain of a flop: the net that its clock pin leads back to through buffers, a clock gate's output or clk
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {![llength [$net getBTerms]]} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+# Group the scan flops by clock domain, domains from south to north
+set domains {}
 foreach inst [$block getInsts] {
   if {[string match $::env(SCAN_FLOP)_* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    dict lappend domains [clock_domain $inst] [list $inst $x $y]
   }
 }
-set flops [lsort -integer -index 2 $flops]
+set order {}
+dict for {domain members} $domains {
+  set total 0
+  foreach member $members {
+    incr total [lindex $member 2]
+  }
+  lappend order [list $domain [expr {$total / [llength $members]}]]
+}
+set count 0
+dict for {domain members} $domains {
+  incr count [llength $members]
+}
 set chains $::env(SCAN_CHAINS)
-set length [expr {([llength $flops] + $chains - 1) / $chains}]
+set length [expr {($count + $chains - 1) / $chains}]
+
+# Order each domain in rows of half a chain from south to north, alternately east and west, and cut the whole
+# order into chains. A chain then changes clock gate only where one domain ends and the next begins, since a
+# shift path between two gated branches meets their skew as hold.
+set row [expr {max(1, $length / 2)}]
+set flops {}
+foreach entry [lsort -integer -index 1 [lsort -index 0 $order]] {
+  set members [lsort -integer -index 2 [dict get $domains [lindex $entry 0]]]
+  set direction -increasing
+  for {set start 0} {$start < [llength $members]} {incr start $row} {
+    lappend flops {*}[lsort -integer $direction -index 1 [lrange $members $start [expr {$start + $row - 1}]]]
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+  }
+}
+puts "Scan flops: $count in [dict size $domains] clock domains"
 
 # A port bit, whether the netlist declares a bus or one escaped name a bit
 proc port_bterm {name index} {
@@ -50,16 +92,14 @@ proc port_net {bterm} {
   return $net
 }
 
-# Stitch each band east along its upper half and back west along its lower half, so both ends sit by the west pins.
+# Stitch each chain in that order from its scan input
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set half [expr {[llength $band] / 2}]
-  set by_y [lsort -integer -index 2 $band]
-  set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-  set upper [lsort -integer -index 1 [lrange $by_y $half end]]
+  set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set net [port_net [port_bterm scan_in $chain]]
-  foreach flop [concat $upper $lower] {
+  set crossings 0
+  set previous ""
+  foreach flop $members {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
@@ -67,6 +107,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set net [odb::dbNet_create $block "[$inst getName]_scan"]
       [$inst findITerm QN] connect $net
     }
+    set domain [clock_domain $inst]
+    if {$previous ne "" && $domain ne $previous} {
+      incr crossings
+    }
+    set previous $domain
   }
 
   # Buffer the chain's end onto its output port, which the RTL tied low
@@ -85,10 +130,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
-  lassign [[lindex $lower end 0] getLocation] x y
+  lassign [[lindex $members end 0] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "Scan chain $chain: [llength $band] flops"
+  puts "Scan chain $chain: [llength $members] flops, $crossings changes of clock domain"
 }
 
 # Drop tie cells left without a load
@@ -103,7 +148,12 @@ global_connect
 
 # Electrical repair and legalization
 estimate_parasitics -placement
+
+# Buffer every port. buffer_ports passes over inputs held by case analysis, and scan_in switches while shifting.
+set test_inputs [get_ports {scan_in* scan_mode}]
+unset_case_analysis $test_inputs
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_case_analysis 0 $test_inputs
 repair_design
 if {$::env(PLACE_REPAIR_TIMING)} {
   repair_timing -setup -max_utilization 70

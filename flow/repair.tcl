@@ -32,11 +32,36 @@ proc set_repair_cells {} {
 }
 
 # Time the scan paths in the functional mode too, so that shift paths get hold repair. The enable itself
-# switches only between tester cycles, and no mode of the sign-off constraints times it.
+# switches only between tester cycles, and no mode of the sign-off constraints times it. The scan inputs get
+# the shift mode's hold budget, and a setup budget of nothing at the functional period.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_input_delay 0 -clock clk [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
+  set scan_in [get_ports scan_in*]
+  unset_case_analysis $scan_in
+  set_input_delay {*}[at_mean_arrival clk] 0 $scan_in
+}
+
+# Hold buffers in the design
+proc hold_buffer_count {} {
+  llength [get_cells -quiet -filter "ref_name =~ $::env(HOLD_BUFFER_PATTERN)"]
+}
+
+# repair_timing -hold clears its buffer count whenever it takes a buffer back for setup or slew, then reads a
+# pass as making no progress and stops, so its log undercounts and a run can end early. Repeat it while it
+# still adds buffers, and count them in the design.
+proc repair_hold {margin buffer_percent} {
+  set start [hold_buffer_count]
+  for {set round 1} {$round <= 5} {incr round} {
+    set before [hold_buffer_count]
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent -max_utilization 75
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "Hold repair round %d: %d hold buffers added, worst hold slack %.1f ps" $round \
+      [expr {[hold_buffer_count] - $before}] $worst]
+    if {[hold_buffer_count] == $before || $worst >= $margin} break
+  }
+  puts "Hold repair: [expr {[hold_buffer_count] - $start}] hold buffers added, [hold_buffer_count] in the design"
 }
 
 # Slack, design rules and worst paths of a stage at both corners
