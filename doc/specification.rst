@@ -103,9 +103,29 @@ Scan and test
 -------------
 
 Every flip-flop but the two of the reset synchronizer is replaced by SDFHx1 after the floorplan, and the scan
-flip-flops are stitched into 16 chains by location after global placement. SDFHx1 has only an inverted output,
-so each chain inverts its data at every stage. The scan ports stand in the RTL, with ``scan_out`` tied low, and
-the flow reconnects them.
+flip-flops are stitched into 16 chains after global placement. SDFHx1 has only an inverted output, so each chain
+inverts its data at every stage. The scan ports stand in the RTL, with ``scan_out`` tied low, and the flow
+reconnects them. Each ``scan_in`` port drives its chain through an input buffer, and each chain drives its
+``scan_out`` port through an output buffer, as every other port does.
+
+The chains are stitched by clock domain. The flip-flops of each clock gate, and those on the ungated clock, are
+taken together and ordered in rows of half a chain from south to north, alternately east and west. The domains
+follow one another from south to north, and the whole order is cut into 16 chains of 647 flip-flops (the last
+has 635). A chain therefore changes domain only where one domain ends and the next begins, which happens 8
+times over all chains, against 1,449 of the 10,324 links when the chains were stitched by location alone.
+
+In shift, a link from one gated branch of the tree to another sees the skew between the branches as hold. The
+tree puts each gate's registers near the mean latency, but not closer than some tens of picoseconds at FF, so
+such links need delay. Hold repair pads the 8 remaining links with hold buffers, as it pads every other short
+path. Lock-up latches (DLLx1, open while the clock is low) would give each link half a shift cycle of hold
+instead, but each would add a latch that the capture mode times at speed, a cell that sign-off must allow, and
+a stage that the chain tracer and the shift bench must model. With 8 links, buffers cost less.
+
+The flow repairs hold in all three modes at once. Its timing session reads the functional constraints and then
+frees ``scan_en`` and ``scan_in``, so that the shift paths are timed beside the functional ones. The scan inputs
+get the shift mode's hold budget (0 ps after the registers' mean clock arrival). The capture mode's paths are a
+subset of the functional mode's, since it differs only in ``scan_mode``, which selects the reset that the tester
+holds high.
 
 ===========  =========  ==========  ===========
 Mode         scan_mode  scan_en     Clock
