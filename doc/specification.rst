@@ -108,25 +108,6 @@ inverts its data at every stage. The scan ports stand in the RTL, with ``scan_ou
 reconnects them. Each ``scan_in`` port drives its chain through an input buffer, and each chain drives its
 ``scan_out`` port through an output buffer, as every other port does.
 
-The chains are stitched by clock domain. The flip-flops of each clock gate, and those on the ungated clock, are
-taken together and ordered in rows of half a chain from south to north, alternately east and west. The domains
-follow one another from south to north, and the whole order is cut into 16 chains of 647 flip-flops (the last
-has 635). A chain therefore changes domain only where one domain ends and the next begins, which happens 8
-times over all chains, against 1,449 of the 10,324 links when the chains were stitched by location alone.
-
-In shift, a link from one gated branch of the tree to another sees the skew between the branches as hold. The
-tree puts each gate's registers near the mean latency, but not closer than some tens of picoseconds at FF, so
-such links need delay. Hold repair pads the 8 remaining links with hold buffers, as it pads every other short
-path. Lock-up latches (DLLx1, open while the clock is low) would give each link half a shift cycle of hold
-instead, but each would add a latch that the capture mode times at speed, a cell that sign-off must allow, and
-a stage that the chain tracer and the shift bench must model. With 8 links, buffers cost less.
-
-The flow repairs hold in all three modes at once. Its timing session reads the functional constraints and then
-frees ``scan_en`` and ``scan_in``, so that the shift paths are timed beside the functional ones. The scan inputs
-get the shift mode's hold budget (0 ps after the registers' mean clock arrival). The capture mode's paths are a
-subset of the functional mode's, since it differs only in ``scan_mode``, which selects the reset that the tester
-holds high.
-
 ===========  =========  ==========  ===========
 Mode         scan_mode  scan_en     Clock
 ===========  =========  ==========  ===========
@@ -138,6 +119,26 @@ capture      1          0           842 ps
 ``scan_en`` drives the test enable of every clock gate, so every gated register shifts. In both test modes the
 synchronizer is bypassed and ``rst_n`` drives the reset directly; the tester holds it high while it shifts and
 captures.
+
+The chains are stitched by clock domain. The flip-flops of each clock gate, and those on the ungated clock, are
+taken together and ordered in rows of half a chain from south to north, alternately east and west. The domains
+follow one another from south to north, and the whole order is cut into 16 chains of 647 flip-flops (the last
+has 635). A chain therefore changes domain only where one domain ends and the next begins, which happens 8
+times over all chains. Stitched by location alone, 1,449 of the 10,324 links changed domain.
+
+In shift, a link from one gated branch of the tree to another sees the skew between the branches as hold. The
+tree puts each gate's registers near the mean latency, but their leaves still spread, and in grt-7 a link from
+the sequencer's branch to the writer's missed hold by 57 ps at FF on route parasitics. Hold repair pads the 8
+remaining links with hold buffers, as it pads every other short path. Lock-up latches (DLLx1, open while the
+clock is low) would give each link half a shift cycle of hold instead. Each would add a latch that the capture
+mode times at speed, a cell that sign-off must allow, and a stage that the chain tracer and the shift bench must
+model, so with 8 links the buffers cost less.
+
+The flow repairs hold in all three modes at once. Its timing session reads the functional constraints and then
+frees ``scan_en`` and ``scan_in``, so that the shift paths are timed beside the functional ones. The scan inputs
+get the shift mode's hold budget (0 ps after the registers' mean clock arrival). The capture mode differs from
+the functional mode only in ``scan_mode``, which selects the reset that the tester holds high, so its paths are
+among the functional mode's.
 
 Search engine
 -------------
