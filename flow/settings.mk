@@ -100,7 +100,6 @@ export SCAN_ENABLE_BRANCH = BUFx12_ASAP7_75t_L
 # Routing
 export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.2 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 export GRT_ITERATIONS = 30
-export GRT_HOLD_MARGIN_PS = 5
 # drt-3 left the same four markers from iteration 32 to 64, about 50 minutes that changed nothing
 export DRT_END_ITERATION = 40
 
