@@ -198,3 +198,13 @@ the run stopped before global or detailed routing.
      - 4
      - 11,007
      - signoff-1.rst
+   * - grt-8s
+     - 679dc62
+     - grt-7 from placement: scan chains by clock domain, scan ports buffered, hold repair in every mode
+     - -32.9
+     - -673
+     - 15.0 (SS and FF)
+     - 0
+     -
+     - 10,177 (placement)
+     - grt-8s.rst
