@@ -26,7 +26,9 @@ endpoints from -124.5 ps. Second, OpenROAD's ``repair_timing -hold`` sets its co
 whenever it takes a buffer back for setup or slew, and judges each pass's progress by that count. Its log
 therefore shows only the buffers since the last take-back, and the repair ends after a pass that took one back,
 leaving the endpoints that need a buffer in each of several passes. grt-7's log says 17 buffers, and its
-netlist holds 5,376 HB4xp67. In this run's repair on route parasitics the log says 244, and 382 were added.
+netlist holds 5,376 hold buffers. A trial of the new repair, one call on grt-7's tree database with
+the M5 estimate, met the 15 ps margin with 4,297 hold buffers in the design while its log said 523. In this
+run's repair on route parasitics the log says 244, and 382 were added.
 
 The scan links between gated branches came from stitching by location: 1,449 of the 10,324 links changed clock
 domain.
@@ -71,7 +73,7 @@ hold WNS, grt end (ps)                 -63.4         15.0
 hold TNS, grt end (ps)                 -232          0
 setup WNS, grt end (ps)                -22.0         -32.9
 setup TNS, grt end (ps)                -1,675        -673
-hold buffers (HB4xp67)                 5,376         4,352
+hold buffers (HB*xp67)                 5,376         4,352
 links that change clock domain         1,449         8
 cells in the netlist                   88,367        87,313
 wire (um), no overflow                 1,084,673     1,098,094
@@ -97,15 +99,15 @@ shift    FF      -62.0 (20)        not run
 The sessions on grt-8s waited for a machine slot and had not run when this record was written.
 
 Setup is 10.9 ps worse than grt-7's at the end. Before the hold repair on route parasitics it was -25.6 ps, and
-that repair's buffers took it to -32.9 ps: the worst paths after it run from ``pair_first`` registers through a
-hold buffer at the register's output (150 ps at SS) to the SAD's ``across_sum`` registers. The repair puts one
-buffer ahead of every load of a driver that misses hold, and judges the setup room by the load with the most.
-The worst path, ``u_sequencer.width[0]_reg`` to the address of ``u_front_end0.u_band_buffer1_bank0``, has no hold
-buffer.
+that repair's buffers took it to -32.9 ps. The worst path, ``u_sequencer.width[0]_reg`` to the address of
+``u_front_end0.u_band_buffer1_bank0``, has no hold buffer, but the next ones run from ``pair_first`` registers
+through a hold buffer at the register's output (150 ps at SS) to the SAD's ``across_sum`` registers (-31.6 ps).
+The repair puts one buffer ahead of all the loads of a driver that miss hold, and OpenROAD's source takes the
+setup room of those loads from the one with the most.
 
 The scan shift simulation (``scripts/scan_shift.sh``) passed on the placed netlist and on this run's global
-route netlist, 16 chains and 10,340 flip-flops, no errors in the chain trace. The floorplan and scan check (``scripts/check_floorplan.tcl``) waited for a slot as well and has not run
-on this placement.
+route netlist, 16 chains and 10,340 flip-flops, no errors in the chain trace. The floorplan and scan check
+(``scripts/check_floorplan.tcl``) waited for a slot as well and has not run on this placement.
 
 Stage times at 4 threads: placement 7 minutes, tree 10, cts 4, grt 44. Since the chains no longer start and end
 by the west pins, ``scan_in`` and ``scan_out`` nets cross the die. They carry shift timing only, which has 3.6 ns
@@ -113,5 +115,5 @@ of setup to spare in signoff-1. They and the hold buffers make the wire 1.2% lon
 
 Not checked: a 5 ps margin for the repair on route parasitics, which would add fewer buffers on setup paths,
 was committed and then taken back, since no run of it could end in time. Detailed routing, extraction and the
-sign-off timing of this database were not run; the ECO stage's hold repair on the routed parasitics is the
+sign-off timing of this database were not run. The ECO stage's hold repair on the routed parasitics is the
 next step. ``scan_en`` and ``scan_mode`` are constant in every mode and were not timed.
