@@ -85,18 +85,20 @@ constraints and clocks propagated (``scripts/mode_hold.sh``), as worst slack in 
 =======  ======  ================  ================
 Mode     Corner  grt-7             grt-8s
 =======  ======  ================  ================
-func     SS      -63.4 (19)        not run
-func     TT      -57.5 (20)        not run
-func     FF      -57.4 (19)        not run
-capture  SS      -63.4 (19)        not run
-capture  TT      -57.5 (20)        not run
-capture  FF      -57.4 (19)        not run
-shift    SS      -90.0 (33)        not run
-shift    TT      -72.1 (26)        not run
-shift    FF      -62.0 (20)        not run
+func     SS      -63.4 (19)        16.1 (0)
+func     TT      -57.5 (20)        22.3 (0)
+func     FF      -57.4 (19)        15.0 (0)
+capture  SS      -63.4 (19)        16.1 (0)
+capture  TT      -57.5 (20)        22.3 (0)
+capture  FF      -57.4 (19)        15.0 (0)
+shift    SS      -90.0 (33)        26.7 (0)
+shift    TT      -72.1 (26)        15.7 (0)
+shift    FF      -62.0 (20)        10.5 (0)
 =======  ======  ================  ================
 
-The sessions on grt-8s waited for a machine slot and had not run when this record was written.
+Every mode meets hold at every corner. The least is 10.5 ps, in shift at FF, 4.5 ps under what the flow's own
+session reads for the same paths, which has not been traced. TT, whose views the flow's repair does not load,
+has 15.7 ps at least. Capture equals func at every corner, as in grt-7.
 
 Setup is 10.9 ps worse than grt-7's at the end. Before the hold repair on route parasitics it was -25.6 ps, and
 that repair's buffers took it to -32.9 ps. The worst path, ``u_sequencer.width[0]_reg`` to the address of
@@ -107,7 +109,8 @@ setup room of those loads from the one with the most.
 
 The scan shift simulation (``scripts/scan_shift.sh``) passed on the placed netlist and on this run's global
 route netlist, 16 chains and 10,340 flip-flops, no errors in the chain trace. The floorplan and scan check
-(``scripts/check_floorplan.tcl``) waited for a slot as well and has not run on this placement.
+(``scripts/check_floorplan.tcl``) passed all 6 items on this placement, among them 16 scan chains that hold all
+10,340 scan flip-flops.
 
 Stage times at 4 threads: placement 7 minutes, tree 10, cts 4, grt 44. Since the chains no longer start and end
 by the west pins, ``scan_in`` and ``scan_out`` nets cross the die. They carry shift timing only, which has 3.6 ns

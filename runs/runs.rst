@@ -203,7 +203,7 @@ the run stopped before global or detailed routing.
      - grt-7 from placement: scan chains by clock domain, scan ports buffered, hold repair in every mode
      - -32.9
      - -673
-     - 15.0 (SS and FF)
+     - 10.5 (shift, FF)
      - 0
      -
      - 10,177 (placement)
