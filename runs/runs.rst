@@ -208,3 +208,13 @@ the run stopped before global or detailed routing.
      -
      -
      - cts-2.rst
+   * - grt-8s
+     - 679dc62
+     - grt-7 from placement: scan chains by clock domain, scan ports buffered, hold repair in every mode
+     - -32.9
+     - -673
+     - 10.5 (shift, FF)
+     - 0
+     -
+     - 10,177 (placement)
+     - grt-8s.rst
