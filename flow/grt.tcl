@@ -59,10 +59,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_timing.rpt
 
-# Repair the hold that routing and setup repair left, on route parasitics
+# Repair the hold that routing and setup repair left, on route parasitics. The margin is smaller here, because
+# a hold buffer that the repair puts ahead of a flop's whole fanout also delays its setup paths.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1
-repair_hold $::env(HOLD_MARGIN_PS) 5
+repair_hold $::env(GRT_HOLD_MARGIN_PS) 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_hold.rpt

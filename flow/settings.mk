@@ -104,6 +104,7 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.35 M3 0.2 M4 0.05 M5 0.05 M6 0.05 M7 0.05
 export GRT_ITERATIONS = 30
 export GRT_WIRE_CAP_SCALE = 1.2
 export GRT_WIRE_RES_SCALE = 1.1
+export GRT_HOLD_MARGIN_PS = 5
 # Detailed routing runs alone in a full build and is bound by its three passes over the whole die (about 4.5
 # CPU hours each in drt-4), so it takes all but one core
 export THREADS_DRT = 14
