@@ -42,7 +42,7 @@ drt_variables = $(filter DRT_% MAX_SIGNAL_LAYER $(view_variables),$(flow_variabl
 eco_variables = $(filter ECO_% DRT_% $(repair_variables) $(view_variables),$(flow_variables))
 final_variables = $(filter FILL_CELLS $(view_variables),$(flow_variables))
 
-.PHONY: all ci picture synth floorplan pdn place tree cts grt drt eco final gds views signoff check-floorplan bumps bumps-current clean-flow FORCE
+.PHONY: all ci picture synth floorplan pdn place tree cts grt drt eco worst-paths final gds views signoff check-floorplan bumps bumps-current clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -55,7 +55,8 @@ tree: $(BUILD_DIR)/tree.odb
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 drt: $(BUILD_DIR)/drt.odb
-eco: $(BUILD_DIR)/eco.odb
+eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/worst_paths.rpt
+worst-paths: $(BUILD_DIR)/worst_paths.rpt
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 views: $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib
@@ -100,6 +101,27 @@ $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb
 	  tail -1 $(BUILD_DIR)/check_$$mode.log; \
 	done
 	@touch $@
+
+# ECO on the routed database: repair and route in sessions of their own when ECO_REPAIR is 1, then report
+eco_steps = $(if $(filter 1,$(ECO_REPAIR)),repair route) report
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
+	@echo "eco: log in $(BUILD_DIR)/eco.log"
+	@rm -f $(BUILD_DIR)/eco.log
+	@for step in $(eco_steps); do \
+	  echo "eco $$step" >> $(BUILD_DIR)/eco.log; \
+	  ECO_STEP=$$step openroad -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl >> $(BUILD_DIR)/eco.log 2>&1 \
+	    || { tail -30 $(BUILD_DIR)/eco.log; exit 1; }; \
+	done
+	@tail -4 $(BUILD_DIR)/eco.log
+
+# Worst setup paths of the routed database by start point, at SS with the stage's extracted wires
+$(BUILD_DIR)/worst_paths.rpt: $(BUILD_DIR)/eco.odb scripts/worst_paths.tcl
+	@echo "worst paths: log in $(BUILD_DIR)/worst_paths.log"
+	@openroad -no_init -no_splash -exit -threads $(THREADS) scripts/worst_paths.tcl > $(BUILD_DIR)/worst_paths.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/worst_paths.log; exit 1; }
+	@head -1 $@
+
+$(BUILD_DIR)/final.odb: | $(BUILD_DIR)/worst_paths.rpt
 
 # GDS from the final DEF
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py

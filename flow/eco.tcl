@@ -2,32 +2,18 @@
 source flow/common.tcl
 source flow/repair.tcl
 
-load_stage_both drt
-set ::clock_tree_built 1
-read_constraints func
-free_scan_enable
-set_parasitics
-set block [ord::get_db_block]
+# The stage runs in up to three sessions (ECO_STEP): repair, route and report. Nine scenes of timing and the
+# router together would not fit the memory of one job.
+set step $::env(ECO_STEP)
+set modes {func shift capture}
+set corners {SS TT FF}
+set block ""
 
-# Read extracted parasitics at both corners, from the kit's one set of extraction rules
-define_process_corner -ext_model_index 0 X
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::build/$name.spef
-  }
-}
-# Write the stage's database, then extract and report it. Extraction drops the router's patches (the small
-# metal pieces that meet minimum area and end-of-line rules), so the database is written first.
-proc finish_eco {} {
-  write_db $::build/eco.odb
-  read_extraction eco
-  report_stage eco
-  write_verilog $::build/eco.v
+# Write a step's run time and peak memory
+proc finish_step {} {
   set status [read [open /proc/self/status]]
   regexp {VmHWM:\s+(\d+)} $status -> peak_kb
-  set line [format "eco: %.0f s, peak memory %.2f GB, %d threads, repair %s" \
+  set line [format "eco %s: %.0f s, peak memory %.2f GB, %d threads, repair %s" $::step \
     [expr {([clock milliseconds] - $::stage_start) / 1000.0}] [expr {$peak_kb / 1048576.0}] $::env(THREADS) \
     $::env(ECO_REPAIR)]
   puts $line
@@ -36,31 +22,156 @@ proc finish_eco {} {
   close $runtimes
 }
 
-# Without repair the routed database goes on as it is
-if {!$::env(ECO_REPAIR)} {
-  finish_eco
-  exit
+# Extract the routed wires. The kit has one set of extraction rules, so the scenes share one set of
+# parasitics. Extraction drops the router's patches, so no database is written after it.
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_spef -name routed $::build/$name.spef
 }
 
-# Repair reads parasitics extracted from the routed database, which drops its patches; whether the reroute
-# below puts them back on the nets that it does not touch has not been checked on a routed database.
-read_extraction eco_before
-report_stage eco_before_repair
-if {$::env(ECO_REPAIR)} {
-  # Note each cell's master and place, to find the nets that repair touches
-  set before {}
+# Open a routed database with a scene for each mode and corner, timed on its extracted wires
+proc load_scenes {database spef} {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+  }
+  set libs [dict create \
+    SS [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] \
+    TT [concat $::env(ECO_TYPICAL_LIBS) $::env(MACRO_LIBS)] \
+    FF [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]]
+  foreach lib [lsort -unique [concat {*}[dict values $libs]]] {
+    read_liberty $lib
+  }
+  read_db $database
+  set_repair_cells
+  set ::block [ord::get_db_block]
+
+  # Give the vias the kit's resistance for extraction. The wire settings themselves must wait for the
+  # scenes, because the estimator sizes its tables to the scenes that exist when it first sees a layer.
+  set settings [open $::env(PLATFORM_DIR)/setRC.tcl]
+  foreach line [split [read $settings] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via resistance]} {
+      est::set_dbvia_wire_r [[ord::get_db_tech] findLayer $via] [sta::resistance_ui_sta $resistance]
+    }
+  }
+  close $settings
+  define_process_corner -ext_model_index 0 X
+  read_extraction $spef
+
+  # Define each mode's scenes, then read its constraints while it is the current mode. The port delays are
+  # measured from the registers' clock arrivals, so the scenes must exist first. Stop on a name that
+  # matches nothing.
+  set ::clock_tree_built 1
+  foreach mode $::modes {
+    set_mode $mode
+  }
+  foreach mode $::modes {
+    foreach corner $::corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $libs $corner] -spef routed
+    }
+    if {[sta::cmd_mode_name] ne $mode} {
+      error "defining the scenes of $mode left [sta::cmd_mode_name] as the current mode"
+    }
+    tee -variable messages [list source constraints/$mode.sdc]
+    set unmatched [regexp -all -inline -line {^.*STA-\d+.*not found.*$} $messages]
+    if {[llength $unmatched]} {
+      error "constraints/$mode.sdc names objects that do not exist:\n[join $unmatched \n]"
+    }
+  }
+  set_parasitics
+}
+
+# Setup at SS, hold in every scene, and design rules
+proc report_eco {stage} {
+  set summary $::build/${stage}_summary.txt
+  set out [open $summary w]
+  foreach mode $::modes {
+    set scene [sta::find_scene ${mode}_SS]
+    puts $out [format "setup %-8s SS  WNS %8.1f ps  TNS %10.0f ps" $mode \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+  }
+  foreach mode $::modes {
+    foreach corner $::corners {
+      set scene [sta::find_scene ${mode}_$corner]
+      puts $out [format "hold  %-8s %s  WNS %8.1f ps  TNS %10.0f ps" $mode $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+  }
+  puts $out "endpoints failing setup [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+  puts $out "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+  close $out
+  set in [open $summary]
+  puts -nonewline [read $in]
+  close $in
+  report_checks -path_delay max -scenes {func_SS capture_SS} -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::build/${stage}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $::build/${stage}_hold.rpt
+}
+
+# Drop the wires of a list of nets
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Note each cell's master and place, and each net's pins, to find what repair touches
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+if {$step eq "repair"} {
+  load_scenes $build/drt.odb eco_before
+  report_eco eco_before_repair
+
+  set cells_before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set cells_before [$inst getName] [cell_state $inst]
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets_before [$net getName] [net_pins $net]
   }
 
-  # Repair with the routed parasitics, moving only new and resized cells
+  # Repair design rules, then setup, then hold with setup kept. Nets that repair changes are timed on
+  # incremental global routes, and the rest keep their extracted wires.
   global_route -start_incremental
-  repair_timing -setup -repair_tns $::env(REPAIR_TNS_PERCENT) -max_utilization 75
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5 -max_utilization 75
+  est::set_parasitics_src detailed_routing
+  repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
+  repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PERCENT) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+    -max_passes $::env(ECO_SETUP_PASSES)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
+    -max_utilization $::env(ECO_MAX_UTILIZATION)
+  report_eco eco_repaired
+
+  # Legalize only the new and resized cells
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+        && [dict get $cells_before $name] eq [cell_state $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -69,30 +180,112 @@ if {$::env(ECO_REPAIR)} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement
 
-  # Drop the wires of every net on a new, resized or moved cell, then route them again
-  set touched 0
+  # Count the cells that repair added, resized, moved or removed
+  set added 0
+  set resized 0
+  set moved 0
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr touched
+    if {![dict exists $cells_before $name]} {
+      incr added
+    } else {
+      lassign [dict get $cells_before $name] master location orient
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+      } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        incr moved
+      } else {
+        continue
       }
     }
+    dict set changed $name 1
   }
-  puts "ECO: wires of $touched nets rerouted"
+  set removed [expr {[dict size $cells_before] + $added - [llength [$block getInsts]]}]
+
+  # Drop the wires of every net whose pins or cells changed, and route them again globally
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set hit [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$hit} break
+      set hit [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {$hit} {
+      lappend touched $net
+    }
+  }
+  set dropped [destroy_wires $touched]
+  set changes [open $build/eco_changes.txt w]
+  puts $changes "cells added $added, resized $resized, moved $moved, removed $removed"
+  puts $changes "nets touched [llength $touched], wires dropped $dropped"
+  close $changes
+  puts "ECO: cells added $added, resized $resized, moved $moved, removed $removed;\
+    [llength $touched] nets touched, $dropped wires dropped"
   global_route -end_incremental
   global_connect
-  if {[llength [$block getInsts]] != [dict size $before] || $touched} {
-    set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
-    detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
-      -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $build/eco_violations.rpt -verbose 1
-  }
+  write_db $build/eco_repaired.odb
+  finish_step
 }
 
-finish_eco
+if {$step eq "route"} {
+  load_stage eco_repaired slow
+  set block [ord::get_db_block]
+
+  # Route the touched nets. The router can stop on a pin without an access point (DRT-1231) on a net that
+  # repair did not touch, so the wires of those nets are dropped as well and the route is run again.
+  set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
+  for {set attempt 1} {1} {incr attempt} {
+    set log $build/eco_route_$attempt.log
+    if {![catch {
+      tee -file $log {detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
+        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::build/eco_violations.rpt -verbose 1}
+    } message]} break
+    set in [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $in]]
+    close $in
+    if {![llength $pins] || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} {
+      error "detailed route of the ECO failed in attempt $attempt: $message"
+    }
+    set blocked {}
+    foreach {match pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "detailed route of the ECO stopped on $pin, which has no net"
+      }
+      lappend blocked [$iterm getNet]
+    }
+    set blocked [lsort -unique $blocked]
+    puts "ECO: route attempt $attempt stopped on [llength $blocked] nets without pin access, dropping their wires"
+    destroy_wires $blocked
+  }
+  set markers 0
+  if {[file exists $build/eco_violations.rpt]} {
+    set in [open $build/eco_violations.rpt]
+    set markers [regexp -all {violation type:} [read $in]]
+    close $in
+  }
+  set changes [open $build/eco_changes.txt a]
+  puts $changes "DRC markers after the reroute $markers, route attempts $attempt"
+  close $changes
+  puts "ECO: $markers DRC markers after the reroute"
+  write_db $build/eco.odb
+  finish_step
+}
+
+if {$step eq "report"} {
+  # Without repair the routed database goes on as it is
+  if {$::env(ECO_REPAIR)} {
+    load_scenes $build/eco.odb eco
+  } else {
+    file copy -force $build/drt.odb $build/eco.odb
+    load_scenes $build/eco.odb eco
+  }
+  report_eco eco
+  write_verilog $build/eco.v
+  finish_step
+}
