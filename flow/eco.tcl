@@ -74,10 +74,25 @@ proc load_scenes {database spef} {
     if {[sta::cmd_mode_name] ne $mode} {
       error "defining the scenes of $mode left [sta::cmd_mode_name] as the current mode"
     }
+    # The port budget helper refuses a second input delay with a reference pin on a port, which OpenSTA
+    # can't replace within one mode. Each mode has constraints of its own, so its record starts empty.
+    if {[info exists ::clock_arrival::referenced]} {
+      set ::clock_arrival::referenced {}
+    }
     tee -variable messages [list source constraints/$mode.sdc]
     set unmatched [regexp -all -inline -line {^.*STA-\d+.*not found.*$} $messages]
     if {[llength $unmatched]} {
       error "constraints/$mode.sdc names objects that do not exist:\n[join $unmatched \n]"
+    }
+
+    # Hold the clock gates' test enables at 0 in the shift mode. With the enable held at 1 OpenSTA passes
+    # no clock edge through the gate and leaves its registers untimed, which sign-off does not.
+    if {$mode eq "shift"} {
+      foreach inst [$::block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set_case_analysis 0 [get_pins [$inst getName]/SE]
+        }
+      }
     }
   }
   set_parasitics
@@ -155,13 +170,15 @@ if {$step eq "repair"} {
     dict set nets_before [$net getName] [net_pins $net]
   }
 
-  # Repair design rules, then setup, then hold with setup kept. Nets that repair changes are timed on
-  # incremental global routes, and the rest keep their extracted wires.
+  # Repair design rules, then setup, then hold with setup kept. The unchanged nets keep their extracted
+  # wires. Setting the parasitics source to the detailed routes by hand made repair_design stop on a net whose
+  # incremental global route did not reach its pins (RSZ-0074), so the source is left to repair_timing.
   global_route -start_incremental
-  est::set_parasitics_src detailed_routing
   repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
-  repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PERCENT) -max_utilization $::env(ECO_MAX_UTILIZATION) \
-    -max_passes $::env(ECO_SETUP_PASSES)
+  if {$::env(ECO_SETUP_PASSES) > 0} {
+    repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PERCENT) -max_utilization $::env(ECO_MAX_UTILIZATION) \
+      -max_passes $::env(ECO_SETUP_PASSES)
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
     -max_utilization $::env(ECO_MAX_UTILIZATION)
   report_eco eco_repaired

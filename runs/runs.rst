@@ -198,3 +198,13 @@ the run stopped before global or detailed routing.
      - 4
      - 11,007
      - signoff-1.rst
+   * - eco-1
+     - 89ea1a8
+     - ECO stage on drt-3: nine scenes, hold and slew repair, reroute of touched nets
+     - -169.3 (before repair)
+     - -168,871 (before repair)
+     - -24.7 (func, FF, before repair)
+     - 0
+     -
+     -
+     - eco-1.rst
