@@ -204,7 +204,7 @@ the run stopped before global or detailed routing.
      - -169.3 (before repair)
      - -168,871 (before repair)
      - -24.7 (func, FF, before repair)
-     - 0
+     -
      -
      -
      - eco-1.rst
