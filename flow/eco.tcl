@@ -259,8 +259,8 @@ if {$step eq "route"} {
   for {set attempt 1} {1} {incr attempt} {
     set log $build/eco_route_$attempt.log
     if {![catch {
-      tee -file $log {detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
-        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::build/eco_violations.rpt -verbose 1}
+      tee -file $log [list detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
+        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::build/eco_violations.rpt -verbose 1]
     } message]} break
     set in [open $log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $in]]

@@ -200,10 +200,10 @@ the run stopped before global or detailed routing.
      - signoff-1.rst
    * - eco-1
      - 89ea1a8
-     - ECO stage on drt-3: nine scenes, hold and slew repair, reroute of touched nets
-     - -169.3 (before repair)
-     - -168,871 (before repair)
-     - -24.7 (func, FF, before repair)
+     - ECO stage on drt-3: nine scenes, hold and slew repair; stopped before the reroute
+     - -169.3
+     - -168,715 (estimate after repair)
+     - 5.0 (every mode, FF, estimate after repair; -66.6 shift SS before)
      -
      -
      -
