@@ -218,3 +218,13 @@ the run stopped before global or detailed routing.
      -
      - 10,177 (placement)
      - grt-8s.rst
+   * - eco-1
+     - 89ea1a8
+     - ECO stage on drt-3: nine scenes, hold and slew repair; stopped before the reroute
+     - -169.3
+     - -168,715 (estimate after repair)
+     - 5.0 (every mode, FF, estimate after repair; -66.6 shift SS before)
+     -
+     -
+     -
+     - eco-1.rst
