@@ -42,7 +42,7 @@ drt_variables = $(filter DRT_% MAX_SIGNAL_LAYER $(view_variables),$(flow_variabl
 eco_variables = $(filter ECO_% DRT_% $(repair_variables) $(view_variables),$(flow_variables))
 final_variables = $(filter FILL_CELLS $(view_variables),$(flow_variables))
 
-.PHONY: all ci picture synth floorplan pdn place tree cts grt drt eco final gds views signoff check-floorplan bumps bumps-current clean-flow FORCE
+.PHONY: all ci picture synth floorplan pdn place tree cts grt drt eco final gds views views-check signoff check-floorplan bumps bumps-current clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -58,7 +58,7 @@ drt: $(BUILD_DIR)/drt.odb
 eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
-views: $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib
+views: $(VIEWS_DIR)/$(DESIGN_NAME).gds $(foreach tag,SS FF,$(VIEWS_DIR)/$(DESIGN_NAME)_$(tag).spef $(VIEWS_DIR)/$(DESIGN_NAME)_$(tag).lib)
 
 # Rewrite a stage's key only when its inputs' content changes
 $(BUILD_DIR)/%.key: FORCE
@@ -107,15 +107,32 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 	@$(KLAYOUT_PYTHON) flow/gds.py $(BUILD_DIR)/final.def $@ > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
 	@tail -1 $(BUILD_DIR)/gds.log
 
-# Hand-off views, one corner a session
-$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib: CORNER = slow
-$(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib: CORNER = fast
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(BUILD_DIR)/final.odb flow/common.tcl flow/views.tcl $(SDC_FILES)
-	@echo "views $(CORNER): log in $(VIEWS_DIR)/views_$(CORNER).log"
+# Hand-off views, in sessions of one corner each: constraints, parasitics, netlists and abstract, then the timing model
+view_inputs = $(BUILD_DIR)/final.odb flow/common.tcl flow/views.tcl scripts/standalone_sdc.tcl $(SDC_FILES) $(BUMP_FILE)
+$(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib: CORNER = slow
+$(VIEWS_DIR)/$(DESIGN_NAME)_FF.spef $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib: CORNER = fast
+
+define view_session
+	@echo "views $(1) $(CORNER): log in $(VIEWS_DIR)/$(1)_$(CORNER).log"
 	@mkdir -p $(VIEWS_DIR)
-	@CORNER=$(CORNER) openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl > $(VIEWS_DIR)/views_$(CORNER).log 2>&1 \
-	  || { tail -30 $(VIEWS_DIR)/views_$(CORNER).log; exit 1; }
-	@tail -1 $(VIEWS_DIR)/views_$(CORNER).log
+	@VIEW_STEP=$(1) CORNER=$(CORNER) openroad -no_init -no_splash -exit -threads $(THREADS) flow/views.tcl > $(VIEWS_DIR)/$(1)_$(CORNER).log 2>&1 \
+	  || { tail -30 $(VIEWS_DIR)/$(1)_$(CORNER).log; exit 1; }
+	@tail -1 $(VIEWS_DIR)/$(1)_$(CORNER).log
+endef
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.spef: $(view_inputs)
+	$(call view_session,views)
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef
+	$(call view_session,model)
+
+$(VIEWS_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Read every view back with the tool that consumes it, against the sign-off's slack
+views-check: views
+	scripts/views_readback.sh
 
 # Sign-off of the final layout: the sign-off command and the project's own checks
 signoff: $(BUILD_DIR)/final.gds views
