@@ -47,21 +47,146 @@ if {$step eq "model"} {
   set lib $views/${design}_$tag.lib
   write_timing_model -library_name ${design}_$tag -cell_name $design $lib
 
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  progress "wrote $lib"
+
   # Give the model the die's area, since the model writer sums the cells' area
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
   set die_area [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]
-  set file [open $lib]
-  set text [read $file]
-  close $file
   if {[regsub {\n(\s*)area\s*:\s*[\d.]+\s*;?\s*\n} $text "\n\\1area : [format %.3f $die_area] ;\n" text] != 1} {
     error "no cell area found in $lib"
   }
+
+  # The model writer leaves out the 5% derates, which made the model's port slack 27 to 53 ps better than the
+  # block's own at a top (views-1). Replace its arcs by this session's derated timing: each input's setup and hold
+  # margin with no input delay and no uncertainty, each output's clock-to-output delay at every load of its table,
+  # and the clock pin's earliest and latest register. A Liberty arc has one delay for setup and hold, so the SS
+  # model takes the late clock-to-output delay for setup at the top, and the FF model the early one for hold.
+  set output_side [dict get {slow max fast min} $corner]
+  set period [get_property [get_clocks clk] period]
+  set_clock_uncertainty -setup 0 [get_clocks clk]
+  set_clock_uncertainty -hold 0 [get_clocks clk]
+  set data_inputs [get_ports -filter "direction == input" {cmd_* ref_* rec_* res_*}]
+  set_input_delay 0 -clock clk $data_inputs
+
+  # Worst path from or to a port at one transition, or none
+  proc worst_path {args} {
+    return [lindex [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack] 0]
+  }
+
+  # Replace the one value that a pattern's first group ends before
+  proc replace_value {block pattern value} {
+    if {[regsub "($pattern)\[^\"\]+" $block "\\1$value" block] != 1} {
+      error "no match for $pattern"
+    }
+    return $block
+  }
+
+  # Each pin's part of the model, from its pin( line to the next
+  set starts [lmap pair [regexp -all -inline -indices {\n    pin\("[^"]+"\) \{} $text] {lindex $pair 0}]
+  set parts [list [string range $text 0 [expr {[lindex $starts 0] - 1}]]]
+  foreach start $starts end [concat [lrange $starts 1 end] [string length $text]] {
+    lappend parts [string range $text $start [expr {$end - 1}]]
+  }
+
+  # Input margins
+  set scalar {rise_constraint\(scalar\) \{\s*values\("}
+  set second {rise_constraint\(scalar\) \{\s*values\("[^"]+"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("}
+  set calibrated_inputs 0
+  set kept {}
+  for {set index 1} {$index < [llength $parts]} {incr index} {
+    set part [lindex $parts $index]
+    regexp {pin\("([^"]+)"\)} $part -> name
+    if {![regexp {direction : input;} $part] || ![regexp {setup_rising} $part]} continue
+
+    # The reset's only arc is the bound on its path to the synchronizer, which the writer gives as it is
+    if {$name eq "rst_n"} {
+      lappend kept $name
+      continue
+    }
+    set port [get_ports $name]
+    foreach transition {rise fall} pattern [list $scalar $second] {
+      set setup [worst_path -${transition}_from $port -path_delay max]
+      set hold [worst_path -${transition}_from $port -path_delay min]
+      if {$setup eq "" || $hold eq ""} {
+        error "no path from input $name"
+      }
+      set setup_margin [format %.5f [expr {$period - [get_property $setup slack]}]]
+      set hold_margin [format %.5f [expr {-[get_property $hold slack]}]]
+      set part [replace_value $part "timing_type : setup_rising;\\s*$pattern" $setup_margin]
+      set part [replace_value $part "timing_type : hold_rising;\\s*$pattern" $hold_margin]
+    }
+    lset parts $index $part
+    incr calibrated_inputs
+  }
+  progress "replaced the setup and hold margins of $calibrated_inputs inputs, kept the writer's at $kept"
+
+  # Clock-to-output delays at each load
+  set template {index_1\("([^"]+)"\)}
+  regexp $template $text -> loads
+  set loads [lmap load [split $loads ,] {string trim $load}]
+  set outputs {}
+  for {set index 1} {$index < [llength $parts]} {incr index} {
+    set part [lindex $parts $index]
+    regexp {pin\("([^"]+)"\)} $part -> name
+    if {[regexp {direction : output;} $part] && [regexp {rising_edge} $part]} {
+      lappend outputs $index $name
+    }
+  }
+  set delays {}
+  set kept {}
+  foreach load $loads {
+    set_load $load [all_outputs]
+    foreach {index name} $outputs {
+      foreach transition {rise fall} {
+        set path [worst_path -${transition}_to [get_ports $name] -path_delay $output_side]
+        if {$path eq ""} {
+          lappend kept $name
+          continue
+        }
+        dict lappend delays $index,$transition [format %.5f [get_property [lindex [get_property $path points] end] arrival]]
+      }
+    }
+  }
+  foreach {index name} $outputs {
+    if {$name in $kept} continue
+    set part [lindex $parts $index]
+    foreach transition {rise fall} {
+      set pattern [format {cell_%s\(template_\d+\) \{\s*index_1\("[^"]+"\);\s*values\("} $transition]
+      set part [replace_value $part $pattern [join [dict get $delays $index,$transition] ,]]
+    }
+    lset parts $index $part
+  }
+  set kept [lsort -unique $kept]
+  progress "replaced the $output_side clock-to-output delays of [expr {[llength $outputs] / 2 - [llength $kept]}] outputs at [llength $loads] loads, kept the writer's at [llength $kept] untimed outputs"
+
+  # Clock latency at the earliest and latest register
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
+  }
+  set index [lsearch -regexp $parts {pin\("clk"\)}]
+  set part [lindex $parts $index]
+  foreach transition {rise fall} pattern [list $scalar $second] edge [list 0 [expr {$period / 2}]] {
+    set early [expr {[tcl::mathfunc::min {*}[lmap pin $registers {get_property $pin arrival_min_$transition}]] - $edge}]
+    set late [expr {[tcl::mathfunc::max {*}[lmap pin $registers {get_property $pin arrival_max_$transition}]] - $edge}]
+    set pattern "clock_tree_path;\\s*[string map {rise_constraint cell_rise fall_constraint cell_fall} $pattern]"
+    set part [replace_value $part min_$pattern [format %.5f $early]]
+    set part [replace_value $part max_$pattern [format %.5f $late]]
+    progress [format "clock latency at the registers, %s: %.1f ps earliest, %.1f ps latest" $transition $early $late]
+  }
+  lset parts $index $part
+
   set file [open $lib w]
-  puts -nonewline $file $text
+  puts -nonewline $file [join $parts ""]
   close $file
-  stamp $lib "/* $generated, $tag corner, functional mode */"
-  progress "wrote $lib"
+  stamp $lib "/* $generated, $tag corner, functional mode, arcs from the block's derated timing */"
+  progress "wrote $lib with the die's area and the block's own timing"
 
 } else {
 
