@@ -3,7 +3,8 @@ Integration notes
 
 Agartala-TMR is delivered as one hard block, ``agartala_tmr``, for the video decoder's top level. This document
 tells you what the block expects of its neighbours and what you receive with it. The ports and their protocol
-are in the interface document.
+are in the interface document. Figures name the run that made them. signoff-1 is the first full sign-off of the
+layout, and views-1 is the read-back of signoff-1's hand-off views, described in the last section.
 
 Neighbours
 ----------
@@ -23,62 +24,237 @@ commands ahead of their bands and templates. The prefetcher can run one band per
 reconstruction loop must place each template point after the edges that the template needs, since the block
 reads the template at the point and not at the command.
 
-Clock and reset
----------------
+Clock
+-----
 
-``clk`` is the core clock of 1.188 GHz, twice the 594 MHz display pixel clock. It is the only clock. Scan shift
-uses the same pin at 200 MHz. ``rst_n`` may fall and rise at any time and is synchronized inside the block. Hold
-it low for at least 4 cycles of ``clk``. In ``scan_mode`` the reset is taken straight from the pin, so hold
-``rst_n`` high while you shift and capture.
+``clk`` is the core clock of 1.188 GHz (842 ps), twice the 594 MHz display pixel clock, and the only clock. Scan
+shift uses the same pin at 200 MHz (5 ns). Every register, clock gate and memory of the block is clocked on the
+rising edge.
 
-Test
-----
+The block was timed with a BUFx4_ASAP7_75t_R driving the pin, which gives a slew of 76 ps at SS on the pin's
+16.4 fF. Drive the pin at least as hard. The block's timing allows 25 ps of setup uncertainty and 8 ps of hold
+uncertainty at its registers, and jitter at the pin beyond that is not covered.
 
-The block is full scan, with 16 chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` selects shift and also
-opens every clock gate. ``scan_mode`` bypasses the reset synchronizer, whose two flip-flops are the only ones
-outside the chains. Every stage of a chain inverts, because the scan flip-flop of the library has only an
-inverted output, so a chain of odd length inverts its data and one of even length does not. The chain lengths
-follow the placement (645 flip-flops on chains 0 to 14 and 636 on chain 15 in the current layout), and the
-scan shift check reads them from the netlist.
-Hold ``scan_en`` and ``scan_mode`` low in operation.
+The block's tree reaches its registers a few hundred picoseconds after the pin. The port budgets below count from
+the mean arrival at the registers, not from the pin, so balance your registers that talk to the block against
+that mean. The sign-off measures it from the source edge with the driver at the pin, midway between the early
+and late arrival, and the block's standalone constraints count each budget from one reference register near it.
+
+==========  ==================================  ======================  ======================  ================
+Corner      Reference register                  Late arrival            Early arrival           Mean (sign-off)
+==========  ==================================  ======================  ======================  ================
+SS          ``u_sad.history[0][402]_reg``       423.2 ps                368.6 ps                395.9 ps
+FF          ``u_sad.across_carry[0][212]_reg``  251.5 ps                220.2 ps                235.8 ps
+==========  ==================================  ======================  ======================  ================
+
+The late and early arrivals include the 5% derate. The Liberty models present the latency at the clock pin
+itself, from an ideal edge and without the driver, as ``min_clock_tree_path`` (the earliest register, early) and
+``max_clock_tree_path`` (the latest register, late).
+
+MODEL-LATENCY-TABLE
+
+Reset
+-----
+
+``rst_n`` is active low and may fall and rise at any time. It passes through a two-stage synchronizer of plain
+flip-flops, so the reset asserts and releases on a clock edge. Hold it low for at least 4 cycles of ``clk``. That
+covers a sample that resolves late, the second stage, the clock-gate enable register that opens every gated unit
+in reset, and the gated edge that then clears the unit.
+
+While a port's logic is in reset, its ready is low, and ``res_valid`` is low. No beat is taken in the cycle in
+which the reset reaches the logic, and everything taken and not yet answered is discarded. The ports take beats
+again at most 4 cycles after ``rst_n`` rises. After that, wait for ready as at any other time. A reset returns the
+configuration registers to their reset values (weight 4, rounds 2, finest 2) and empties every queue, buffer and
+memory pointer, but the memories keep their contents, so send the edges of a template again before its template
+point.
+
+In the functional mode ``rst_n`` has no hold requirement, and its path to the synchronizer is bounded to one
+period (842 ps) without clock latency. In both test modes the synchronizer is bypassed and ``rst_n`` drives the
+reset directly, so hold it high while you shift and capture.
 
 Timing at the boundary
 ----------------------
 
 Every input and output is registered inside the block. The port budgets are the specification's and count from
-the mean clock arrival at the block's registers.
+the mean clock arrival at the block's registers. An input budget is the latest time after that arrival at which an
+input may change, and an output budget is the time that your side may take from the output to its register,
+before the next edge at that arrival. Both count from edges of the same ``clk``.
 
-===========  =============  ==============
-Ports        Input budget   Output budget
-===========  =============  ==============
-ref\_        300 ps         300 ps
-rec\_        420 ps         420 ps
-cmd\_        380 ps         380 ps
-res\_        400 ps         400 ps
-scan\_       1.0 ns         1.0 ns (shift only)
-===========  =============  ==============
+===========  =============  ==============  ======================
+Ports        Input budget   Output budget   Modes
+===========  =============  ==============  ======================
+ref\_        300 ps         300 ps          func, capture
+rec\_        420 ps         420 ps          func, capture
+cmd\_        380 ps         380 ps          func, capture
+res\_        400 ps         400 ps          func, capture
+scan\_       1.0 ns         1.0 ns          shift
+===========  =============  ==============  ======================
 
-The block was timed with every port driven by BUFx4_ASAP7_75t_R and loaded with 10 fF, at SS (0.63 V, 100 C)
-with 5% on-chip variation and at FF for hold.
+The block was timed with every port, the clock included, driven by BUFx4_ASAP7_75t_R and loaded with 10 fF, at SS
+(0.63 V, 100 C) and FF with 5% on-chip variation and 10% on the memories' delays. In shift the data inputs are held
+at 0 and the data outputs are not timed. In func and capture ``scan_in`` is held at 0 and ``scan_out`` is not timed.
+``scan_en`` and ``scan_mode`` are held by case analysis in every mode.
+
+The worst slack inside the block on the paths from or to each interface, with those budgets, is below (views-1,
+from signoff-1's layout). A negative figure is a miss inside the block, not a demand on your side.
+
+=====  =========  =========  ========  =========  ========
+Ports  Direction  Setup, SS  Hold, SS  Setup, FF  Hold, FF
+=====  =========  =========  ========  =========  ========
+cmd\_  input      15.6 ps    12.6 ps   225.4 ps   9.8 ps
+cmd\_  output     66.6 ps    153.1 ps  266.6 ps   76.6 ps
+ref\_  input      81.9 ps    66.3 ps   309.5 ps   29.9 ps
+ref\_  output     62.3 ps    308.4 ps  254.8 ps   178.9 ps
+rec\_  input      -27.9 ps   98.3 ps   189.3 ps   47.4 ps
+rec\_  output     71.7 ps    145.4 ps  243.3 ps   73.8 ps
+res\_  input      10.3 ps    70.1 ps   187.6 ps   38.2 ps
+res\_  output     50.5 ps    134.5 ps  218.3 ps   66.0 ps
+rst_n  input      744.0 ps   none      789.3 ps   none
+=====  =========  =========  ========  =========  ========
+
+The table is for the functional mode. Capture gives the same figures except at two outputs, where setup is
+better: ``ref_ready`` 129.3 ps at SS and 273.6 ps at FF, and the ``res_`` outputs 148.6 ps and 296.1 ps. The
+``rst_n`` figure is the slack against its one-period bound. In shift only the scan ports are timed:
+
+======  =========  ==========  ========  ==========  ========
+Ports   Direction  Setup, SS   Hold, SS  Setup, FF   Hold, FF
+======  =========  ==========  ========  ==========  ========
+scan\_  input      3,783.6 ps  -66.4 ps  3,850.2 ps  -37.2 ps
+scan\_  output     3,640.7 ps  123.6 ps  3,787.2 ps  59.4 ps
+======  =========  ==========  ========  ==========  ========
 
 Pins
 ----
 
 The reference stream's 259 pins are on the north edge between the two band memory clusters. Every other pin is
-on the west edge, south of the list 0 cluster. The hand-off LEF gives their exact places.
+on the west edge, south of the list 0 cluster. The signal pins lie on M4 to M7, each a 0.5 um stub at the edge,
+and the hand-off LEF gives their exact places.
 
 Power
 -----
 
-The block takes VDD and VSS from the package bumps directly on its own M8 and M9 grid. Signals use M1 to M7
-only, so you can run nothing over the block on M8 and M9.
+The block takes VDD and VSS from the package bumps directly on its own M8 and M9 grid, with no supply pin at
+its edge. The bumps stand on a staggered 50 um array, VDD at (25 + 50 i, 25 + 50 j) um and VSS at
+(50 + 50 i, 50 + 50 j) um from the block's lower-left corner, where the 16 um landing pad lies wholly inside the
+block: 20 VDD and 15 VSS bumps. Each bump lands on a vertical M9 strap of 1.6 um, and the LEF gives each supply
+pin as those straps' M9 shapes under the pads, 1.6 by 16 um at each bump. Connect every bump. The sign-off's drop
+analysis feeds the grid at all 35, and signoff-1 still found 5.8% on VDD and 13.0% on VSS at the south-west edge
+memory against the specification's 2.4%.
+
+Signals use M1 to M7 only. The abstract blocks every layer over the whole block, so you can run nothing over it,
+on M8 and M9 either, since the grid fills them.
+
+Test
+----
+
+The block is full scan. ``scan_mode`` and ``scan_en`` select the mode, and you must hold both low in operation.
+
+=========  ==========  =========  ==========  =========================================
+Mode       scan_mode   scan_en    clk         rst_n
+=========  ==========  =========  ==========  =========================================
+func       0           0          842 ps      free, synchronized inside
+shift      1           1          5 ns        held high
+capture    1           0          842 ps      held high
+=========  ==========  =========  ==========  =========================================
+
+``scan_en`` selects the scan input of every scan flip-flop and also opens every clock gate, so every register
+shifts. ``scan_mode`` bypasses the reset synchronizer, whose two flip-flops are the only ones outside the chains.
+
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. The flow stitches them by location after global
+placement. It sorts the scan flip-flops from south to north and cuts them into 16 bands of equal length, chain 0
+the southernmost, so the last chain takes what remains. In each band the northern half is linked from west to
+east and the southern half back from east to west, so both ends of a chain lie at its band's west end, near the
+pins. ``scan_in[i]`` drives the first flip-flop's scan input with no buffer, and the last flip-flop drives
+``scan_out[i]`` through one BUFx2 placed beside it. The scan flip-flop, SDFHx1, has only an inverted output and
+feeds the next stage from it, so every stage inverts. A chain of odd length therefore returns its data inverted,
+and one of even length does not.
+
+=========  ================  ================  ================
+Chains     Length            Data at scan_out  Run
+=========  ================  ================  ================
+0 to 14    645 flip-flops    inverted          signoff-1
+15         630 flip-flops    as shifted in     signoff-1
+=========  ================  ================  ================
+
+The chains hold 10,305 flip-flops. The lengths follow the placement, so read them from the netlist of each
+delivery. The project's scan shift check traces every chain in the netlist and shifts data through all 16.
+
+There are no lock-up latches. Every scan flip-flop takes the same rising edge of ``clk``, also where a chain
+passes from one clock gate's registers to another's, and the links are timed for hold like any other path. In
+signoff-1, shift missed hold at 15 of the ``scan_in`` ports at SS, worst -66.4 ps at ``scan_in[12]``, because
+each port drives its chain's first flip-flop with no buffer. It also missed at 7 chain links at SS (worst
+-15.0 ps) and 9 at FF (worst -24.8 ps), the same misses as in the functional mode. Until the ports are buffered,
+give ``scan_in`` at least 66 ps of hold from your side.
 
 Hand-off views
 --------------
 
-The block is handed off as the GDS, the LEF abstract, the Liberty timing views at SS and FF, the final netlist,
-the extracted SPEF and the SDC of each mode. ``make gds`` writes ``build/flow/final.gds`` and ``make views``
-writes the rest into ``build/views``: ``agartala_tmr.lef``, ``agartala_tmr.v``, ``agartala_tmr_SS.lib`` and
-``agartala_tmr_FF.lib`` (each written in a session of its own, from the functional mode's constraints without the
-driving cell), the SPEF of each corner and the five SDC files. The macros have no layout in the kit, so they are
-empty cells of the right name in the GDS, and the timing views rest on the macros' typical-only models.
+``make gds`` writes the GDS and ``make views`` writes every view into ``build/views``, from the final database.
+Each corner's views are written in an OpenROAD session of their own, since with several corners loaded the fast
+model takes the slow corner's clock-to-output delays and hides hold misses at the top.
+
+==================================  ===================================================================================
+File                                What it is for
+==================================  ===================================================================================
+``agartala_tmr.gds``                layout for the top's merge and its DRC and LVS; the memories are empty cells of
+                                    the right name, since the kit has no layout for them
+``agartala_tmr.lef``                abstract for the top's floorplan and routing: signal pins at the edges on M4 to M7,
+                                    supply pins on M9 at the bumps, and an obstruction over the whole block on every
+                                    layer
+``agartala_tmr.v``                  netlist without fill and tap cells, for timing, equivalence and gate-level
+                                    simulation (the flow inserts no decap cells)
+``agartala_tmr_physical.v``         netlist with every cell and its supply pins, for LVS
+``agartala_tmr_SS.lib``,            timing models of the functional mode at SS and FF, with the die's area
+``agartala_tmr_FF.lib``
+``agartala_tmr_SS.spef``,           parasitics of every signal net; both come from the one extraction rule set of the
+``agartala_tmr_FF.spef``            kit and are the same
+``agartala_tmr_MODE_CORNER.sdc``    constraints of ``func``, ``shift`` and ``capture`` at SS and FF, for timing the
+                                    block alone with its netlist and SPEF
+``agartala_tmr_model_CORNER.sdc``   the constraints from which each model was written
+==================================  ===================================================================================
+
+The project's constraints count the port budgets through a procedure of the sign-off installation, which you do
+not have. ``scripts/standalone_sdc.tcl`` writes each mode's constraints at each corner with the budgets resolved
+to numbers. It reads the project's constraints in the session that holds the routed design and its parasitics,
+finds the reference register as the sign-off does, and replaces each budget by a delay against the plain clock:
+an input's maximum delay becomes the budget plus the reference register's late arrival, its minimum delay the
+budget plus the early arrival, and an output's delays the budget minus the same arrivals. Every generated file
+says so in its header. The clock is the same in every mode, since ``scan_en`` only opens the gates, so the
+functional mode's reference serves all three.
+
+The models are written from the functional constraints without ``set_driving_cell``, because the model writer
+counts the clock port's driver into every arc, and your top times its own drivers into the block's pins. The
+writer also leaves out the derates, which made the first models' port slack at a top 27 to 53 ps better than the
+block's own (views-1), so ``make views`` replaces every arc by the block's own derated timing in the same
+session. Each input's setup and hold margin is that of its worst path with no input delay and no uncertainty.
+Each output's clock-to-output delay is taken at every load of its table. The clock pin's latencies are the
+earliest and latest arrival at a register. An arc holds one delay for setup and hold, so the SS model gives the
+late clock-to-output delay, for setup, and the FF model the early one, for hold. Time setup at the outputs with
+the SS model and hold with the FF model. The models carry the block's derates, so give their cell a derate of 1
+(``set_timing_derate -cell_delay 1.0`` on the model's cell), and keep your own clock uncertainty, since the
+margins hold none.
+
+Note that OpenSTA passes no clock edge through an ICG cell whose test enable is held at 1, so in shift it leaves
+the gated registers untimed. To time shift in OpenSTA, hold the scan flip-flops' SE pins at 1 in place of the
+``scan_en`` port, as the read-back below does.
+
+Read-back
+---------
+
+``make views-check`` reads every view back with the tool that consumes it, and fails where a figure differs from
+the block's own beyond its tolerance (``scripts/views_readback.sh``, logs in ``build/views/readback``).
+
+- In OpenSTA, the netlist, the SPEF and each mode's standalone constraints at each corner. The worst setup and
+  hold slack must be within 2 ps of the sign-off's, read from its report, and every net with a driver and a load must
+  have parasitics.
+- In OpenROAD, a top netlist that passes every port to one instance of the block, read with the LEF and each
+  corner's model. The pins of the LEF, the model and the netlist must agree, every signal pin must touch an edge on
+  M2 to M7, and every bump must have its supply pin on M9. The top is then timed with the block's functional
+  constraints, and the slack at 17 ports must be within 10 ps of the block's own timing of the same ports. The
+  model's arcs are single values taken with an ideal edge at each pin, while the block's own timing sees the
+  driver's edge, so the two differ by a few picoseconds. Output hold is compared at FF and output setup at SS,
+  the checks that each model's clock-to-output delay is for.
+- In KLayout, the GDS: one top cell, ``agartala_tmr``, whose extent is the abstract's, with the 12 memories as
+  cells of their own name.
+
+VIEWS-READBACK-TABLE

@@ -198,3 +198,13 @@ the run stopped before global or detailed routing.
      - 4
      - 11,007
      - signoff-1.rst
+   * - views-1
+     - 89ea1a8
+     - hand-off views of signoff-1's final database, read back in sta, OpenROAD and KLayout
+     - -169.3
+     -
+     - -66.4 (shift, SS)
+     -
+     -
+     -
+     - views-1.rst

@@ -25,13 +25,13 @@ fail() {
 for tool in sta openroad python3; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for variable in DESIGN_NAME SLOW_LIBS FAST_LIBS MACRO_LIBS PLATFORM_DIR TECH_LEF CELL_LEFS BUMP_FILE; do
+for variable in DESIGN_NAME SLOW_LIBS FAST_LIBS MACRO_LIBS MACRO_NAMES PLATFORM_DIR TECH_LEF CELL_LEFS BUMP_FILE; do
   [ -n "${!variable:-}" ] || fail "$variable is not set (run it through make views-check)"
 done
 design=$DESIGN_NAME
 [ -f "$report" ] || fail "sign-off report $report not found"
 for tag in $corners; do
-  for file in $design.v $design.lef ${design}_$tag.lib ${design}_$tag.spef ${design}_{func,shift,capture}_$tag.sdc; do
+  for file in $design.gds $design.v $design.lef ${design}_$tag.lib ${design}_$tag.spef ${design}_{func,shift,capture}_$tag.sdc; do
     [ -f "$VIEWS_DIR/$file" ] || fail "$VIEWS_DIR/$file not found"
   done
 done
@@ -82,6 +82,18 @@ for tag in $corners; do
     failures=$((failures + 1))
   fi
 done
+
+# Layout in KLayout
+sessions=$((sessions + 1))
+log=$READBACK_DIR/gds.log
+echo "views readback: GDS in KLayout, log in $log"
+"${PYTHON_EXE:-python3}" scripts/views_readback_gds.py > "$log" 2>&1
+status=$?
+grep '^readback' "$log" | sed 's/^/  /'
+if [ $status -ne 0 ]; then
+  grep -q '^readback .*\(mismatches\|matches\)' "$log" || tail -5 "$log" | sed 's/^/  /'
+  failures=$((failures + 1))
+fi
 
 if [ $failures -gt 0 ]; then
   fail "$failures of $sessions sessions failed"

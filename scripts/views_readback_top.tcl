@@ -87,9 +87,14 @@ set netlist_pins [lsort $netlist_pins]
 set signal_pins [lsort [dict keys [dict filter $abstract_pins script {name type} {expr {$type ni {POWER GROUND}}}]]]
 foreach {name list} [list model $model_pins netlist $netlist_pins] {
   if {$list ne $signal_pins} {
-    fail "the $name's [llength $list] pins differ from the abstract's [llength $signal_pins] signal pins"
+    set only [lmap pin $list {expr {$pin in $signal_pins ? [continue] : $pin}}]
+    set missing [lmap pin $signal_pins {expr {$pin in $list ? [continue] : $pin}}]
+    fail "the $name's [llength $list] pins differ from the abstract's [llength $signal_pins] signal pins:\
+      only in the $name [lrange $only 0 4], only in the abstract [lrange $missing 0 4]"
   }
 }
+set types [lsort -unique [dict values $abstract_pins]]
+say "pin types in the abstract: $types"
 say "[llength $signal_pins] signal pins in the abstract, the model and the netlist"
 
 # Place the block in a larger die
