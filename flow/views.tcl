@@ -42,11 +42,87 @@ progress "read $parasitics"
 
 if {$step eq "model"} {
 
-  # Timing model of the functional mode, from constraints without driving cells
-  read_sdc $views/${design}_model_$tag.sdc
+  # The model writer leaves out the 5% derates, which made the model's port slack 27 to 53 ps better than the
+  # block's own at a top (views-1). Measure each arc in this session's derated timing instead: each input's setup
+  # and hold margin, each output's clock-to-output delay at every load of its table, and the clock pin's earliest
+  # and latest register. A Liberty arc holds one delay for setup and hold, so the SS model takes the late
+  # clock-to-output delay, for setup at the top, and the FF model the early one, for hold.
+  set constraints $views/${design}_model_$tag.sdc
+  read_sdc $constraints
+  set file [open $constraints]
+  set text [read $file]
+  close $file
+  foreach {variable pattern} {
+    setup_uncertainty {set_clock_uncertainty -setup ([\d.]+)}
+    hold_uncertainty {set_clock_uncertainty -hold ([\d.]+)}
+    sdc_load {set_load ([\d.]+) \[all_outputs\]}
+  } {
+    if {![regexp $pattern $text -> $variable]} {
+      error "no '$pattern' in $constraints"
+    }
+  }
+  set period [get_property [get_clocks clk] period]
+  set output_side [dict get {slow max fast min} $corner]
+
+  # Worst path from or to a port at one transition
+  proc worst_path {args} {
+    set path [lindex [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      error "no path for $args"
+    }
+    return $path
+  }
+
+  # Input margins, from the slack and the input delay at the port
+  set margins {}
+  foreach port [get_ports -filter "direction == input" {cmd_* ref_* rec_* res_*}] {
+    set name [get_property $port name]
+    foreach transition {rise fall} {
+      set setup [worst_path -${transition}_from $port -path_delay max]
+      set start [get_property [lindex [get_property $setup points] 0] arrival]
+      dict set margins $name setup $transition [expr {$period - $setup_uncertainty - $start - [get_property $setup slack]}]
+      set hold [worst_path -${transition}_from $port -path_delay min]
+      set start [get_property [lindex [get_property $hold points] 0] arrival]
+      dict set margins $name hold $transition [expr {$start - $hold_uncertainty - [get_property $hold slack]}]
+    }
+  }
+  progress "measured the setup and hold margins of [dict size $margins] inputs"
+
+  # Clock-to-output delays
+  set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
+  set outputs [get_ports -filter "direction == output" {cmd_* ref_* rec_* res_*}]
+  set delays {}
+  foreach load $loads {
+    set_load $load $outputs
+    foreach port $outputs {
+      foreach transition {rise fall} {
+        set path [worst_path -${transition}_to $port -path_delay $output_side]
+        dict lappend delays [get_property $port name],$transition [get_property [lindex [get_property $path points] end] arrival]
+      }
+    }
+  }
+  set_load $sdc_load $outputs
+  progress "measured the $output_side clock-to-output delays of [llength $outputs] outputs at [llength $loads] loads"
+
+  # Clock latency at the earliest and latest register
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend registers $pin
+    }
+  }
+  set latencies {}
+  foreach transition {rise fall} edge [list 0 [expr {$period / 2}]] {
+    dict set latencies $transition min [expr {[tcl::mathfunc::min {*}[lmap pin $registers {get_property $pin arrival_min_$transition}]] - $edge}]
+    dict set latencies $transition max [expr {[tcl::mathfunc::max {*}[lmap pin $registers {get_property $pin arrival_max_$transition}]] - $edge}]
+    progress [format "clock latency at %d registers, %s: %.1f ps earliest, %.1f ps latest" [llength $registers] \
+      $transition [dict get $latencies $transition min] [dict get $latencies $transition max]]
+  }
+
+  # Timing model of the functional mode, from constraints without driving cells.
+  # The session's timing is measured first, since the writer leaves the session unfit for more timing.
   set lib $views/${design}_$tag.lib
   write_timing_model -library_name ${design}_$tag -cell_name $design $lib
-
   set file [open $lib]
   set text [read $file]
   close $file
@@ -58,23 +134,6 @@ if {$step eq "model"} {
   set die_area [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]
   if {[regsub {\n(\s*)area\s*:\s*[\d.]+\s*;?\s*\n} $text "\n\\1area : [format %.3f $die_area] ;\n" text] != 1} {
     error "no cell area found in $lib"
-  }
-
-  # The model writer leaves out the 5% derates, which made the model's port slack 27 to 53 ps better than the
-  # block's own at a top (views-1). Replace its arcs by this session's derated timing: each input's setup and hold
-  # margin with no input delay and no uncertainty, each output's clock-to-output delay at every load of its table,
-  # and the clock pin's earliest and latest register. A Liberty arc has one delay for setup and hold, so the SS
-  # model takes the late clock-to-output delay for setup at the top, and the FF model the early one for hold.
-  set output_side [dict get {slow max fast min} $corner]
-  set period [get_property [get_clocks clk] period]
-  set_clock_uncertainty -setup 0 [get_clocks clk]
-  set_clock_uncertainty -hold 0 [get_clocks clk]
-  set data_inputs [get_ports -filter "direction == input" {cmd_* ref_* rec_* res_*}]
-  set_input_delay 0 -clock clk $data_inputs
-
-  # Worst path from or to a port at one transition, or none
-  proc worst_path {args} {
-    return [lindex [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack] 0]
   }
 
   # Replace the one value that a pattern's first group ends before
@@ -92,101 +151,48 @@ if {$step eq "model"} {
     lappend parts [string range $text $start [expr {$end - 1}]]
   }
 
-  # Input margins
-  set scalar {rise_constraint\(scalar\) \{\s*values\("}
-  set second {rise_constraint\(scalar\) \{\s*values\("[^"]+"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("}
-  set calibrated_inputs 0
-  set kept {}
+  # Put the measured arcs in
+  set rise {rise_constraint\(scalar\) \{\s*values\("}
+  set fall {rise_constraint\(scalar\) \{\s*values\("[^"]+"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("}
+  set replaced {}
   for {set index 1} {$index < [llength $parts]} {incr index} {
     set part [lindex $parts $index]
     regexp {pin\("([^"]+)"\)} $part -> name
-    if {![regexp {direction : input;} $part] || ![regexp {setup_rising} $part]} continue
-
-    # The reset's only arc is the bound on its path to the synchronizer, which the writer gives as it is
-    if {$name eq "rst_n"} {
-      lappend kept $name
-      continue
-    }
-    set port [get_ports $name]
-    foreach transition {rise fall} pattern [list $scalar $second] {
-      set setup [worst_path -${transition}_from $port -path_delay max]
-      set hold [worst_path -${transition}_from $port -path_delay min]
-      if {$setup eq "" || $hold eq ""} {
-        error "no path from input $name"
-      }
-      set setup_margin [format %.5f [expr {$period - [get_property $setup slack]}]]
-      set hold_margin [format %.5f [expr {-[get_property $hold slack]}]]
-      set part [replace_value $part "timing_type : setup_rising;\\s*$pattern" $setup_margin]
-      set part [replace_value $part "timing_type : hold_rising;\\s*$pattern" $hold_margin]
-    }
-    lset parts $index $part
-    incr calibrated_inputs
-  }
-  progress "replaced the setup and hold margins of $calibrated_inputs inputs, kept the writer's at $kept"
-
-  # Clock-to-output delays at each load
-  set template {index_1\("([^"]+)"\)}
-  regexp $template $text -> loads
-  set loads [lmap load [split $loads ,] {string trim $load}]
-  set outputs {}
-  for {set index 1} {$index < [llength $parts]} {incr index} {
-    set part [lindex $parts $index]
-    regexp {pin\("([^"]+)"\)} $part -> name
-    if {[regexp {direction : output;} $part] && [regexp {rising_edge} $part]} {
-      lappend outputs $index $name
-    }
-  }
-  set delays {}
-  set kept {}
-  foreach load $loads {
-    set_load $load [all_outputs]
-    foreach {index name} $outputs {
-      foreach transition {rise fall} {
-        set path [worst_path -${transition}_to [get_ports $name] -path_delay $output_side]
-        if {$path eq ""} {
-          lappend kept $name
-          continue
+    if {[dict exists $margins $name]} {
+      foreach check {setup hold} {
+        foreach transition {rise fall} {
+          set value [format %.5f [dict get $margins $name $check $transition]]
+          set part [replace_value $part "timing_type : ${check}_rising;\\s*[set $transition]" $value]
         }
-        dict lappend delays $index,$transition [format %.5f [get_property [lindex [get_property $path points] end] arrival]]
       }
-    }
-  }
-  foreach {index name} $outputs {
-    if {$name in $kept} continue
-    set part [lindex $parts $index]
-    foreach transition {rise fall} {
-      set pattern [format {cell_%s\(template_\d+\) \{\s*index_1\("[^"]+"\);\s*values\("} $transition]
-      set part [replace_value $part $pattern [join [dict get $delays $index,$transition] ,]]
+      dict incr replaced inputs
+    } elseif {[dict exists $delays $name,rise]} {
+      foreach transition {rise fall} {
+        set values [join [lmap delay [dict get $delays $name,$transition] {format %.5f $delay}] ,]
+        set pattern [format {cell_%s\(template_\d+\) \{\s*index_1\("} $transition]
+        set part [replace_value $part $pattern [join $loads ,]]
+        set part [replace_value $part "$pattern\[^\"\]+\"\\);\\s*values\\(\"" $values]
+      }
+      dict incr replaced outputs
+    } elseif {$name eq "clk"} {
+      foreach transition {rise fall} {
+        set pattern "clock_tree_path;\\s*[string map {rise_constraint cell_rise fall_constraint cell_fall} [set $transition]]"
+        set part [replace_value $part min_$pattern [format %.5f [dict get $latencies $transition min]]]
+        set part [replace_value $part max_$pattern [format %.5f [dict get $latencies $transition max]]]
+      }
+      dict incr replaced clock
     }
     lset parts $index $part
   }
-  set kept [lsort -unique $kept]
-  progress "replaced the $output_side clock-to-output delays of [expr {[llength $outputs] / 2 - [llength $kept]}] outputs at [llength $loads] loads, kept the writer's at [llength $kept] untimed outputs"
-
-  # Clock latency at the earliest and latest register
-  set registers {}
-  foreach pin [all_registers -clock_pins] {
-    if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend registers $pin
-    }
+  if {[dict get $replaced inputs] != [dict size $margins] || [dict get $replaced outputs] != [llength $outputs]} {
+    error "measured [dict size $margins] inputs and [llength $outputs] outputs, but the model has arcs for $replaced"
   }
-  set index [lsearch -regexp $parts {pin\("clk"\)}]
-  set part [lindex $parts $index]
-  foreach transition {rise fall} pattern [list $scalar $second] edge [list 0 [expr {$period / 2}]] {
-    set early [expr {[tcl::mathfunc::min {*}[lmap pin $registers {get_property $pin arrival_min_$transition}]] - $edge}]
-    set late [expr {[tcl::mathfunc::max {*}[lmap pin $registers {get_property $pin arrival_max_$transition}]] - $edge}]
-    set pattern "clock_tree_path;\\s*[string map {rise_constraint cell_rise fall_constraint cell_fall} $pattern]"
-    set part [replace_value $part min_$pattern [format %.5f $early]]
-    set part [replace_value $part max_$pattern [format %.5f $late]]
-    progress [format "clock latency at the registers, %s: %.1f ps earliest, %.1f ps latest" $transition $early $late]
-  }
-  lset parts $index $part
 
   set file [open $lib w]
   puts -nonewline $file [join $parts ""]
   close $file
   stamp $lib "/* $generated, $tag corner, functional mode, arcs from the block's derated timing */"
-  progress "wrote $lib with the die's area and the block's own timing"
+  progress "wrote $lib with the die's area and the measured arcs ($replaced)"
 
 } else {
 
