@@ -51,7 +51,14 @@ The late and early arrivals include the 5% derate. The Liberty models present th
 itself, from an ideal edge and without the driver, as ``min_clock_tree_path`` (the earliest register, early) and
 ``max_clock_tree_path`` (the latest register, late).
 
-MODEL-LATENCY-TABLE
+======  ==============  ============  ==============  ============  =======
+Corner  Earliest, rise  Latest, rise  Earliest, fall  Latest, fall  Run
+======  ==============  ============  ==============  ============  =======
+SS      297.6 ps        490.8 ps      329.4 ps        514.5 ps      views-1
+FF      185.2 ps        339.1 ps      193.3 ps        350.4 ps      views-1
+======  ==============  ============  ==============  ============  =======
+
+The spread between the earliest and the latest register includes the derates as well as the block's own skew.
 
 Reset
 -----
@@ -257,4 +264,20 @@ the block's own beyond its tolerance (``scripts/views_readback.sh``, logs in ``b
 - In KLayout, the GDS: one top cell, ``agartala_tmr``, whose extent is the abstract's, with the 12 memories as
   cells of their own name.
 
-VIEWS-READBACK-TABLE
+====================  ========  ==============================================================================
+Views                 Tool      Result (views-1)
+====================  ========  ==============================================================================
+netlist, SPEF, SDC    OpenSTA   worst setup and hold of every mode at SS and FF within 0.01 ps of the sign-off
+SPEF                  OpenSTA   no driver with a load lacks parasitics (143 drivers have no load)
+LEF, models, netlist  OpenROAD  the same 494 signal pins
+LEF signal pins       OpenROAD  235 on the west edge (M4, M6), 259 on the north edge (M5, M7)
+LEF supply pins       OpenROAD  on M9 at all 35 bumps
+models                OpenROAD  inputs within 2.0 ps at SS (``cmd_valid`` hold 7.5 ps) and 3.6 ps at FF, output
+                                setup at SS 2.7 to 10.5 ps better than the block, output hold at FF within 2.3 ps
+GDS                   KLayout   one top cell, 282 x 188 um, with the 12 memories
+====================  ========  ==============================================================================
+
+``make views-check`` therefore ends in VIEWS READBACK FAIL, on ``ref_ready``, whose setup slack at SS is 10.5 ps
+better through the SS model than in the block (72.8 against 62.3 ps). The SS model's output tables give the same delay at
+1.44, 2.88 and 5.76 fF (750.7 ps for a rising ``cmd_ready``), so the measurement at small loads is suspect, and the
+cause is not found. Allow 11 ps at the block's outputs for setup with the SS model until it is resolved.

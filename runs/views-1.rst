@@ -18,12 +18,25 @@ First read-back
 ---------------
 
 The netlist, SPEF and standalone constraints in OpenSTA gave the sign-off's worst slack in all six sessions to
-within 0.01 ps, with the shift mode's clock gates opened at the scan flops' SE pins. Two checks of the script
-itself failed and were corrected: the parasitics check counted 143 drivers without parasitics, every one of them
-on a net with no load, and the pin check took ``clk``, whose abstract pin is a clock pin, for a missing one.
+within 0.01 ps, with the shift mode's clock gates opened at the scan flops' SE pins:
+
+=======  ======  ==========  ===========  =========  ===========
+Mode     Corner  Setup (ps)  Sign-off     Hold (ps)  Sign-off
+=======  ======  ==========  ===========  =========  ===========
+func     SS      -169.31     -169.31      -15.01     -15.01
+capture  SS      -169.31     -169.31      -15.01     -15.01
+shift    SS      3,640.73    3,640.73     -66.38     -66.39
+func     FF      137.97      137.97       -24.81     -24.81
+capture  FF      137.97      137.97       -24.81     -24.81
+shift    FF      3,787.18    3,787.18     -37.20     -37.19
+=======  ======  ==========  ===========  =========  ===========
+
+Two checks of the script itself failed and were corrected. The parasitics check counted 143 drivers without
+parasitics, and every one of them is on a net with no load (the check now counts loaded drivers: 0). The pin
+check took only the abstract's signal pins and missed ``clk``, whose type is a clock pin once the model is linked.
 
 The timing models did not agree with the block. At SS every compared port was 27 to 53 ps better at the top than
-in the block's own timing, and hold at the outputs 122 to 221 ps better::
+in the block's own timing, and hold at the outputs 47 to 221 ps better::
 
    readback top SS: cmd_data[0]    setup model     99.9 ps, block     67.7 ps, difference  +32.2 ps (MISMATCH)
    readback top SS: cmd_data[0]    hold  model    198.8 ps, block    168.1 ps, difference  +30.7 ps (MISMATCH)
@@ -31,12 +44,13 @@ in the block's own timing, and hold at the outputs 122 to 221 ps better::
    readback top SS: res_valid      hold  model    355.2 ps, block    134.5 ps, difference +220.7 ps (MISMATCH)
 
 The model writer leaves the derates out. Its clock-to-output delay of ``cmd_ready`` at 10 fF is 713 ps, the
-block's late delay from the pin is 748 ps, and 748 / 1.05 is 713. Its input margins are off by both derates at
-once, late data against an early clock for setup and the reverse for hold, which made setup and hold better by
-about the same amount. A clock-to-output arc also holds one delay, the late one, which the top then takes for hold
-as well. The model step now replaces every arc by the same session's derated timing: each input's margin from its
-worst path with no input delay and no uncertainty, each output's delay at every load of its table (late at SS,
-early at FF), and the clock pin's earliest and latest register.
+block's late delay from the pin is 748 ps, and 748 / 1.05 is 713. An input margin takes the data against the
+clock, and without the derates both move the margin the same way, late data against an early clock for setup and
+the reverse for hold. A clock-to-output arc also holds one delay, the late one, which the top then takes for hold
+as well. The model step now measures every arc in the same session's derated timing and puts it in the written
+model: each input's margin from its worst path, each output's delay at every load of its table (late at SS, early
+at FF), and the clock pin's earliest and latest register. The first try measured after ``write_timing_model``,
+and OpenROAD stopped on signal 11 at the first timing command after it, so the measurement now comes first.
 
 Second read-back
 ----------------
@@ -46,7 +60,13 @@ RESULTS
 Bad input
 ---------
 
-BAD
+The read-back was run once on a copy of the views in which ``agartala_tmr_func_FF.sdc`` holds the SS file, as a
+corner mix-up would leave it (``VIEWS_DIR=build/views_bad CORNERS=FF MODES=func``)::
+
+   readback func FF: setup 15.92 ps, sign-off 137.97 ps, difference -122.05 ps (MISMATCH, tolerance 2 ps)
+   readback func FF: hold -82.41 ps, sign-off -24.81 ps, difference -57.60 ps (MISMATCH, tolerance 2 ps)
+   views readback: 2 of 3 sessions failed
+   VIEWS READBACK FAIL
 
 What failed or is unchecked
 ---------------------------
