@@ -1,7 +1,7 @@
 views-1: hand-off views of signoff-1, read back
 ================================================
 
-``make views`` and ``make views-check`` at COMMIT, on signoff-1's final database, parasitics and GDS (the final
+``make views`` and ``make views-check`` at 59a70b7, on signoff-1's final database, parasitics and GDS (the final
 stage of c4e364f, drt-3's routing), at 4 threads. The final stage was not rebuilt (``make -o
 build/flow/final.odb -o build/flow/final.gds``), and the read-back took its reference figures from signoff-1's
 sign-off report.
@@ -55,7 +55,34 @@ and OpenROAD stopped on signal 11 at the first timing command after it, so the m
 Second read-back
 ----------------
 
-RESULTS
+With the measured arcs, the model steps took 215 and 218 s at SS and FF (1.8 GB each). Only the model steps and
+the functional mode's read-back were run again (``MODES=func``), since the netlist, SPEF and standalone
+constraints were unchanged; func at SS and FF again matched the sign-off to 0.01 ps. At the top, against the
+block's own timing of the same 17 ports:
+
+======  ==========================  ==========================  ============================
+Corner  Inputs, setup and hold      Outputs, the model's check  Outputs, the other check
+======  ==========================  ==========================  ============================
+SS      -0.3 to +2.0 ps, and +7.5   setup +2.7 to +10.5 ps      hold +76 to +256 ps, not held
+        ps at ``cmd_valid`` hold
+FF      -3.0 to +3.6 ps             hold +0.0 to +2.3 ps        setup +41 to +149 ps, not held
+======  ==========================  ==========================  ============================
+
+Before, with the writer's arcs, the same comparison at SS gave +27 to +40 ps at the inputs and +36 to +53 ps at
+output setup. The one miss left is ``ref_ready`` at SS, 10.5 ps better than the block against a tolerance of
+10 ps::
+
+   readback top SS: ref_ready      setup model     72.8 ps, block     62.3 ps, difference  +10.5 ps (MISMATCH)
+   readback top SS: 1 mismatches
+   views readback: 1 of 5 sessions failed
+   VIEWS READBACK FAIL
+
+The SS model's output tables give the same delay at 1.44, 2.88 and 5.76 fF (750.7 ps for a rising
+``cmd_ready``, 753.3 ps at 11.52 fF), so the delays measured at small loads look stale. The cause is not found.
+The read-back's other checks passed: the LEF, models and netlist have the same 494 signal pins, 235 on the west
+edge (M4 and M6) and 259 on the north edge (M5 and M7); both supply pins are on M9 at all 35 bumps; the GDS has one
+top cell, 282 by 188 um, with 10 fakeram7_64x256 and 2 fakeregfile_128x64 cells. Logs are in
+``build/views/readback`` of this run's build folder.
 
 Bad input
 ---------
@@ -71,4 +98,18 @@ corner mix-up would leave it (``VIEWS_DIR=build/views_bad CORNERS=FF MODES=func`
 What failed or is unchecked
 ---------------------------
 
-UNCHECKED
+- ``make views-check`` fails on ``ref_ready`` (above). The flat output tables at small loads are not explained.
+- The models are compared at 17 of their 458 timed pins. Their slew tables, pin capacitances and the arc of
+  ``rst_n`` (the bound on the asynchronous reset) are the writer's, without derates, and so are the arcs of the
+  ``scan_out`` ports, which the functional mode does not time.
+- The full read-back (``make views-check`` with every mode) ran on the writer's models; after the change only the
+  functional mode was read back. The shift and capture results above are from the first read-back, on the same
+  netlist, SPEF and constraints.
+- The abstract was read and placed at a top, not routed there: pin access and the top's DRC around the block are
+  unchecked.
+- The physical netlist was not read by an LVS tool, and the GDS check is structural; DRC and LVS of this GDS are
+  signoff-1's.
+- The standalone shift constraints leave the gated registers untimed in OpenSTA unless the SE pins are held in
+  place of ``scan_en`` (the read-back does so).
+- The final stage was not rebuilt at this commit; signoff-1's final database, SPEF and GDS were copied and the
+  views rules run with ``make -o``.
