@@ -47,7 +47,7 @@ SS          ``u_sad.history[0][402]_reg``       423.2 ps                368.6 ps
 FF          ``u_sad.across_carry[0][212]_reg``  251.5 ps                220.2 ps                235.8 ps
 ==========  ==================================  ======================  ======================  ================
 
-The late and early arrivals include the 5% derate. The Liberty models present the latency at the clock pin
+The late and early arrivals include the 5% derate (views-1, and signoff-1 for the mean). The Liberty models present the latency at the clock pin
 itself, from an ideal edge and without the driver, as ``min_clock_tree_path`` (the earliest register, early) and
 ``max_clock_tree_path`` (the latest register, late).
 
