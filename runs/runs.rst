@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow on the full design at 842 ps. Slack is at SS (0.63 V, 100 C) with 5% OCV and
 25 ps setup uncertainty, with ideal clocks until a clock tree is built. Overflow and DRC count are blank where
-the run stopped before global or detailed routing.
+the run stopped before global or detailed routing. Time is wall time and peak memory the largest stage's, at
+the thread count the record gives; a dash means the record does not give it.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,8 @@ the run stopped before global or detailed routing.
      - Overflow
      - DRC
      - Cell area (um2)
+     - Time
+     - Peak memory
      - Record
    * - place-1
      - b0f1d46
@@ -27,6 +30,8 @@ the run stopped before global or detailed routing.
      -
      -
      - 10,230
+     - -
+     - -
      - place-1.rst
    * - place-2
      - 5f02e1c
@@ -37,6 +42,8 @@ the run stopped before global or detailed routing.
      -
      -
      - 10,230
+     - -
+     - -
      - place-2.rst
    * - place-3
      - 89ea1a8
@@ -47,6 +54,8 @@ the run stopped before global or detailed routing.
      -
      -
      - 10,211
+     - -
+     - -
      - place-3.rst
    * - ci-1
      - 86562bd
@@ -57,6 +66,8 @@ the run stopped before global or detailed routing.
      -
      -
      - 10,211
+     - -
+     - -
      - place-3.rst
    * - cts-1
      - 89ea1a8
@@ -67,6 +78,8 @@ the run stopped before global or detailed routing.
      -
      -
      -
+     - -
+     - -
      - cts-1.rst
    * - grt-1
      - 89ea1a8
@@ -77,6 +90,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      -
+     - -
+     - -
      - grt-1.rst
    * - grt-2
      - 89ea1a8
@@ -87,6 +102,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      -
+     - -
+     - -
      - grt-2.rst
    * - drt-1
      - 89ea1a8
@@ -97,6 +114,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      -
+     - -
+     - -
      - drt-1.rst
    * - grt-3
      - 89ea1a8
@@ -107,6 +126,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      -
+     - -
+     - -
      - grt-3.rst
    * - trial-1
      - 89ea1a8
@@ -117,6 +138,8 @@ the run stopped before global or detailed routing.
      -
      -
      -
+     - -
+     - -
      - trial-1.rst
    * - drt-2
      - 89ea1a8
@@ -127,6 +150,8 @@ the run stopped before global or detailed routing.
      - 0
      - 391 after 10 iterations, stopped unfinished
      -
+     - -
+     - -
      - drt-2.rst
    * - grt-4
      - 89ea1a8
@@ -137,6 +162,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      -
+     - -
+     - -
      - grt-4.rst
    * - grt-5
      - 89ea1a8
@@ -147,6 +174,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      -
+     - -
+     - -
      - grt-5.rst
    * - drt-3
      - 89ea1a8
@@ -157,6 +186,8 @@ the run stopped before global or detailed routing.
      - 0
      - 4 after 64 iterations
      -
+     - 4 h 23 min
+     - 33.7 GB
      - drt-3.rst
    * - grt-6
      - 679dc62
@@ -167,6 +198,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      - 10,175 (placement)
+     - -
+     - -
      - grt-6.rst
    * - trial-2
      - 679dc62
@@ -177,6 +210,8 @@ the run stopped before global or detailed routing.
      -
      -
      -
+     - -
+     - -
      - trial-2.rst
    * - grt-7
      - 679dc62
@@ -187,6 +222,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      - 10,174 (placement)
+     - 50 min (placement to global route)
+     - 3.1 GB
      - grt-7.rst
    * - signoff-1
      - 89ea1a8
@@ -197,6 +234,8 @@ the run stopped before global or detailed routing.
      - 0
      - 4
      - 11,007
+     - -
+     - -
      - signoff-1.rst
    * - cts-2
      - 679dc62
@@ -207,6 +246,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      -
+     - -
+     - -
      - cts-2.rst
    * - grt-8s
      - 679dc62
@@ -217,6 +258,8 @@ the run stopped before global or detailed routing.
      - 0
      -
      - 10,177 (placement)
+     - -
+     - -
      - grt-8s.rst
    * - eco-1
      - 89ea1a8
@@ -227,6 +270,8 @@ the run stopped before global or detailed routing.
      -
      -
      -
+     - 11 min (repair session)
+     - 4.8 GB
      - eco-1.rst
    * - views-1
      - 89ea1a8
@@ -237,4 +282,42 @@ the run stopped before global or detailed routing.
      -
      -
      -
+     - -
+     - 2.8 GB
      - views-1.rst
+   * - drt-4
+     - 679dc62
+     - detailed route of grt-7, clean after 8 iterations
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 2 h 2 min, 8 threads
+     - 33.1 GB
+     - drt-4.rst
+   * - signoff-2
+     - 679dc62
+     - make signoff on drt-4 (flow at 594f39e)
+     - -96.2
+     - -20,850
+     - -76.9 (shift, SS)
+     -
+     - 0
+     - 11,005
+     - 1 h 19 min after routing
+     - -
+     - signoff-2.rst
+   * - estimate-1
+     - 89ea1a8, 679dc62
+     - global route estimate against extraction on grt-4 and grt-7
+     -
+     -
+     -
+     -
+     -
+     -
+     - 7 min a session
+     - under 4 GB
+     - estimate-1.rst
