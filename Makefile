@@ -142,7 +142,7 @@ clean-flow:
 ci:
 	scripts/ci.sh
 
-# README picture of the placed layout, reduced with ImageMagick
+# README picture of the final layout, drawn from its cells, macros and pins
 picture: $(BUILD_DIR)/final.odb
-	DATABASE=$(BUILD_DIR)/final.odb PICTURE=$(BUILD_DIR)/layout_full.png openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1
-	convert $(BUILD_DIR)/layout_full.png -resize 50% -colors 32 PNG8:doc/layout.png
+	DATABASE=$< GEOMETRY=$(BUILD_DIR)/layout_picture.txt openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	$(PYTHON) scripts/layout_picture.py $(BUILD_DIR)/layout_picture.txt $(BUILD_DIR)/layout_picture doc/layout.png
