@@ -119,7 +119,8 @@ def pin_group(name):
 
 # Mark each pin with a tick outside the die edge
 # Scan and reset pins sit among the others on the west edge, so their ticks go in an outer lane.
-for name, box in pins:
+# Draw clock and reset last and thick, because each is a single pin.
+for name, box in sorted(pins, key=lambda pin: pin_group(pin[0]) in ("clk", "rst_n")):
     group = pin_group(name)
     near, far = (12, 22) if group in ("scan_", "rst_n") else (1, 11)
     x, y = to_pixels((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
@@ -152,7 +153,7 @@ for group, colour in pin_groups.items():
     y += 21
 y += 12
 draw += ["font-size 15", f"text {x},{y + 12} 'Macros'", "font-size 13",
-         "fill #ffffff", "stroke #202020", f"rectangle {x},{y + 26} {x + 14},{y + 40}", "stroke none", "fill black",
+         "fill #ffffff", "stroke #202020", "stroke-width 1.5", f"rectangle {x},{y + 26} {x + 14},{y + 40}", "stroke none", "fill black",
          f"text {x + 22},{y + 38} 'SRAM, short name'",
          f"text {x},{y + 60} '{die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um die'"]
 

@@ -8,9 +8,13 @@ refined vector of least cost (SAD plus a vector-distance term). It runs at 1.188
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final layout of signoff-1 on its 282 x 188 um die, without the supply grid: the band memory
-clusters of list 0 and list 1 at the north corners, the template memories at the south centre and the edge
-memories at the south-west.
+The picture shows the final layout of signoff-2 on its 282 x 188 um die, drawn by `make picture` from the routed
+database without the supply grid and routing. Each standard cell is coloured by its unit, the top-level instance
+that its name starts with. Cells that synthesis renamed take the unit of the nearest cell in the netlist that kept
+its name, and clock tree buffers, repair buffers and top-level cells are grey. The 12 SRAM macros are outlined and
+labelled with short names (FE0 and FE1 for the two front ends, TPL for the template unit), and the ticks outside
+the die mark the signal pins by port prefix. The band memory clusters of list 0 and list 1 sit at the north
+corners, the template memories at the south centre and the edge memories at the south-west.
 
 ## Status
 
