@@ -33,12 +33,13 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width $::env(STRAP_M7_WIDTH) -spacing [expr {$::env(STRAP_M7_PITCH) / 2 - $::env(STRAP_M7_WIDTH)}] \
   -pitch $::env(STRAP_M7_PITCH) -offset 1.0
 
-# M8 rows and M9 columns under the bumps, each rail on its own pitch
-set pitch $::env(BUMP_PITCH)
-set rail_spacing [expr {$::env(BUMP_VSS_OFFSET) - $::env(BUMP_VDD_OFFSET)}]
-foreach {layer width origin} [list M8 $::env(STRAP_M8_WIDTH) $core_y M9 $::env(STRAP_M9_WIDTH) $core_x] {
-  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -starts_with POWER -extend_to_boundary \
-    -spacing [expr {$rail_spacing - $width}] -offset [expr {$::env(BUMP_VDD_OFFSET) - $origin}]
+# M8 rows and M9 columns across the die, both rails interleaved on each, with a VDD strap under every VDD bump
+# and a VSS strap under every VSS bump. The deck limits one strap to 2 um, and pdngen drops a strap that lies
+# close to another of its own net, so the rails alternate.
+foreach {layer width pitch origin} [list M8 $::env(STRAP_M8_WIDTH) $::env(STRAP_M8_PITCH) $core_y \
+                                         M9 $::env(STRAP_M9_WIDTH) $::env(STRAP_M9_PITCH) $core_x] {
+  add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -spacing [expr {$pitch / 2.0 - $width}] \
+    -starts_with POWER -extend_to_boundary -offset [expr {fmod($::env(BUMP_VDD_OFFSET) - $origin, $pitch)}]
 }
 
 # Via stacks; the cut pitches keep V6 and V8 arrays within the deck's spacing
@@ -49,9 +50,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(CUT_PITCH_M6_M7)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(CUT_PITCH_M8_M9)
 
-# Memories, joined at their M4 supply pins by the M5 straps that cross them
+# Memories, with M5 straps of their own across the M4 supply pins
 define_pdn_grid -name memories -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE -halo [lrepeat 4 $::env(MACRO_HALO)]
+set memory_pitch $::env(STRAP_M5_MEMORY_PITCH)
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing [expr {$memory_pitch / 2.0 - 0.12}] -pitch $memory_pitch \
+  -offset [expr {$memory_pitch / 4.0}]
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
