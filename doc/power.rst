@@ -130,7 +130,7 @@ M8            2.0 um, VDD and VSS alternating every 3.125 um,     M7 of its rail
               VDD under each VDD bump row
 M7            0.544 um, VDD and VSS alternating every 5.4 um      M6, 3 by 2 cuts at 0.34 by 0.08 um
 M6, M5        0.288 and 0.12 um, 5.4 um pitch per pair            M5 to M6, and M5 down to the rails
-M5 (memory)   0.12 um, a pair every 2.16 um across each memory    the memory's M4 supply pins, and M6
+M5 (memory)   0.12 um, a pair every 1.08 um across each memory    the memory's M4 supply pins, and M6
 M1, M2        rails of every row                                  each other
 ============  ==================================================  ============================================
 
@@ -149,11 +149,48 @@ current, so the drop at peak must stay under |power_drop_limit|.
 
 .. figure:: power_drop_VDD.png
 
-   Static drop of VDD (white squares: VDD pads, dashed: VSS pads, cross: worst point).
+   Static drop of VDD in |power_run| (white squares: VDD pads, dashed: VSS pads, cross: worst point).
 
 .. figure:: power_drop_VSS.png
 
-   Static drop of VSS (white squares: VSS pads, dashed: VDD pads, cross: worst point).
+   Static drop of VSS in |power_run| (white squares: VSS pads, dashed: VDD pads, cross: worst point).
+
+The figures above are from signoff-1, whose grid had single 1.6 um M8 and M9 straps 50 um apart and no memory
+straps of its own. The grid of the Power grid section replaced it after that run. Rebuilt on signoff-1's routed
+database and read with signoff-1's instance power by OpenROAD's analyze_power_grid, with the same resistances
+and feed points as the command (run pdn-1), it gives the drop below. This measure repeats the command's figures
+exactly on the old grid. Both rails are still over the limit, VSS at the south-west register files and VDD in
+the first row of cells above the template memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Peak (mV)
+     - Peak (%)
+     - 1.25 x peak (%)
+     - Worst point (um)
+     - Run
+   * - VDD
+     - 17.1
+     - 2.72
+     - 3.40
+     - ``clkbuf_5_6__f_clk_sad`` (113.0, 52.1)
+     - pdn-1, analyze_power_grid
+   * - VSS
+     - 24.6
+     - 3.91
+     - 4.88
+     - ``u_template.u_left.u_macro`` (32.2, 19.8)
+     - pdn-1, analyze_power_grid
+
+.. figure:: power_drop_pdn1_VDD.png
+
+   Static drop of VDD on the new grid, pdn-1.
+
+.. figure:: power_drop_pdn1_VSS.png
+
+   Static drop of VSS on the new grid, pdn-1.
 
 Refreshing this report
 ----------------------

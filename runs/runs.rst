@@ -198,3 +198,13 @@ the run stopped before global or detailed routing.
      - 4
      - 11,007
      - signoff-1.rst
+   * - pdn-1
+     - 89ea1a8
+     - supply grid rebuilt on signoff-1's routed database, static drop only
+     -
+     -
+     -
+     -
+     -
+     -
+     - pdn-1.rst
