@@ -38,7 +38,7 @@ Fix
 
 - The memory grid has its own M5 straps, a VDD and VSS pair every 1.08 um across each memory
   (``STRAP_M5_MEMORY_PITCH``), joined to the M4 pins and up to the core M6 straps. The register file now has
-  eight pairs instead of one. The PDN-0195 warnings are gone; the last strap of each memory now only touches
+  seven or eight pairs instead of one. The PDN-0195 warnings are gone; the last strap of each memory now only touches
   the ends of its M4 pins (586 PDN-0110 warnings, at 2.16 um none).
 - M8 and M9 carry both rails alternately across the whole die: M8 2.0 um straps every 3.125 um
   (``STRAP_M8_PITCH`` 6.25 per pair), M9 2.0 um straps every 5 um (``STRAP_M9_PITCH`` 10), aligned so that a
@@ -55,12 +55,12 @@ How it was measured
 
 Each grid was rebuilt by ``flow/pdn.tcl`` on a copy of signoff-1's routed database (its supply wires removed
 first), and analyze_power_grid read it with the instance power of signoff-1 (``power/instances.tsv`` plus the
-specification's estimate per memory), the sheet and cut resistances of the kit's extraction figures (M1 1.268
-to M7 0.401 ohm a square, 0.4 on M8 and M9, V1 17.2 to V8 6.3 ohm a cut) and the same 175 feed points. A first
-attempt with ``set_layer_rc`` as in the flow gave 84 to 118% drop, since the solver then takes each layer's
-resistance per micron whatever the strap's width, so the sheet resistances are set on the layers instead. The
-rebuilt signoff-1 grid gives exactly the command's figures, so the measure is the command's own, short of the
-extraction of the new grid's effect on the signal routing.
+specification's estimate per memory), sheet and cut resistances from the kit's extraction figures (M1 1.268
+to M7 0.401 ohm a square, 0.4 on M8 and M9, V1 17.2 to V8 6.3 ohm a cut) and the same 175 feed points. On the
+rebuilt signoff-1 grid this gives exactly the command's figures. Two first attempts, one with the flow's
+``set_layer_rc`` values and one with the sheet resistances, both after reading a Liberty file for its units,
+gave 84 to 118% on both rails; the cause was not examined. The measure leaves out any change that the new grid
+would bring to the signal routing and the extraction.
 
 .. list-table::
    :header-rows: 1
