@@ -80,8 +80,8 @@ When no block is in flight, every unit lowers ``wake`` and its clock gate closes
 gated clocks (``u_command``, ``u_writer``, ``u_template``, ``u_front_end0`` and ``u_front_end1``, ``u_sad``,
 ``u_sequencer`` and ``u_result``) stop. What still toggles is the ungated part of the tree: its root and delay
 buffers, the clock pins of the eight gates, the eight enable registers and the two reset synchronizer
-flip-flops, and the twelve macro clock buffers with the memories' clock pins. The memories are not enabled in
-idle.
+flip-flops, and the twelve macro clock buffers with the memories' clock pins. The idle check counts standard
+cells only, so what the memories draw at an idle clock is not in it (their views do not characterize it).
 
 ``scripts/idle_power.sh`` simulates the netlist on the bench's ``idle`` and ``workload`` runs and reads the
 standard-cell power of each at SS with the extracted parasitics. The specification's limit is 15% of the
