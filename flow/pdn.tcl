@@ -50,8 +50,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(CUT_PITCH_M6_M7)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(CUT_PITCH_M8_M9)
 
-# Memories, with M5 straps of their own across the M4 supply pins
-define_pdn_grid -name memories -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE -halo [lrepeat 4 $::env(MACRO_HALO)]
+# Memories, with M5 straps of their own across the M4 supply pins. The halo is 1 um shorter above and below the
+# memory, so that the core M5 straps still reach the first row of cells there and its rail keeps its via stacks.
+set halo $::env(MACRO_HALO)
+define_pdn_grid -name memories -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE \
+  -halo [list $halo [expr {$halo - 1.0}] $halo [expr {$halo - 1.0}]]
 set memory_pitch $::env(STRAP_M5_MEMORY_PITCH)
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing [expr {$memory_pitch / 2.0 - 0.12}] -pitch $memory_pitch \
   -offset [expr {$memory_pitch / 4.0}]
