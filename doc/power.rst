@@ -159,8 +159,8 @@ The figures above are from signoff-1, whose grid had single 1.6 um M8 and M9 str
 straps of its own. The grid of the Power grid section replaced it after that run. Rebuilt on signoff-1's routed
 database and read with signoff-1's instance power by OpenROAD's analyze_power_grid, with the same resistances
 and feed points as the command (run pdn-1), it gives the drop below. This measure repeats the command's figures
-exactly on the old grid. Both rails are still over the limit, VSS at the south-west register files and VDD in
-the first row of cells above the template memories.
+exactly on the old grid. VDD is now under the limit, and VSS is still over it at the south-west register files,
+whose current must rise about 30 um to the nearest VSS bumps.
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +172,14 @@ the first row of cells above the template memories.
      - Worst point (um)
      - Run
    * - VDD
-     - 17.1
-     - 2.72
-     - 3.40
-     - ``clkbuf_5_6__f_clk_sad`` (113.0, 52.1)
+     - 10.4
+     - 1.65
+     - 2.06
+     - ``u_template.u_above.u_macro`` (40.6, 20.2)
      - pdn-1, analyze_power_grid
    * - VSS
      - 24.6
-     - 3.91
+     - 3.90
      - 4.88
      - ``u_template.u_left.u_macro`` (32.2, 19.8)
      - pdn-1, analyze_power_grid

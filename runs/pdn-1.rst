@@ -85,30 +85,34 @@ would bring to the signal routing and the extraction.
      - 31.7, 5.04
      - 82.7, 13.13
      - same
-   * - memory straps every 1.08 um, interleaved M8 and M9 (this commit)
+   * - memory straps every 1.08 um, interleaved M8 and M9
      - 17.1, 2.72
      - 24.6, 3.91
      - same
+   * - the same, memory grid halo 1 um shorter above and below (final)
+     - 10.4, 1.65
+     - 24.6, 3.90
+     - same
 
-With the new grid 2.7% of the VSS pins and a few dozen VDD pins remain over the limit (15.1 mV). Two places
-are left, both visible in the drop maps of the power report:
+With the memory straps the core M5 straps stopped at the edge of each memory's halo, and the first row of cells
+above and below a memory lost the via stacks of its rail: VDD then read 17.1 mV at ``clkbuf_5_6__f_clk_sad``
+(113.0, 52.1), in a strip one row high along the top of the template memories' halos, where the rail at
+y = 52.11 um had stacks only at x = 95.3 and 138.5 um. The memory grid's halo is now 1 um shorter above and
+below the memory (the placement halo is unchanged), which brought VDD to 10.4 mV.
 
-- VSS at the south-west corner: 24.6 mV at ``u_template.u_left`` (32.2, 19.8) and 20 to 24 mV in the cells
-  around it. The current of the two register files (24.5 mA) must still rise about 30 um to the nearest VSS
-  bumps at (50, 50) and (100, 50), now mostly on M9, whose VSS straps cover 20% of the area. With M9 straps
-  limited to 2 um and a VDD strap between every two VSS straps, the grid cannot carry more there.
-- VDD in the first row of cells above each template memory (``u_sad.u_template_buffer0`` and ``1``):
-  17.1 mV at ``clkbuf_5_6__f_clk_sad`` (113.0, 52.1), a strip one row high along the top edge of the halos.
-  The row's rail is fed from its ends only, which points to stacked vias dropped at the halo edge; this was
-  not examined further.
+One place is left over the limit: VSS at the south-west corner, 24.6 mV at ``u_template.u_left`` (32.2, 19.8)
+and 20 to 24 mV in the cells around it, 2.7% of the VSS pins. The current of the two register files (24.5 mA)
+must still rise about 30 um to the nearest VSS bumps at (50, 50) and (100, 50), now mostly on M9, whose VSS
+straps cover 20% of the area. With M9 straps limited to 2 um and a VDD strap between every two VSS straps, the
+grid cannot carry much more there.
 
 What follows: either a VSS bump site nearer the south-west corner, which changes the specification's bump
-arrays, or the register files moved away from the corner (floorplan); and the stacks at the halo edges.
+arrays, or the register files moved away from the corner (floorplan).
 
 What failed or went unchecked
 -----------------------------
 
-- The limit of 2.4% is not met on either rail by this measure.
+- VSS stays over the limit of 2.4% by this measure (3.90%); VDD meets it (1.65%).
 - The command's own ir check on the new grid is not run. ``signoff run --only ir`` on a copy of the
   configuration pointing at a rebuilt database was killed by the 5 GB memory limit in its power step at
   ``-j 4`` (on the grouped grid), and the run at ``-j 1`` on this grid was still waiting for a shared slot when
