@@ -48,6 +48,9 @@ Fix
   tried first: pdngen kept only every other strap of such a group, none of them under the bump, and the
   command's ir check on that grid stopped with ``power.sources: ['M9', 25.0, 19.0] lies on no wire of VDD``.
 
+- The memory grid's halo is 1 um shorter above and below each memory than the placement halo, so that the
+  first row of cells keeps the via stacks of its rail (see below).
+
 The bumps and the feed points are unchanged.
 
 How it was measured
