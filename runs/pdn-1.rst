@@ -116,10 +116,11 @@ What failed or went unchecked
 -----------------------------
 
 - VSS stays over the limit of 2.4% by this measure (3.90%); VDD meets it (1.65%).
-- The command's own ir check on the new grid is not run. ``signoff run --only ir`` on a copy of the
-  configuration pointing at a rebuilt database was killed by the 5 GB memory limit in its power step at
-  ``-j 4`` (on the grouped grid), and the run at ``-j 1`` on this grid was still waiting for a shared slot when
-  this record was written.
+- The command's own ir check on the new grid gave no figure. ``signoff run --only ir -j 1`` on a copy of the
+  configuration pointing at the rebuilt database (memory straps every 1.08 um, before the halo change) reached
+  the solver, which was killed by the 5 GB memory limit of the shared slot on both nets (``openroad exited
+  with -9``); at ``-j 4`` on the grouped grid the power step was killed the same way. The finer grid has more
+  resistors than signoff-1's 1.1 million, and the whole check needs a run outside that limit.
 - The rebuilt databases keep signoff-1's signal routing, which the new memory straps on M5 may cross, so
   they were neither checked for shorts nor for DRC; the drop figures hold for the grid alone.
 - The pdn stage of the flow (``make pdn``) has not run with these settings. It ran on the current floorplan
