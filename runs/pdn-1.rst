@@ -123,8 +123,7 @@ What failed or went unchecked
   resistors than signoff-1's 1.1 million, and the whole check needs a run outside that limit.
 - The rebuilt databases keep signoff-1's signal routing, which the new memory straps on M5 may cross, so
   they were neither checked for shorts nor for DRC; the drop figures hold for the grid alone.
-- The pdn stage of the flow (``make pdn``) has not run with these settings. It ran on the current floorplan
-  (grt-7's) with the grouped M9 straps in 152 s, with no PDN-0195 or PDN-0110 warning and both nets
-  connected. The final ``flow/pdn.tcl`` ran only inside the rebuilt database, including its
-  ``check_power_grid`` on both nets and its check of every supply pin.
+- The pdn stage of the flow (``make pdn``) ran with the final settings on the current floorplan (grt-7's) in
+  119 s: no PDN-0195 warning, 610 PDN-0110 warnings at the memories' pin ends, both nets connected
+  (``pdn: 119 s, peak memory 1.42 GB, 4 threads``). Placement and later stages have not run on it.
 - The new straps have not been through placement, routing or the kit's DRC deck.
