@@ -321,3 +321,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 7 min a session
      - under 4 GB
      - estimate-1.rst
+   * - pdn-1
+     - 89ea1a8
+     - supply grid rebuilt on signoff-1's routed database, static drop only
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2 min a grid
+     - -
+     - pdn-1.rst
