@@ -280,8 +280,11 @@ Supply comes from the package bumps on a staggered 50 um array, VDD at (25 + 50 
 (50 + 50 i, 50 + 50 j) um from the die's lower-left corner. A site counts only where its 16 um landing pad lies
 wholly inside the die, which on 282 by 188 um gives 20 VDD and 15 VSS bumps. The placement file lists each one.
 
-M9 straps run vertically under each bump column and M8 straps horizontally under each bump row, both 1.6 um wide
-and for power only. Via stacks take the supply down to M7 straps of 0.544 um, M6 and M5 straps at 5.4 um pitch,
-and the M1 and M2 rails. The M5 straps cross the macros' M4 supply pins. The M6 to M7 vias use a cut pitch of
-0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the kit's default via arrays break the cut spacing rules
+M9 runs vertically and M8 horizontally, for power only, each with 2 um straps of both rails in turn (VDD and VSS
+pairs every 10 um on M9 and every 6.25 um on M8), so that a strap of the right rail lies under every bump. A
+single strap is limited to 2 um by the kit's rules, so the rails are interleaved rather than widened. Via stacks
+take the supply down to M7 straps of 0.544 um, M6 and M5 straps at 5.4 um pitch, and the M1 and M2 rails. Each
+memory has M5 straps of its own every 1.08 um across its M4 supply pins, joined to M6, because a memory crossed
+by only the core's M5 pair fed its whole load through one via stack. The M6 to M7 vias use a cut pitch of 0.34
+by 0.08 um and the M8 to M9 vias 0.114 um, because the kit's default via arrays break the cut spacing rules
 there. Signals route on M1 to M7 only.
