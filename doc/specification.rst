@@ -245,7 +245,7 @@ Part                                            Cycles
 last data beat to the template point            1
 template point to template ready                13
 template ready to the block's last compare      233
-result register and beat 0 at the port         3
+result register and beat 0 at the port          3
 Total                                           250
 ==============================================  ==========
 

@@ -50,19 +50,19 @@ Attempts
 =======  =================================================================  ===========  ==============
 Attempt  Result                                                             Session      Peak memory
 =======  =================================================================  ===========  ==============
-1        abort in ``set_layer_rc``: the estimator had sized its tables       4 minutes    not written
+1        abort in ``set_layer_rc``: the estimator had sized its tables      4 minutes    not written
          to the one scene that existed at its first layer setting
-2        port delays without a reference pin, since each mode's              28 minutes,  4.2 GB (RSS in
-         constraints were read before the mode had scenes: setup -348.3      stopped by   setup repair)
-         ps, hold -356.0 ps; setup repair ended no pass in 25 minutes        hand
-3        stop in ``capture.sdc``: the port budget helper refused             about 6      3.4 GB
-         ``ref_valid``'s second referenced input delay, which ``func.sdc``   minutes
+2        port delays without a reference pin, since each mode's             28 minutes,  4.2 GB (RSS in
+         constraints were read before the mode had scenes: setup -348.3     stopped by   setup repair)
+         ps, hold -356.0 ps; setup repair ended no pass in 25 minutes       hand
+3        stop in ``capture.sdc``: the port budget helper refused            about 6      3.4 GB
+         ``ref_valid``'s second referenced input delay, which ``func.sdc``  minutes
          had set in another mode
-4        ``repair_design`` stopped on a net whose incremental global route   11 minutes   4.5 GB (RSS)
+4        ``repair_design`` stopped on a net whose incremental global route  11 minutes   4.5 GB (RSS)
          missed a pin (RSZ-0074), with the parasitics source set to the
          detailed routes by hand
-5        repair session complete (above); the route session stopped at       repair 684   4.81 GB
-         once, since its command list was not substituted (STA-0574 on       s            (repair)
+5        repair session complete (above); the route session stopped at      repair 684   4.81 GB
+         once, since its command list was not substituted (STA-0574 on      s            (repair)
          ``-droute_end_iter``)
 =======  =================================================================  ===========  ==============
 

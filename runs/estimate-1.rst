@@ -12,7 +12,7 @@ Figure                              estimate       extraction
 ==================================  =============  ===========
 setup WNS (ps)                      -70.4          -169.3
 setup TNS (ns)                      -29.3          -168.7
-median slack, common endpoints      71.3 ps better
+median slack, common endpoints      +71.3 ps       0
 wire capacitance, 4,266 nets        10.0 pF        10.8 pF
 ==================================  =============  ===========
 
