@@ -333,3 +333,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 2 min a grid
      - -
      - pdn-1.rst
+   * - grt-8
+     - 679dc62
+     - placement to global route, merged flow (clock tree, scan and hold, scaled estimate), grt-7's grid
+     - -49.8
+     - -8,086
+     - 5.1
+     - 0
+     -
+     -
+     - 49 min, 8 threads
+     - 3.2 GB
+     - grt-8.rst
