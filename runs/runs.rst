@@ -345,3 +345,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 49 min, 8 threads
      - 3.2 GB
      - grt-8.rst
+   * - grt-9
+     - 679dc62
+     - grt-8 with the supply grid of pdn-1, from the grid stage to global route
+     - -55.0
+     - -10,282
+     - 5.0
+     - 0
+     -
+     -
+     - 55 min, 8 threads
+     - 3.2 GB
+     - grt-9.rst
