@@ -62,8 +62,8 @@ Figures from signoff-2 unless the Run column says otherwise:
 | Latency from the last template sample | 260 cycles | 250 | bench `latency`, signoff-2 |
 | RTL line and branch coverage | 90% | 100% lines, 100% branches | signoff-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor is proved equivalent at every port (`formal/mutant90/run.sh`) | signoff-2 |
-| Outline, starting utilization | 282 x 188 um (locked), 52% | 282 x 188 um, 52.8% after placement | signoff-2 |
-| Cells | about 50,000 planned | 73,799 synthesized, 82,901 placed with buffers | signoff-2 |
+| Outline, starting utilization | 282 x 188 um (locked), 52% | 282 x 188 um, 52.8% after placement | grt-7, signoff-2 |
+| Cells | about 50,000 planned | 73,799 synthesized, 82,901 in the final layout without fill and taps | signoff-2 |
 
 ## RTL freeze
 
