@@ -155,9 +155,9 @@ current, so the drop at peak must stay under |power_drop_limit|.
 
    Static drop of VSS in |power_run| (white squares: VSS pads, dashed: VDD pads, cross: worst point).
 
-The figures above are from signoff-1, whose grid had single 1.6 um M8 and M9 straps 50 um apart and no memory
-straps of its own. The grid of the Power grid section replaced it after that run. Rebuilt on signoff-1's routed
-database and read with signoff-1's instance power by OpenROAD's analyze_power_grid, with the same resistances
+The figures above are from |power_run|, whose grid, the same as signoff-1's, had single 1.6 um M8 and M9 straps
+50 um apart and no memory straps of its own. The grid of the Power grid section replaced it after that run.
+Rebuilt on signoff-1's routed database and read with signoff-1's instance power by OpenROAD's analyze_power_grid, with the same resistances
 and feed points as the command (run pdn-1), it gives the drop below. This measure repeats the command's figures
 exactly on the old grid. VDD is now under the limit, and VSS is still over it at the south-west register files,
 whose current must rise about 30 um to the nearest VSS bumps.
