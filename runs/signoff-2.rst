@@ -70,3 +70,23 @@ Diagnosis:
   ports in shift, both known from grt-7; the flow's hold repair times the functional mode only.
 - Slew and capacitance: the same weak drivers on long nets as the setup paths.
 - Drop: the grid is unchanged since signoff-1.
+
+The worst routed paths by start point, from ``scripts/worst_paths.tcl`` on this run's ECO database and SPEF
+(run after the sign-off; the first 11 of 20 start points)::
+
+   981 setup endpoints from 78 start points, func mode at SS, from eco.odb
+   Start point                                      Endpoints Slack (ps) Levels  Worst endpoint
+   u_front_end1.g_select_copy[0].buffer_select_copy_reg        31      -96.2     10  pair_first[156]_reg/D
+   u_front_end0.data[1][458]_reg                            6      -90.6     11  pair_second[146]_reg/D
+   u_front_end1.data[1][62]_reg                            10      -81.2     13  pair_first[214]_reg/D
+   u_front_end1.data[1][43]_reg                             8      -80.5     11  pair_second[195]_reg/D
+   u_front_end1.data[1][40]_reg                             8      -77.9     11  pair_first[160]_reg/D
+   band_write_list_reg                                      4      -74.3      8  u_front_end1.u_band_buffer1_bank1.u_macro/ce_in
+   u_front_end0.data[1][459]_reg                            7      -74.1     11  pair_second[139]_reg/D
+   u_front_end1.g_beat_copy[3].beat_copy_reg              141      -71.5     15  u_sad.across_sum[0][166]_reg/D
+   u_front_end0.g_select_copy[0].buffer_select_copy_reg        13      -65.9     11  pair_first[1]_reg/D
+   u_front_end1.g_beat_copy[2].beat_copy_reg               96      -64.4     17  u_sad.across_sum[1][92]_reg/D
+
+They fall in three classes: the front ends' select copies and memory read data registers into the
+``pair_first`` and ``pair_second`` registers, the beat copies and ``pair_across_phase`` into the SAD array's
+across-line sums, and the sequencer and band write registers into the band memories' pins.
