@@ -84,8 +84,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-On its last recorded landing (04ed426) CI passed in 824 s on this 15-core machine, from a clean checkout and
-with an empty home folder. It starts `signoff run
+From a clean clone of 864a67e with an empty home folder, `.ci/run` ended in CI PASS in 15 minutes 40 seconds
+on this 15-core machine. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
