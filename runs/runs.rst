@@ -357,3 +357,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 55 min, 8 threads
      - 3.2 GB
      - grt-9.rst
+   * - drt-5
+     - 679dc62
+     - detailed route of grt-9, clean after 15 iterations
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 1 h 34 min, 14 threads
+     - 36.9 GB
+     - drt-5.rst
