@@ -103,8 +103,8 @@ $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb
 	done
 	@touch $@
 
-# ECO on the routed database: repair and route in sessions of their own when ECO_REPAIR is 1, then report
-eco_steps = $(if $(filter 1,$(ECO_REPAIR)),repair route) report
+# ECO on the routed database: extract, repair and route in sessions of their own when ECO_REPAIR is 1, then report
+eco_steps = $(if $(filter 1,$(ECO_REPAIR)),extract repair route) report
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
 	@echo "eco: log in $(BUILD_DIR)/eco.log"
 	@rm -f $(BUILD_DIR)/eco.log

@@ -2,8 +2,8 @@
 source flow/common.tcl
 source flow/repair.tcl
 
-# The stage runs in up to three sessions (ECO_STEP): repair, route and report. The nine scenes alone took
-# 4.5 GB on drt-3's database, so the router gets a session of its own.
+# The stage runs in up to four sessions (ECO_STEP): extract, repair, route and report. The nine scenes alone
+# took 4.5 GB on drt-3's database, so the router gets a session of its own.
 set step $::env(ECO_STEP)
 set modes {func shift capture}
 set corners {SS TT FF}
@@ -22,30 +22,17 @@ proc finish_step {} {
   close $runtimes
 }
 
-# Extract the routed wires. The kit has one set of extraction rules, so the scenes share one set of
-# parasitics. Extraction drops the router's patches, so no database is written after it.
-proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::build/$name.spef
-  read_spef -name routed $::build/$name.spef
-}
-
-# Open a routed database with a scene for each mode and corner, timed on its extracted wires
-proc load_scenes {database spef} {
+# Open a routed database with a set of libraries
+proc open_routed {database libs} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   read_lef $::env(TECH_LEF)
   foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
     read_lef $lef
   }
-  set libs [dict create \
-    SS [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] \
-    TT [concat $::env(ECO_TYPICAL_LIBS) $::env(MACRO_LIBS)] \
-    FF [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]]
-  foreach lib [lsort -unique [concat {*}[dict values $libs]]] {
+  foreach lib $libs {
     read_liberty $lib
   }
   read_db $database
-  set_repair_cells
   set ::block [ord::get_db_block]
 
   # Give the vias the kit's resistance for extraction. The wire settings themselves must wait for the
@@ -58,7 +45,29 @@ proc load_scenes {database spef} {
   }
   close $settings
   define_process_corner -ext_model_index 0 X
-  read_extraction $spef
+}
+
+# Extract the routed wires. The kit has one set of extraction rules, so the scenes share one set of
+# parasitics. Extraction rewrites every net's wire as long chained paths without the router's patches, and
+# the router reads such paths back wrongly (eco-3), so a session that extracts never writes a database.
+proc extract_routed {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::build/$name.spef
+}
+
+# Open a routed database with a scene for each mode and corner, timed on its extracted wires. With extract
+# 0 the parasitics come from the extract step's file.
+proc load_scenes {database spef extract} {
+  set libs [dict create \
+    SS [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] \
+    TT [concat $::env(ECO_TYPICAL_LIBS) $::env(MACRO_LIBS)] \
+    FF [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)]]
+  open_routed $database [lsort -unique [concat {*}[dict values $libs]]]
+  set_repair_cells
+  if {$extract} {
+    extract_routed $spef
+  }
+  read_spef -name routed $::build/$spef.spef
 
   # Define each mode's scenes, then read its constraints while it is the current mode. The port delays are
   # measured from the registers' clock arrivals, so the scenes must exist first. Stop on a name that
@@ -156,8 +165,14 @@ proc net_pins {net} {
   lsort $pins
 }
 
+if {$step eq "extract"} {
+  open_routed $build/drt.odb [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+  extract_routed eco_before
+  finish_step
+}
+
 if {$step eq "repair"} {
-  load_scenes $build/drt.odb eco_before
+  load_scenes $build/drt.odb eco_before 0
   report_eco eco_before_repair
 
   set cells_before {}
@@ -256,6 +271,17 @@ if {$step eq "route"} {
   # Route the touched nets. The router can stop on a pin without an access point (DRT-1231) on a net that
   # repair did not touch, so the wires of those nets are dropped as well and the route is run again.
   set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
+
+  # Note the length of every wire that repair kept. The router reads these nets as routed and leaves them
+  # alone unless a violation sits on them.
+  set kept {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set kept [$net getName] [$wire getLength]
+    }
+  }
+
   for {set attempt 1} {1} {incr attempt} {
     set log $build/eco_route_$attempt.log
     if {![catch {
@@ -279,6 +305,18 @@ if {$step eq "route"} {
     set blocked [lsort -unique $blocked]
     puts "ECO: route attempt $attempt stopped on [llength $blocked] nets without pin access, dropping their wires"
     destroy_wires $blocked
+    foreach net $blocked {
+      dict unset kept [$net getName]
+    }
+  }
+
+  # Count the kept wires that the router changed
+  set rerouted 0
+  dict for {name length} $kept {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [$wire getLength] != $length} {
+      incr rerouted
+    }
   }
   set markers 0
   if {[file exists $build/eco_violations.rpt]} {
@@ -288,8 +326,9 @@ if {$step eq "route"} {
   }
   set changes [open $build/eco_changes.txt a]
   puts $changes "DRC markers after the reroute $markers, route attempts $attempt"
+  puts $changes "kept wires [dict size $kept], changed in length by the reroute $rerouted"
   close $changes
-  puts "ECO: $markers DRC markers after the reroute"
+  puts "ECO: $markers DRC markers after the reroute, $rerouted of [dict size $kept] kept wires changed in length"
   write_db $build/eco.odb
   finish_step
 }
@@ -297,10 +336,10 @@ if {$step eq "route"} {
 if {$step eq "report"} {
   # Without repair the routed database goes on as it is
   if {$::env(ECO_REPAIR)} {
-    load_scenes $build/eco.odb eco
+    load_scenes $build/eco.odb eco 1
   } else {
     file copy -force $build/drt.odb $build/eco.odb
-    load_scenes $build/eco.odb eco
+    load_scenes $build/eco.odb eco 1
   }
   report_eco eco
   write_verilog $build/eco.v
