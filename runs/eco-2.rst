@@ -23,15 +23,14 @@ The repair added 221 cells and resized 3 in 606 s, with a peak of 4.83 GB, and d
 438 nets it touched.
 
 The route session then failed. It read the repaired database in a new session and ran ``detailed_route``, which
-assigned tracks to every net of the design (368,299 vertical and 272,572 horizontal wires), not only to the
-touched ones, and routed them over the wires that were still in place::
+assigned tracks to every net of the design (368,299 vertical and 272,572 horizontal wires), as it does for every
+net with a guide, and met violations by the million in its first iteration::
 
    Completing 20% with 0 violations.       elapsed time = 00:05:13, memory = 31390.59 (MB).
-   Completing 30% with 1480842 violations. elapsed time = 00:07:34, memory = 37150.48 (MB).
+   Completing 30% with 1480842 violations. elapsed time = 00:07:34, memory = 36742.37 (MB).
 
 The run was stopped at 40% of the first iteration, at 37 GB, to protect the other runs on the machine. The
-guides of every net stay in the database after global routing, and a detailed route in a session of its own
-takes them all as work. What follows: route only the touched nets, either by running the detailed route in the
-repair session right after the incremental global route, or by clearing the guides of the untouched nets before
-it, and judge it on a small change first. Until then ``ECO_REPAIR`` stays 0 in the flow, and the hold, slew
-and capacitance misses of signoff-2 stay open.
+repair session had extracted the routed database and then written it. Extraction rewrites every net's wire,
+and the router reads the rewritten wires of the untouched nets back wrongly, whichever session it runs in
+(eco-3, on a small design). Until the fixed stage has run on the full design, ``ECO_REPAIR`` stays 0 in the
+flow, and the hold, slew and capacitance misses of signoff-2 stay open.
