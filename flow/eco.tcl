@@ -271,17 +271,6 @@ if {$step eq "route"} {
   # Route the touched nets. The router can stop on a pin without an access point (DRT-1231) on a net that
   # repair did not touch, so the wires of those nets are dropped as well and the route is run again.
   set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
-
-  # Note the length of every wire that repair kept. The router reads these nets as routed and leaves them
-  # alone unless a violation sits on them.
-  set kept {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set kept [$net getName] [$wire getLength]
-    }
-  }
-
   for {set attempt 1} {1} {incr attempt} {
     set log $build/eco_route_$attempt.log
     if {![catch {
@@ -305,18 +294,6 @@ if {$step eq "route"} {
     set blocked [lsort -unique $blocked]
     puts "ECO: route attempt $attempt stopped on [llength $blocked] nets without pin access, dropping their wires"
     destroy_wires $blocked
-    foreach net $blocked {
-      dict unset kept [$net getName]
-    }
-  }
-
-  # Count the kept wires that the router changed
-  set rerouted 0
-  dict for {name length} $kept {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL" || [$wire getLength] != $length} {
-      incr rerouted
-    }
   }
   set markers 0
   if {[file exists $build/eco_violations.rpt]} {
@@ -326,9 +303,8 @@ if {$step eq "route"} {
   }
   set changes [open $build/eco_changes.txt a]
   puts $changes "DRC markers after the reroute $markers, route attempts $attempt"
-  puts $changes "kept wires [dict size $kept], changed in length by the reroute $rerouted"
   close $changes
-  puts "ECO: $markers DRC markers after the reroute, $rerouted of [dict size $kept] kept wires changed in length"
+  puts "ECO: $markers DRC markers after the reroute"
   write_db $build/eco.odb
   finish_step
 }

@@ -74,30 +74,43 @@ The first iteration then sees wires on the wrong layer and pins that nothing rea
    Error: checkConnectivity break, net _018_
    [ERROR DRT-0206] checkConnectivity error.
 
-All 51 nets in these messages have such a chain. eco-2 had the same pattern at the scale of the full design,
-since its repair session also extracted the routed database and then wrote it.
+All 51 nets in these messages have such a chain.
+
+eco-2's repair session also extracted the routed database and then wrote it. Its written database
+(``eco_repaired.odb``) was compared with drt-4's, net by net, by decoding the wires: every one of the 85,651
+nets that kept a wire has a different encoding, the paths went from 1,874,568 to 193,561, and the patches from
+142,522 to none (61,262 nets had one or more). So eco-2's router met the same misread wires on every kept net.
 
 Fix
 ---
 
 The stage now extracts in a session of its own (``ECO_STEP=extract``), which writes ``eco_before.spef`` and no
 database. The repair session reads that file, so the database it writes still holds the router's own wires on
-every net that repair left alone. The route session is unchanged. It also counts the kept wires whose length
-the reroute changed and adds the count to ``eco_changes.txt``. The report session still extracts, and it writes
-no database either.
+every net that repair left alone. The route session is unchanged. The report session still extracts, and it
+writes no database either.
+
+The stage's route step itself (``make`` with ``ECO_STEP=route`` only, flow at 4077b53) was run on the small
+design's repaired databases. On the one without extraction it ended with 0 DRC markers after 4 iterations, in
+47 s with a peak of 1.13 GB. On the extracted one it stopped as it should::
+
+   Error: eco.tcl, 334 detailed route of the ECO failed in attempt 1: DRT-0206
+
+4077b53 also counted the kept wires whose length the reroute changed. The count said 423 of 423, where the DEF comparison
+of the same database's route above found 4, because ``dbWire getLength`` returns no number in Tcl. The count
+was taken out again.
 
 The extract step was run on drt-4's database at 4 threads: 89 s, 0.73 GB, and the same SPEF as eco-2's apart
 from its date line. The repair session then read it and reported the same figures before repair as eco-2 in
 every scene (setup -96.2 ps at SS, hold -51.9 / -49.7 / -48.7 ps in func). The job was then stopped by its
-memory limit of 4 GiB. eco-2's repair session had peaked at 4.83 GB.
+memory limit, 4 GiB at the time. eco-2's repair session had peaked at 4.83 GB.
 
 What failed or is unchecked
 ---------------------------
 
 - On the full design, the repair, the reroute and the report after it have not run with the fix. The repair
   needs more than the 4 GiB job limit, and the reroute needs a machine without another detailed route.
-- The count of kept wires changed by the reroute and the stage's route and report steps as a whole were tried
-  only on the small design, not on drt-4.
+- The route step was tried only on the small design, and the report step not at all since its change (it now
+  names its extraction explicitly). The stage gives no count of the kept nets that the reroute changed.
 - Why repair itself removes the wires of the nets it changes was not looked into.
 - The misreading was found by the pattern of the failing nets and by reading the router's source, not by
   running the router's reader on a single net.
