@@ -2,9 +2,9 @@ eco-3: the ECO reroute on a small design
 ========================================
 
 eco-2's reroute ran on every net and reached 1,480,842 violations in its first iteration. This run finds out
-why on a design small enough to route in a minute, the kit's ``gcd`` example, and fixes the ECO stage. The
-example was placed and routed by the installed ORFS flow at 4 threads: 441 nets, 431 of them routed (the
-other 10 have no wire), 759 um of wire, no violations, 54 s of detailed route.
+why on a design small enough to route in a minute, the ASAP7 ``gcd`` example of ORFS, and fixes the ECO
+stage. The example was placed and routed by the installed ORFS flow at 4 threads: 441 nets, 431 of them
+routed (the other 10 have no wire), 759 um of wire, no violations, 54 s of detailed route.
 
 What was run
 ------------
