@@ -154,6 +154,13 @@ proc destroy_wires {nets} {
 proc cell_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
+
+# The kit's threshold-voltage flavours of a cell share one layout, pins included, so a swap between them
+# leaves the cell's wires valid
+proc footprint {master} {
+  regsub "_([join $::env(VT_TAGS) |])\$" $master "" base
+  return $base
+}
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -214,9 +221,10 @@ if {$step eq "repair"} {
   }
   check_placement
 
-  # Count the cells that repair added, resized, moved or removed
+  # Count the cells that repair added, resized, swapped to another flavour, moved or removed
   set added 0
   set resized 0
+  set swapped 0
   set moved 0
   set changed {}
   foreach inst [$block getInsts] {
@@ -225,9 +233,14 @@ if {$step eq "repair"} {
       incr added
     } else {
       lassign [dict get $cells_before $name] master location orient
-      if {$master ne [[$inst getMaster] getName]} {
+      set new_master [[$inst getMaster] getName]
+      set in_place [expr {$location eq [$inst getLocation] && $orient eq [$inst getOrient]}]
+      if {$master ne $new_master && $in_place && [footprint $master] eq [footprint $new_master]} {
+        incr swapped
+        continue
+      } elseif {$master ne $new_master} {
         incr resized
-      } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      } elseif {!$in_place} {
         incr moved
       } else {
         continue
@@ -253,10 +266,10 @@ if {$step eq "repair"} {
   }
   set dropped [destroy_wires $touched]
   set changes [open $build/eco_changes.txt w]
-  puts $changes "cells added $added, resized $resized, moved $moved, removed $removed"
+  puts $changes "cells added $added, resized $resized, flavour swapped $swapped, moved $moved, removed $removed"
   puts $changes "nets touched [llength $touched], wires dropped $dropped"
   close $changes
-  puts "ECO: cells added $added, resized $resized, moved $moved, removed $removed;\
+  puts "ECO: cells added $added, resized $resized, flavour swapped $swapped, moved $moved, removed $removed;\
     [llength $touched] nets touched, $dropped wires dropped"
   global_route -end_incremental
   global_connect

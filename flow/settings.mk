@@ -116,13 +116,13 @@ export DRT_END_ITERATION = 40
 
 # Routed database
 # Set to 1 to repair timing on the routed database and reroute the touched nets
-export ECO_REPAIR = 0
+export ECO_REPAIR = 1
 export ECO_TYPICAL_LIBS = $(call cell_libs,TT)
 export ECO_HOLD_MARGIN_PS = 5
 export ECO_HOLD_BUFFER_PERCENT = 5
 # Passes of setup repair on the routed database, 0 for none, and the share of failing endpoints it takes on
-export ECO_SETUP_PASSES = 0
-export ECO_SETUP_TNS_PERCENT = 0
+export ECO_SETUP_PASSES = 10000
+export ECO_SETUP_TNS_PERCENT = 100
 export ECO_MAX_UTILIZATION = 75
 export ECO_ROUTE_ATTEMPTS = 3
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
