@@ -369,3 +369,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 1 h 34 min, 14 threads
      - 36.9 GB
      - drt-5.rst
+   * - signoff-3
+     - 679dc62
+     - make signoff on drt-5 (flow at 3619d26)
+     - -47.9
+     - -4,264
+     - -9.9 (func, FF)
+     -
+     - 0
+     - 11,105
+     - 1 h 30 min after routing
+     - 13.0 GB
+     - signoff-3.rst
