@@ -155,42 +155,12 @@ current, so the drop at peak must stay under |power_drop_limit|.
 
    Static drop of VSS in |power_run| (white squares: VSS pads, dashed: VDD pads, cross: worst point).
 
-The figures above are from |power_run|, whose grid, the same as signoff-1's, had single 1.6 um M8 and M9 straps
-50 um apart and no memory straps of its own. The grid of the Power grid section replaced it after that run.
-Rebuilt on signoff-1's routed database and read with signoff-1's instance power by OpenROAD's analyze_power_grid, with the same resistances
-and feed points as the command (run pdn-1), it gives the drop below. This measure repeats the command's figures
-exactly on the old grid. VDD is now under the limit, and VSS is still over it at the south-west register files,
-whose current must rise about 30 um to the nearest VSS bumps.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Peak (mV)
-     - Peak (%)
-     - 1.25 x peak (%)
-     - Worst point (um)
-     - Run
-   * - VDD
-     - 10.4
-     - 1.65
-     - 2.06
-     - ``u_template.u_above.u_macro`` (40.6, 20.2)
-     - pdn-1, analyze_power_grid
-   * - VSS
-     - 24.6
-     - 3.90
-     - 4.88
-     - ``u_template.u_left.u_macro`` (32.2, 19.8)
-     - pdn-1, analyze_power_grid
-
-.. figure:: power_drop_pdn1_VDD.png
-
-   Static drop of VDD on the new grid, pdn-1.
-
-.. figure:: power_drop_pdn1_VSS.png
-
-   Static drop of VSS on the new grid, pdn-1.
+The figures above are from |power_run|, on the grid of the Power grid section. The grid before it, with single
+1.6 um M8 and M9 straps 50 um apart and no memory straps of its own, read 5.83% on VDD and 13.0% on VSS in
+signoff-2. OpenROAD's analyze_power_grid, given the command's resistances and feed points, predicted 1.65% and
+3.90% for the new grid on an earlier layout (run pdn-1), and the command measured 1.66% and 3.93%. VDD is now
+under the limit. VSS is still over it at the south-west register files, whose current must rise about 30 um to
+the nearest VSS bumps.
 
 Refreshing this report
 ----------------------
@@ -198,7 +168,7 @@ Refreshing this report
 The tables and the two pictures are written by ``scripts/power_report.py`` from the sign-off folder of one run
 and the idle power log of the same run::
 
-    python3 scripts/power_report.py --run signoff-2 --signoff build/signoff/agartala_tmr \
+    python3 scripts/power_report.py --run signoff-3 --signoff build/signoff/agartala_tmr \
         --idle-log build/signoff_scripts/idle_power.log
 
 It writes ``doc/power_figures.rst``, ``power_units.rst``, ``power_idle.rst``, ``power_drop.rst`` and
