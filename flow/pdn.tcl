@@ -3,6 +3,7 @@ source flow/common.tcl
 
 read_db $build/floorplan.odb
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
@@ -53,13 +54,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(CUT_PITCH_M8_M9)
 # Memories, with M5 straps of their own across the M4 supply pins. The halo is 1 um shorter above and below the
 # memory, so that the core M5 straps still reach the first row of cells there and its rail keeps its via stacks.
 set halo $::env(MACRO_HALO)
-define_pdn_grid -name memories -macro -cells $::env(MACRO_NAMES) -voltage_domains CORE \
-  -halo [list $halo [expr {$halo - 1.0}] $halo [expr {$halo - 1.0}]]
 set memory_pitch $::env(STRAP_M5_MEMORY_PITCH)
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing [expr {$memory_pitch / 2.0 - 0.12}] -pitch $memory_pitch \
-  -offset [expr {$memory_pitch / 4.0}]
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+foreach {grid cells} {memories fakeram7_64x256 register_files fakeregfile_128x64} {
+  define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE \
+    -halo [list $halo [expr {$halo - 1.0}] $halo [expr {$halo - 1.0}]]
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing [expr {$memory_pitch / 2.0 - 0.12}] -pitch $memory_pitch \
+    -offset [expr {$memory_pitch / 4.0}]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
+
+# Register files draw over twice a RAM's current from a quarter of its width, and the core M7 straps of one
+# rail are 10.8 um apart, so their current ran sideways on thin M6. They get M6 and M7 pairs of their own.
+set register_pitch $::env(STRAP_REGISTER_FILE_PITCH)
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing [expr {$register_pitch / 2.0 - 0.288}] \
+  -pitch $register_pitch -offset [expr {$register_pitch / 4.0}]
+add_pdn_stripe -grid register_files -layer M7 -width $::env(STRAP_M7_WIDTH) \
+  -spacing [expr {$register_pitch / 2.0 - $::env(STRAP_M7_WIDTH)}] -pitch $register_pitch -offset [expr {$register_pitch / 4.0}]
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch $::env(CUT_PITCH_M6_M7)
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 
@@ -83,24 +96,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Sign-off feed points on the M9 strap under each pad
+# Sign-off feed points on every M9 strap of the bump's rail under its pad, 0.8 um inside the pad's edge
 set feed [open $build/feed_points.toml w]
 puts $feed "\[power.sources\]"
+set m9 [$tech findLayer M9]
 foreach net {VDD VSS} {
+  set straps {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
   set points {}
   foreach bump $bumps {
     lassign $bump bump_net x y pad
     if {$bump_net ne $net} continue
-    foreach offset {-6 -3 0 3 6} {
-      lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+    set columns {}
+    foreach strap [lsort -unique $straps] {
+      lassign $strap left right
+      set left [expr {max($left, $x - $pad / 2.0) + 0.8}]
+      set right [expr {min($right, $x + $pad / 2.0) - 0.8}]
+      if {$left <= $right} {
+        lappend columns [expr {($left + $right) / 2.0}]
+      }
     }
+    if {![llength $columns]} {
+      error "no $net strap on M9 under the bump at ($x, $y)"
+    }
+    foreach column $columns {
+      foreach offset {-6 -3 0 3 6} {
+        lappend points [format {["M9", %.3f, %.3f]} $column [expr {$y + $offset}]]
+      }
+    }
+    puts [format "Feed %s at (%s, %s): M9 at x %s, y %.3f to %.3f um" $net $x $y \
+      [join [lmap column $columns {format %.3f $column}] ", "] [expr {$y - 6}] [expr {$y + 6}]]
   }
   puts $feed "$net = \[[join $points {, }]\]"
 }
 close $feed
-foreach bump $bumps {
-  lassign $bump net x y pad
-  puts [format "Feed %s: M9 at x %.3f, y %.3f to %.3f um" $net $x [expr {$y - 6}] [expr {$y + 6}]]
-}
 
 finish_stage pdn

@@ -60,13 +60,15 @@ export BUMP_PITCH = 50
 export BUMP_VDD_OFFSET = 25
 export BUMP_VSS_OFFSET = 50
 export BUMP_PAD = 16
-export STRAP_M9_WIDTH = 2.0
-export STRAP_M9_PITCH = 10
+# One strap of each rail centred on every bump of that rail, and three under each pad (50/9 um a pair)
+export STRAP_M9_WIDTH = 1.75
+export STRAP_M9_PITCH = 5.555556
 export STRAP_M8_WIDTH = 2.0
 export STRAP_M8_PITCH = 6.25
 export STRAP_M7_WIDTH = 0.544
 export STRAP_M7_PITCH = 10.8
 export STRAP_M5_MEMORY_PITCH = 1.08
+export STRAP_REGISTER_FILE_PITCH = 2.7
 export CUT_PITCH_M6_M7 = 0.34 0.08
 export CUT_PITCH_M8_M9 = 0.114
 export BUMP_FILE = flow/bumps.csv
