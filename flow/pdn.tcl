@@ -64,8 +64,8 @@ foreach {grid cells} {memories fakeram7_64x256 register_files fakeregfile_128x64
   add_pdn_connect -grid $grid -layers {M5 M6}
 }
 
-# Register files draw over twice a RAM's current from a quarter of its width, and the core M7 straps of one
-# rail are 10.8 um apart, so their current ran sideways on thin M6. They get M6 and M7 pairs of their own.
+# A register file draws more current than a RAM from a quarter of its width, and the core M7 straps of one rail
+# are 10.8 um apart, so its current ran sideways on thin M6. Register files get M6 and M7 pairs of their own.
 set register_pitch $::env(STRAP_REGISTER_FILE_PITCH)
 add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing [expr {$register_pitch / 2.0 - 0.288}] \
   -pitch $register_pitch -offset [expr {$register_pitch / 4.0}]
@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Sign-off feed points on every M9 strap of the bump's rail under its pad, 0.8 um inside the pad's edge
+# Sign-off feed points on every M9 strap of the bump's rail under its pad, 0.8 um inside the strap and the pad
 set feed [open $build/feed_points.toml w]
 puts $feed "\[power.sources\]"
 set m9 [$tech findLayer M9]
