@@ -357,3 +357,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 55 min, 8 threads
      - 3.2 GB
      - grt-9.rst
+   * - pdn-2
+     - 679dc62
+     - grid and placement with the register files' own M6 and M7 pairs and M9 pairs every 50/9 um, static drop
+     - -12.4
+     - -48
+     - 23.4
+     -
+     -
+     - 10,177
+     - 9 min, 4 threads
+     - 1.52 GB
+     - pdn-2.rst
