@@ -126,12 +126,12 @@ foreach net {VDD VSS} {
       error "no $net strap on M9 under the bump at ($x, $y)"
     }
     foreach column $columns {
-      foreach offset {-6 -3 0 3 6} {
-        lappend points [format {["M9", %.3f, %.3f]} $column [expr {$y + $offset}]]
+      for {set step -4} {$step <= 4} {incr step} {
+        lappend points [format {["M9", %.3f, %.3f]} $column [expr {$y + $step * ($pad / 2.0 - 0.8) / 4.0}]]
       }
     }
     puts [format "Feed %s at (%s, %s): M9 at x %s, y %.3f to %.3f um" $net $x $y \
-      [join [lmap column $columns {format %.3f $column}] ", "] [expr {$y - 6}] [expr {$y + 6}]]
+      [join [lmap column $columns {format %.3f $column}] ", "] [expr {$y - $pad / 2.0 + 0.8}] [expr {$y + $pad / 2.0 - 0.8}]]
   }
   puts $feed "$net = \[[join $points {, }]\]"
 }
