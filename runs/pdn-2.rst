@@ -15,9 +15,9 @@ them read 16 to 19 mV::
    u_template.u_left.u_macro,VSS,M1,32.2060,19.8240,0.024078
    u_template.u_above.u_macro,VSS,M1,40.5760,19.8240,0.023045
 
-This run finds where those 24 mV fall and removes the cause in ``flow/pdn.tcl``. VSS is now 14.9 mV (2.36%) and
-VDD 8.0 mV (1.27%) on the placed database that the flow builds with the new grid. With the clock tree's load
-as well, on grt-9's global-route database, VSS reads 15.2 mV (2.41%), just over the limit.
+This run finds where those 24 mV fall and removes the cause in ``flow/pdn.tcl``. VSS is now 11.8 mV (1.88%) and
+VDD 8.0 mV (1.26%) on the placed database that the flow builds with the new grid, and with the clock tree's load as
+well, on grt-9's global-route database, VSS reads 12.1 mV (1.91%) and VDD 8.4 mV (1.34%).
 
 How it was measured
 -------------------
@@ -112,15 +112,15 @@ Fix
 ---
 
 - The register files have a macro grid of their own (``register_files``), with the M5 straps of the other
-  memories plus M6 and M7 pairs every 2.7 um (``STRAP_REGISTER_FILE_PITCH``), joined M6 to M7 at the cut pitch
-  of the core grid and M7 to M8. Where the two files' grids meet, pdngen keeps two M7 pairs over each file
-  (VSS at x = 28.4, 31.1, 39.5 and 42.2 um), and each file now has 26 VSS vias from M6 to M7 and 200 from M7 to
-  M8 in the solver's network.
+  memories plus M6 and M7 pairs every 2.16 um (``STRAP_REGISTER_FILE_PITCH``), joined M6 to M7 at the cut pitch
+  of the core grid and M7 to M8. At 2.7 um, where the two files' grids meet, pdngen kept only two M7 pairs over
+  each file, and each file had 26 VSS vias from M6 to M7 and 200 from M7 to M8 in the solver's network.
 - M9 pairs are 50/9 um apart with 1.75 um straps (``STRAP_M9_PITCH`` 5.555556, ``STRAP_M9_WIDTH``), so a strap
   of each rail is still centred on every bump of that rail and three run under every pad. The gap between
   neighbours is 1.03 um, over the 1.0 um that the kit's spacing table asks for straps over 1 um wide.
-- The grid stage writes feed points on every M9 strap of the bump's rail that runs under its pad, 15 a bump in
-  place of 5.
+- The grid stage writes feed points on every M9 strap of the bump's rail that runs under its pad, nine along
+  each strap every 1.8 um, so that their 1.6 um squares cover the pad's whole 16 um length: 27 a bump in place
+  of 5.
 
 The RAMs keep their grid, the M8 straps are unchanged, and signals still route on M1 to M7 only. The pdn stage
 prints the same 610 PDN-0110 warnings as before, at the ends of the memories' M4 pins, and no other warning.
@@ -128,7 +128,7 @@ prints the same 610 PDN-0110 warnings as before, at the ends of the memories' M4
 .. list-table::
    :header-rows: 1
 
-   * - Grid on grt-9's placed database
+   * - Grid (on grt-9's placed database unless named)
      - VDD worst (mV, %)
      - VSS worst (mV, %)
    * - as built (pdn-1)
@@ -146,18 +146,24 @@ prints the same 610 PDN-0110 warnings as before, at the ends of the memories' M4
    * - both, M9 pairs every 50/9 um at 1.75 um
      - 8.01, 1.27
      - 15.5, 2.45
-   * - the same with register-file M6 pairs (final)
+   * - the same with register-file M6 pairs, five feed points a strap
      - 8.01, 1.27
      - 14.87, 2.36
-   * - final, from ``make pdn place`` on this branch
+   * - the same, from ``make pdn place`` at 77214ee
      - 8.01, 1.27
      - 14.87, 2.36
-   * - final, rebuilt on grt-9's global-route database (clock tree in, 109.2 mW)
+   * - the same, on grt-9's global-route database (clock tree in, 109.2 mW)
      - 8.46, 1.34
      - 15.20, 2.41
+   * - final: register-file pairs every 2.16 um, nine feed points a strap, on the global-route database
+     - 8.42, 1.34
+     - 12.06, 1.91
+   * - final, from ``make pdn place`` on this branch
+     - 7.96, 1.26
+     - 11.82, 1.88
 
-The worst VSS point is still ``u_left`` (32.2, 19.8), now 14.9 mV, with ``u_above`` at 13.3 mV and the cells west
-of the files at up to 12.3 mV. The worst VDD point moved to the north-east RAM ``u_front_end1.u_band_buffer0_bank1``
+The worst VSS point is still ``u_left`` (32.2, 19.8), now 11.8 mV, with ``u_above`` at 10.4 mV and the cells west
+of the files at up to 10.1 mV. The worst VDD point moved to the north-east RAM ``u_front_end1.u_band_buffer0_bank1``
 (262.3, 161.6). On the placed database no point of either rail is over 15.1 mV.
 
 .. figure:: ../doc/power_drop_pdn2_VDD.png
@@ -169,22 +175,23 @@ of the files at up to 12.3 mV. The worst VDD point moved to the north-east RAM `
    Static drop of VSS on the same database, pdn-2.
 
 The maps were drawn by ``scripts/drop_map.py`` from that run's voltage files and the DEF of the same database.
-The grid stage took 167 s (peak 1.52 GB) and placement 392 s at 4 threads, and the placement checks passed
+The grid stage took 155 s (peak 1.52 GB) and placement 316 s at 4 threads, and the placement checks passed
 (macros legal, supplies connected, every mode's constraints matching the design). Placement reads as grt-9's did (setup
 -12.4 ps and -48 ps TNS, hold 23.4 ps at SS with ideal clocks, 10,177 um2). ``make check-floorplan`` passed
 6 of 6 on the new placed database.
 
 Signals see the change only as M6 and M7 over the two register files. The global router's resource table,
-read on grt-9's clock-tree database with the grid as built and rebuilt by the new ``flow/pdn.tcl`` (same layer
-adjustments as the flow), goes from 6,818,662 to 6,816,315 derated resources (-0.03%): M7 loses 2,659 and M6
-gains 312. The routing stages were therefore not run again.
+read on grt-9's clock-tree database with the grid as built and rebuilt by ``flow/pdn.tcl`` at 77214ee
+(register-file pairs every 2.7 um, same layer adjustments as the flow), goes from 6,818,662 to 6,816,315
+derated resources (-0.03%): M7 loses 2,659 and M6 gains 312. The table was not read again for the final 2.16 um
+pairs, and the routing stages were not run again.
 
 What failed or went unchecked
 -----------------------------
 
-- VSS meets the limit by 0.25 mV on the placed database, which lacks the clock tree's 7.6 mW. With the same grid
-  rebuilt on grt-9's global-route database, which carries the tree, VSS reads 15.20 mV (2.41%) at ``u_left``,
-  0.08 mV over the limit, and VDD 8.46 mV (1.34%). The routed design will need more margin than this grid gives.
+- The grid at 77214ee met the limit by 0.25 mV on the placed database only, and read 15.20 mV (2.41%) on the
+  global-route database, which carries the clock tree's 7.6 mW. The two last changes (register-file pairs every
+  2.16 um and nine feed points a strap) were measured together, not apart.
 - The sign-off command's own ir check was not run: it needs a routed database, and its configuration still
   lists the five feed points a bump of the old grid. Those points still lie on a strap of the right rail, so the
   check would run, but it would not see the new points until ``[power] sources`` is written again from the grid

@@ -366,6 +366,6 @@ the thread count the record gives; a dash means the record does not give it.
      -
      -
      - 10,177
-     - 9 min, 4 threads
+     - 8 min, 4 threads
      - 1.52 GB
      - pdn-2.rst
