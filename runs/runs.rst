@@ -381,3 +381,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 1 h 30 min after routing
      - 13.0 GB
      - signoff-3.rst
+   * - pdn-2
+     - 679dc62
+     - grid and placement with the register files' own M6 and M7 pairs and M9 pairs every 50/9 um, static drop
+     - -12.4
+     - -48
+     - 23.4
+     -
+     -
+     - 10,177
+     - 8 min, 4 threads
+     - 1.52 GB
+     - pdn-2.rst
