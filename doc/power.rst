@@ -123,12 +123,14 @@ Power grid
 ============  ==================================================  ============================================
 Layer         Straps                                              Joined to
 ============  ==================================================  ============================================
-M9            2.0 um, VDD and VSS alternating every 5 um, a VDD   M8 of its rail at every crossing
-              strap under each VDD bump column and a VSS strap
-              under each VSS column
+M9            1.75 um, VDD and VSS alternating every 2.78 um,     M8 of its rail at every crossing
+              a strap of each rail centred on every bump of
+              that rail and three under each pad
 M8            2.0 um, VDD and VSS alternating every 3.125 um,     M7 of its rail at every crossing
               VDD under each VDD bump row
 M7            0.544 um, VDD and VSS alternating every 5.4 um      M6, 3 by 2 cuts at 0.34 by 0.08 um
+M7, M6        0.544 and 0.288 um, a pair every 2.16 um over       each other and M8
+              each register file
 M6, M5        0.288 and 0.12 um, 5.4 um pitch per pair            M5 to M6, and M5 down to the rails
 M5 (memory)   0.12 um, a pair every 1.08 um across each memory    the memory's M4 supply pins, and M6
 M1, M2        rails of every row                                  each other
@@ -141,8 +143,8 @@ Static drop
 -----------
 
 The sign-off command reads the static drop of each rail at SS with the power of the workload run, holding VDD
-at 0.63 V and VSS at 0 V at five points along the middle M9 strap under each pad (100 points on VDD, 75 on
-VSS). The specification's limit is 3% of the supply at 1.25 times peak power. Static drop scales with the
+at 0.63 V and VSS at 0 V at nine points along each of the three M9 straps of the rail under each pad (540
+points on VDD, 405 on VSS; |power_run| used five points on the middle strap). The specification's limit is 3% of the supply at 1.25 times peak power. Static drop scales with the
 current, so the drop at peak must stay under |power_drop_limit|.
 
 .. include:: power_drop.rst
@@ -155,12 +157,17 @@ current, so the drop at peak must stay under |power_drop_limit|.
 
    Static drop of VSS in |power_run| (white squares: VSS pads, dashed: VDD pads, cross: worst point).
 
-The figures above are from |power_run|, on the grid of the Power grid section. The grid before it, with single
-1.6 um M8 and M9 straps 50 um apart and no memory straps of its own, read 5.83% on VDD and 13.0% on VSS in
-signoff-2. OpenROAD's analyze_power_grid, given the command's resistances and feed points, predicted 1.65% and
-3.90% for the new grid on an earlier layout (run pdn-1), and the command measured 1.66% and 3.93%. VDD is now
-under the limit. VSS is still over it at the south-west register files, whose current must rise about 30 um to
-the nearest VSS bumps.
+The figures above are from |power_run|, whose grid had single 2 um M9 straps of each rail every 10 um and no
+register-file straps of its own. On that grid VDD is under the limit and VSS is over it at the south-west
+register files (3.93%). Two grids came before: the first, with 1.6 um M8 and M9 straps 50 um apart and no memory
+straps, read 5.83% and 13.0% in signoff-2, and OpenROAD's analyze_power_grid with the command's resistances and
+feed points had predicted 1.65% and 3.90% for signoff-3's grid (run pdn-1), which the command then measured as
+1.66% and 3.93%.
+
+The grid of the Power grid section replaced signoff-3's after that run. On the placed design of the current
+flow, OpenROAD's analysis reads 1.26% on VDD and 1.88% on VSS (run pdn-2, signoff-2's instance power). The
+register files' own M6 and M7 pairs give the VSS current a short path up to M8, and three straps under each pad
+share the bump's current. The command has not yet read this grid.
 
 Refreshing this report
 ----------------------

@@ -280,11 +280,14 @@ Supply comes from the package bumps on a staggered 50 um array, VDD at (25 + 50 
 (50 + 50 i, 50 + 50 j) um from the die's lower-left corner. A site counts only where its 16 um landing pad lies
 wholly inside the die, which on 282 by 188 um gives 20 VDD and 15 VSS bumps. The placement file lists each one.
 
-M9 runs vertically and M8 horizontally, for power only, each with 2 um straps of both rails in turn (VDD and VSS
-pairs every 10 um on M9 and every 6.25 um on M8), so that a strap of the right rail lies under every bump. A
-single strap is limited to 2 um by the kit's rules, so the rails are interleaved rather than widened. Via stacks
-take the supply down to M7 straps of 0.544 um, M6 and M5 straps at 5.4 um pitch, and the M1 and M2 rails. Each
-memory has M5 straps of its own every 1.08 um across its M4 supply pins, joined to M6, because a memory crossed
-by only the core's M5 pair fed its whole load through one via stack. The M6 to M7 vias use a cut pitch of 0.34
-by 0.08 um and the M8 to M9 vias 0.114 um, because the kit's default via arrays break the cut spacing rules
-there. Signals route on M1 to M7 only.
+M9 runs vertically and M8 horizontally, for power only. M8 has 2 um straps of both rails in turn, a pair every
+6.25 um. M9 has 1.75 um straps in turn, a pair every 50/9 um, so that one strap of each rail is centred on
+every bump of that rail and three run under each 16 um pad. A single strap is limited to 2 um by the kit's
+rules, so the rails are interleaved rather than widened. Via stacks take the supply down to M7 straps of
+0.544 um, M6 and M5 straps at 5.4 um pitch, and the M1 and M2 rails. Each memory has M5 straps of its own every
+1.08 um across its M4 supply pins, joined to M6, because a memory crossed by only the core's M5 pair fed its
+whole load through one via stack. The register files also have M6 and M7 pairs of their own every 2.16 um,
+joined up to M8, because the core's M7 straps put only one rail over each of them and the other rail's current
+had to run sideways on M6. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um,
+because the kit's default via arrays break the cut spacing rules there. The bump feeds nine points along each
+of the three straps under its pad. Signals route on M1 to M7 only.
