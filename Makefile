@@ -84,6 +84,7 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key
 	@tail -4 $(BUILD_DIR)/synth.log
 
 $(BUILD_DIR)/drt.odb: THREADS = $(THREADS_DRT)
+$(BUILD_DIR)/eco.odb: THREADS = $(THREADS_DRT)
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.key
 	@echo "$*: log in $(BUILD_DIR)/$*.log"
 	@openroad -no_init -no_splash -exit -threads $(THREADS) flow/$*.tcl > $(BUILD_DIR)/$*.log 2>&1 || { tail -30 $(BUILD_DIR)/$*.log; exit 1; }
@@ -103,14 +104,16 @@ $(BUILD_DIR)/place.checked: $(BUILD_DIR)/place.odb
 	done
 	@touch $@
 
-# ECO on the routed database: extract, repair and route in sessions of their own when ECO_REPAIR is 1, then report
-eco_steps = $(if $(filter 1,$(ECO_REPAIR)),extract repair route) report
+# ECO on the routed database: extract, repair and route in sessions of their own, ECO_ROUNDS times when
+# ECO_REPAIR is 1, then report
+eco_rounds = $(shell seq $(ECO_ROUNDS))
+eco_steps = $(if $(filter 1,$(ECO_REPAIR)),$(foreach round,$(eco_rounds),extract:$(round) repair:$(round) route:$(round))) report:0
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.key
 	@echo "eco: log in $(BUILD_DIR)/eco.log"
 	@rm -f $(BUILD_DIR)/eco.log
 	@for step in $(eco_steps); do \
 	  echo "eco $$step" >> $(BUILD_DIR)/eco.log; \
-	  ECO_STEP=$$step openroad -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl >> $(BUILD_DIR)/eco.log 2>&1 \
+	  ECO_STEP=$${step%:*} ECO_ROUND=$${step#*:} openroad -no_init -no_splash -exit -threads $(THREADS) flow/eco.tcl >> $(BUILD_DIR)/eco.log 2>&1 \
 	    || { tail -30 $(BUILD_DIR)/eco.log; exit 1; }; \
 	done
 	@tail -4 $(BUILD_DIR)/eco.log

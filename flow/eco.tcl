@@ -3,8 +3,12 @@ source flow/common.tcl
 source flow/repair.tcl
 
 # The stage runs in up to four sessions (ECO_STEP): extract, repair, route and report. The nine scenes alone
-# took 4.5 GB on drt-3's database, so the router gets a session of its own.
+# took 4.5 GB on drt-3's database, so the router gets a session of its own. Each round (ECO_ROUND) after the
+# first repairs the database that the round before routed, timed on its own extracted wires.
 set step $::env(ECO_STEP)
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set tag [expr {$round == 1 ? "eco" : "eco$round"}]
+set routed [expr {$round == 1 ? "drt" : "eco"}]
 set modes {func shift capture}
 set corners {SS TT FF}
 set block ""
@@ -13,8 +17,8 @@ set block ""
 proc finish_step {} {
   set status [read [open /proc/self/status]]
   regexp {VmHWM:\s+(\d+)} $status -> peak_kb
-  set line [format "eco %s: %.0f s, peak memory %.2f GB, %d threads, repair %s" $::step \
-    [expr {([clock milliseconds] - $::stage_start) / 1000.0}] [expr {$peak_kb / 1048576.0}] $::env(THREADS) \
+  set line [format "eco %s %d: %.0f s, peak memory %.2f GB, %d threads, repair %s" $::step \
+    $::round [expr {([clock milliseconds] - $::stage_start) / 1000.0}] [expr {$peak_kb / 1048576.0}] $::env(THREADS) \
     $::env(ECO_REPAIR)]
   puts $line
   set runtimes [open $::build/runtimes.txt a]
@@ -173,14 +177,14 @@ proc net_pins {net} {
 }
 
 if {$step eq "extract"} {
-  open_routed $build/drt.odb [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
-  extract_routed eco_before
+  open_routed $build/$routed.odb [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+  extract_routed ${tag}_before
   finish_step
 }
 
 if {$step eq "repair"} {
-  load_scenes $build/drt.odb eco_before 0
-  report_eco eco_before_repair
+  load_scenes $build/$routed.odb ${tag}_before 0
+  report_eco ${tag}_before_repair
 
   set cells_before {}
   foreach inst [$block getInsts] {
@@ -196,14 +200,20 @@ if {$step eq "repair"} {
   # wires. Setting the parasitics source to the detailed routes by hand made repair_design stop on a net whose
   # incremental global route did not reach its pins (RSZ-0074), so the source is left to repair_timing.
   global_route -start_incremental
+
+  # Keep the hold buffers out of design rule and setup repair. A net that repair creates has no parasitics
+  # until it is routed, so the repair takes the weakest buffer for it, and in eco-4 a hold buffer inserted on a
+  # long net by repair_design came out at 179 ps once routed.
+  set_dont_use [get_lib_cells */$::env(HOLD_BUFFER_PATTERN)]
   repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
   if {$::env(ECO_SETUP_PASSES) > 0} {
     repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PERCENT) -max_utilization $::env(ECO_MAX_UTILIZATION) \
       -max_passes $::env(ECO_SETUP_PASSES)
   }
+  unset_dont_use [get_lib_cells */$::env(HOLD_BUFFER_PATTERN)]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) \
     -max_utilization $::env(ECO_MAX_UTILIZATION)
-  report_eco eco_repaired
+  report_eco ${tag}_repaired
 
   # Legalize only the new and resized cells
   set locked {}
@@ -265,7 +275,7 @@ if {$step eq "repair"} {
     }
   }
   set dropped [destroy_wires $touched]
-  set changes [open $build/eco_changes.txt w]
+  set changes [open $build/${tag}_changes.txt w]
   puts $changes "cells added $added, resized $resized, flavour swapped $swapped, moved $moved, removed $removed"
   puts $changes "nets touched [llength $touched], wires dropped $dropped"
   close $changes
@@ -273,22 +283,22 @@ if {$step eq "repair"} {
     [llength $touched] nets touched, $dropped wires dropped"
   global_route -end_incremental
   global_connect
-  write_db $build/eco_repaired.odb
+  write_db $build/${tag}_repaired.odb
   finish_step
 }
 
 if {$step eq "route"} {
-  load_stage eco_repaired slow
+  load_stage ${tag}_repaired slow
   set block [ord::get_db_block]
 
   # Route the touched nets. The router can stop on a pin without an access point (DRT-1231) on a net that
   # repair did not touch, so the wires of those nets are dropped as well and the route is run again.
   set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
   for {set attempt 1} {1} {incr attempt} {
-    set log $build/eco_route_$attempt.log
+    set log $build/${tag}_route_$attempt.log
     if {![catch {
       tee -file $log [list detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
-        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::build/eco_violations.rpt -verbose 1]
+        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::build/${::tag}_violations.rpt -verbose 1]
     } message]} break
     set in [open $log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $in]]
@@ -309,12 +319,12 @@ if {$step eq "route"} {
     destroy_wires $blocked
   }
   set markers 0
-  if {[file exists $build/eco_violations.rpt]} {
-    set in [open $build/eco_violations.rpt]
+  if {[file exists $build/${tag}_violations.rpt]} {
+    set in [open $build/${tag}_violations.rpt]
     set markers [regexp -all {violation type:} [read $in]]
     close $in
   }
-  set changes [open $build/eco_changes.txt a]
+  set changes [open $build/${tag}_changes.txt a]
   puts $changes "DRC markers after the reroute $markers, route attempts $attempt"
   close $changes
   puts "ECO: $markers DRC markers after the reroute"

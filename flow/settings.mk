@@ -127,4 +127,6 @@ export ECO_SETUP_PASSES = 10000
 export ECO_SETUP_TNS_PERCENT = 100
 export ECO_MAX_UTILIZATION = 75
 export ECO_ROUTE_ATTEMPTS = 3
+# A second round repairs what the first round's new nets read once routed
+export ECO_ROUNDS = 2
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
