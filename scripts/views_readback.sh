@@ -74,7 +74,7 @@ for tag in $corners; do
   log=$READBACK_DIR/top_$tag.log
   [ -f "$READBACK_DIR/model_ports_$tag.tsv" ] || { echo "  no block slack at the model's ports for $tag"; failures=$((failures + 1)); continue; }
   echo "views readback: top with the abstract and the $tag model in openroad, log in $log"
-  TAG=$tag openroad -no_init -no_splash -exit -threads 4 scripts/views_readback_top.tcl > "$log" 2>&1
+  TAG=$tag openroad -no_init -no_splash -exit -threads ${READBACK_THREADS:-4} scripts/views_readback_top.tcl > "$log" 2>&1
   status=$?
   grep '^readback' "$log" | sed 's/^/  /'
   if [ $status -ne 0 ]; then
