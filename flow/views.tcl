@@ -107,12 +107,15 @@ if {$step eq "model"} {
   }
   progress "measured the setup and hold margins of [dict size $margins] inputs"
 
-  # Clock-to-output delays
+  # Clock-to-output delays, with the parasitics read again at every load.
+  # OpenSTA reduces each driver's parasitics once, with the port load of the first timing, and set_load leaves that
+  # reduction in place. Every delay below the constraints' load then came out as the delay at that load.
   set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
   set outputs [get_ports -filter "direction == output" {cmd_* ref_* rec_* res_*}]
   set delays {}
   foreach load $loads {
     set_load $load $outputs
+    read_spef $parasitics
     foreach port $outputs {
       foreach transition {rise fall} {
         set path [worst_path -${transition}_to $port -path_delay $output_side]
@@ -121,6 +124,7 @@ if {$step eq "model"} {
     }
   }
   set_load $sdc_load $outputs
+  read_spef $parasitics
   progress "measured the $output_side clock-to-output delays of [llength $outputs] outputs at [llength $loads] loads"
 
   # Clock latency at the earliest and latest register
