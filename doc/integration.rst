@@ -4,7 +4,8 @@ Integration notes
 Agartala-TMR is delivered as one hard block, ``agartala_tmr``, for the video decoder's top level. This document
 tells you what the block expects of its neighbours and what you receive with it. The ports and their protocol
 are in the interface document. Figures name the run that made them. signoff-1 is the first full sign-off of the
-layout, and views-1 is the read-back of signoff-1's hand-off views, described in the last section.
+layout, and views-1 is the read-back of signoff-1's hand-off views. signoff-2 signed off the layout of the next
+detailed route (drt-4), and views-2 wrote and read back its views, as described in the last section.
 
 Neighbours
 ----------
@@ -56,6 +57,8 @@ Corner  Earliest, rise  Latest, rise  Earliest, fall  Latest, fall  Run
 ======  ==============  ============  ==============  ============  =======
 SS      297.6 ps        490.8 ps      329.4 ps        514.5 ps      views-1
 FF      185.2 ps        339.1 ps      193.3 ps        350.4 ps      views-1
+SS      268.6 ps        434.1 ps      290.7 ps        459.6 ps      views-2
+FF      169.0 ps        273.2 ps      176.3 ps        289.1 ps      views-2
 ======  ==============  ============  ==============  ============  =======
 
 The spread between the earliest and the latest register includes the derates as well as the block's own skew.
@@ -229,17 +232,27 @@ budget plus the early arrival, and an output's delays the budget minus the same 
 says so in its header. The clock is the same in every mode, since ``scan_en`` only opens the gates, so the
 functional mode's reference serves all three.
 
-The models are written from the functional constraints without ``set_driving_cell``, because the model writer
-counts the clock port's driver into every arc, and your top times its own drivers into the block's pins. The
-writer also leaves out the derates, which made the first models' port slack at a top 27 to 53 ps better than the
-block's own (views-1), so ``make views`` replaces every arc by the block's own derated timing in the same
-session. Each input's setup and hold margin is that of its worst path with no input delay and no uncertainty.
-Each output's clock-to-output delay is taken at every load of its table. The clock pin's latencies are the
+The models are written from the functional constraints without ``set_driving_cell`` or
+``set_input_transition``, because the model writer counts the clock port's driver into every arc, and your top
+times its own drivers into the block's pins. The model step stops if its constraints set either, or if its
+session holds a library of the other corner. The writer also leaves out the derates, which made the first models'
+port slack at a top 27 to 53 ps better than the block's own (views-1), so ``make views`` replaces every arc by the
+block's own derated timing in the same session. Each input's setup and hold margin is that of its worst path with
+no input delay and no uncertainty. Each output's clock-to-output delay is taken at every load of its table, with
+the parasitics read again at each load. OpenSTA keeps the parasitics that it reduced at the first load it timed,
+so without that every load below 10 fF gave the delay at 10 fF (views-2). The clock pin's latencies are the
 earliest and latest arrival at a register. An arc holds one delay for setup and hold, so the SS model gives the
 late clock-to-output delay, for setup, and the FF model the early one, for hold. Time setup at the outputs with
 the SS model and hold with the FF model. The models carry the block's derates, so give their cell a derate of 1
 (``set_timing_derate -cell_delay 1.0`` on the model's cell), and keep your own clock uncertainty, since the
 margins hold none.
+
+Every arc is measured from an ideal edge at ``clk``, and a Liberty arc cannot follow the edge that your driver
+gives. In the block's own timing, the BUFx4_ASAP7_75t_R at ``clk`` gives a 77 ps edge at SS, on which the first
+buffer of the register tree is 18 ps slower (views-2). Your top adds its driver's delay in front of the model's
+clock pin but not that 18 ps, so the SS model gives outputs launched on that tree up to 11 ps more setup slack than
+the block has with the same driver, and the ``cmd_`` inputs about 5 ps less setup slack and up to 9 ps more hold
+slack. Allow 11 ps for setup at the block's outputs when you time them with the SS model.
 
 Note that OpenSTA passes no clock edge through an ICG cell whose test enable is held at 1, so in shift it leaves
 the gated registers untimed. To time shift in OpenSTA, hold the scan flip-flops' SE pins at 1 in place of the
@@ -258,26 +271,26 @@ the block's own beyond its tolerance (``scripts/views_readback.sh``, logs in ``b
   corner's model. The pins of the LEF, the model and the netlist must agree, every signal pin must touch an edge on
   M2 to M7, and every bump must have its supply pin on M9. The top is then timed with the block's functional
   constraints, and the slack at 17 ports must be within 10 ps of the block's own timing of the same ports. The
-  model's arcs are single values taken with an ideal edge at each pin, while the block's own timing sees the
-  driver's edge, so the two differ by a few picoseconds. Output hold is compared at FF and output setup at SS,
-  the checks that each model's clock-to-output delay is for.
+  model's arcs are taken with an ideal edge at each pin, while the block's own timing sees the driver's edge, so
+  the two differ (see above). Output hold is compared at FF and output setup at SS, the checks that each model's
+  clock-to-output delay is for.
 - In KLayout, the GDS: one top cell, ``agartala_tmr``, whose extent is the abstract's, with the 12 memories as
   cells of their own name.
 
 ====================  ========  ==============================================================================
-Views                 Tool      Result (views-1)
+Views                 Tool      Result (views-2, functional mode)
 ====================  ========  ==============================================================================
-netlist, SPEF, SDC    OpenSTA   worst setup and hold of every mode at SS and FF within 0.01 ps of the sign-off
-SPEF                  OpenSTA   no driver with a load lacks parasitics (143 drivers have no load)
+netlist, SPEF, SDC    OpenSTA   worst setup and hold at SS and FF within 0.01 ps of signoff-2
+SPEF                  OpenSTA   no driver with a load lacks parasitics (131 drivers have no load)
 LEF, models, netlist  OpenROAD  the same 494 signal pins
 LEF signal pins       OpenROAD  235 on the west edge (M4, M6), 259 on the north edge (M5, M7)
 LEF supply pins       OpenROAD  on M9 at all 35 bumps
-models                OpenROAD  inputs within 2.0 ps at SS (``cmd_valid`` hold 7.5 ps) and 3.6 ps at FF, output
-                                setup at SS 2.7 to 10.5 ps better than the block, output hold at FF within 2.3 ps
+SS model              OpenROAD  inputs -5.5 to +8.7 ps against the block, output setup +4.5 to +10.8 ps
+FF model              OpenROAD  inputs -2.9 to +3.6 ps against the block, output hold +0.4 to +2.8 ps
 GDS                   KLayout   one top cell, 282 x 188 um, with the 12 memories
 ====================  ========  ==============================================================================
 
-``make views-check`` therefore ends in VIEWS READBACK FAIL, on ``ref_ready``, whose setup slack at SS is 10.5 ps
-better through the SS model than in the block (72.8 against 62.3 ps). The SS model's output tables give the same delay at
-1.44, 2.88 and 5.76 fF (750.7 ps for a rising ``cmd_ready``), so the measurement at small loads is suspect, and the
-cause is not found. Allow 11 ps at the block's outputs for setup with the SS model until it is resolved.
+The read-back therefore fails at SS on ``cmd_ready``, ``rec_ready`` and ``res_valid``, whose setup slack through
+the SS model is 10.7 to 10.8 ps better than the block's, for the reason given under the hand-off views. views-2
+read back the functional mode only, and the shift and capture constraints were last read back in views-1, on
+signoff-1's layout.
