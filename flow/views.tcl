@@ -41,17 +41,39 @@ if {[llength $foreign]} {
 }
 progress "read [llength $libraries] libraries, none of the $other corner"
 
+# Edge at clk for the model's arcs: ideal, or the edge of the constraints' driver without its delay.
+# The driver's edge overshoots at a top that times its driver into the clock pin as a lumped load (views-2).
+set clock_edge_source [expr {[info exists ::env(MODEL_CLOCK_EDGE)] ? $::env(MODEL_CLOCK_EDGE) : "ideal"}]
+if {$clock_edge_source ni {ideal driver}} {
+  error "MODEL_CLOCK_EDGE is $clock_edge_source, not ideal or driver"
+}
+
 # Check the model's constraints before the long load.
-# A driving cell or input transition at clk would go into every arc, and the top adds its own driver.
+# A driving cell would go into every arc, and the top adds its own driver. No port but clk may have a transition,
+# since the model's arcs cannot follow the slew at a pin.
 if {$step eq "model"} {
   set constraints $views/${design}_model_$tag.sdc
   set file [open $constraints]
   set text [read $file]
   close $file
-  set drives [regexp -all -inline -line {^\s*(?:set_driving_cell|set_input_transition)\s.*$} $text]
-  if {[llength $drives]} {
-    error "$constraints sets a driver or slew at its ports: [lindex $drives 0]"
+  set drivers [regexp -all -inline -line {^\s*set_driving_cell\s.*$} $text]
+  if {[llength $drivers]} {
+    error "$constraints sets a driving cell: [lindex $drivers 0]"
   }
+  set clock_edges 0
+  foreach line [regexp -all -inline -line {^\s*set_input_transition\s.*$} $text] {
+    if {![regexp {^\s*set_input_transition\s+(?:-(?:rise|fall)\s+)?[\d.]+\s+\[get_ports \{?clk\}?\]\s*$} $line]} {
+      error "$constraints sets a transition other than the edge at clk: $line"
+    }
+    incr clock_edges
+  }
+  if {$clock_edge_source eq "driver" && $clock_edges == 0} {
+    error "$constraints gives clk no edge, so the model's arcs would start from an ideal one"
+  }
+  if {$clock_edge_source eq "ideal" && $clock_edges > 0} {
+    error "$constraints gives clk an edge, but the model's arcs are to start from an ideal one"
+  }
+  progress "model constraints hold no driving cell and [expr {$clock_edges ? "the driver's edge at clk" : "no transition"}]"
 }
 
 read_db $source
@@ -227,7 +249,11 @@ if {$step eq "model"} {
   foreach mode {func shift capture} {
     write_standalone_sdc $mode $tag $reference $source $views/${design}_${mode}_$tag.sdc
   }
-  write_standalone_sdc func $tag $reference $source $views/${design}_model_$tag.sdc 1
+  set clock_edge {}
+  if {$clock_edge_source eq "driver"} {
+    set clock_edge [clock_pin_edge clk [dict get {slow max fast min} $corner]]
+  }
+  write_standalone_sdc func $tag $reference $source $views/${design}_model_$tag.sdc 1 $clock_edge
 
   # Parasitics under this corner's name
   set spef $views/${design}_$tag.spef
