@@ -234,10 +234,10 @@ functional mode's reference serves all three.
 
 The models are written from the functional constraints without ``set_driving_cell`` or
 ``set_input_transition``, because the model writer counts the clock port's driver into every arc, and your top
-times its own drivers into the block's pins. The model step stops if its constraints set either, or if its
-session holds a library of the other corner. The writer also leaves out the derates, which made the first models'
-port slack at a top 27 to 53 ps better than the block's own (views-1), so ``make views`` replaces every arc by the
-block's own derated timing in the same session. Each input's setup and hold margin is that of its worst path with
+times its own drivers into the block's pins. The model step stops if its session holds a library of the other
+corner. The writer also leaves out the derates, which made the first models' port slack at a top 27 to 53 ps
+better than the block's own (views-1), so ``make views`` replaces every arc by the block's own derated timing in
+the same session. Each input's setup and hold margin is that of its worst path with
 no input delay and no uncertainty. Each output's clock-to-output delay is taken at every load of its table, with
 the parasitics read again at each load. OpenSTA keeps the parasitics that it reduced at the first load it timed,
 so without that every load below 10 fF gave the delay at 10 fF (views-2). The clock pin's latencies are the
@@ -247,12 +247,29 @@ the SS model and hold with the FF model. The models carry the block's derates, s
 (``set_timing_derate -cell_delay 1.0`` on the model's cell), and keep your own clock uncertainty, since the
 margins hold none.
 
-Every arc is measured from an ideal edge at ``clk``, and a Liberty arc cannot follow the edge that your driver
-gives. In the block's own timing, the BUFx4_ASAP7_75t_R at ``clk`` gives a 77 ps edge at SS, on which the first
-buffer of the register tree is 18 ps slower (views-2). Your top adds its driver's delay in front of the model's
-clock pin but not that 18 ps, so the SS model gives outputs launched on that tree up to 11 ps more setup slack than
-the block has with the same driver, and the ``cmd_`` inputs about 5 ps less setup slack and up to 9 ps more hold
-slack. Allow 11 ps for setup at the block's outputs when you time them with the SS model.
+Every arc is measured from an ideal edge at ``clk``, with no transition and no driver delay, and a Liberty arc
+cannot follow the edge that your driver gives. Your top adds its driver's delay in front of the model's clock pin,
+which it sees as a lumped 16.66 fF. Against the block's own timing with the same BUFx4_ASAP7_75t_R, two things
+differ at SS (views-2):
+
+- The block's tree is slower on the driver's 77 ps edge than on an ideal one, by 18 ps at the launch flop of
+  ``ref_ready`` and by 12 to 15 ps on other branches. The model does not hold that delay.
+- At a top without parasitics on ``clk``, your driver takes 32.2 ps into the lumped pin, against 25.6 ps into the
+  block's pin net, most of whose capacitance lies behind the wire's resistance. The top also reads each output table at its load plus the
+  output pin's capacitance (0.23 to 1.00 fF), which adds up to 2.8 ps.
+
+The two nearly cancel where the tree loses less, so the inputs read within -5.5 and +8.7 ps of the block, but at the outputs the SS
+model gives up to 10.8 ps more setup slack than the block has. Allow 11 ps for setup at the block's outputs when
+you time them with the SS model. A sharper edge at the pin brings the block's tree nearer the model: the launch
+flop of ``ref_ready`` is clocked 12.3 ps after an ideal edge's time with a 40 ps transition, and 20.2 ps after it
+with 76 ps.
+
+``make views MODEL_CLOCK_EDGE=driver`` writes the models with the driver's edge at ``clk`` instead, as a
+transition alone (76.81 ps rising at SS), so that the tree runs as in the block's timing. Those models were
+not kept, because the extra driver delay and the pin capacitance are then left over: through them the outputs read
+9 to 12 ps less setup slack than the block and the inputs 12 to 14 ps more setup slack and 12 to 13 ps less hold
+slack. The model step stops if its constraints set a driving cell, a transition at any port but ``clk``, or an
+edge at ``clk`` that was not asked for.
 
 Note that OpenSTA passes no clock edge through an ICG cell whose test enable is held at 1, so in shift it leaves
 the gated registers untimed. To time shift in OpenSTA, hold the scan flip-flops' SE pins at 1 in place of the

@@ -6,8 +6,9 @@ into this run's build folder. The final stage was not rebuilt (``make -o build/f
 build/flow/final.gds``), and the read-back took its reference figures from signoff-2's sign-off report. A detailed
 route ran on the same machine the whole time, so every OpenROAD session ran at 2 threads (``THREADS=2``,
 ``READBACK_THREADS=2``). The views were written twice, once by the views rules of 3619d26 (before, from an export
-of that commit) and once by this branch (after). Logs are in ``build/views_before`` and ``build/views`` of this
-run's build folder, the read-back's in their ``readback*`` folders.
+of that commit) and once by this branch (after). Logs are in ``build/views_before`` and ``build/views_ideal`` of
+this run's build folder, the read-back's in their ``readback*`` folders. A third write, with the driver's edge at
+``clk``, is described at the end, and its logs are in ``build/views``.
 
 Corners and driving cells
 -------------------------
@@ -79,7 +80,7 @@ At the top, the slack at the 17 ports through each model, less the block's own s
 slack is the same in both. A miss is beyond the 10 ps tolerance, and "nh" marks an output check that the corner's
 model does not hold (SS output hold, FF output setup).
 
-SS, from ``build/views_before/readback/top_SS.log`` and ``build/views/readback_SS/top_SS.log``:
+SS, from ``build/views_before/readback/top_SS.log`` and ``build/views_ideal/readback_SS/top_SS.log``:
 
 =================  ============  ============  ============  ===========  ===========  ===========
 Port               Setup, block  Before        After         Hold, block  Before       After
@@ -103,7 +104,7 @@ Port               Setup, block  Before        After         Hold, block  Before
 ``res_data[63]``   180.9         +2.9          +4.5          185.6        +70.5 (nh)   +69.3 (nh)
 =================  ============  ============  ============  ===========  ===========  ===========
 
-FF, from ``build/views_before/readback/top_FF.log`` and ``build/views/readback_FF/top_FF.log``:
+FF, from ``build/views_before/readback/top_FF.log`` and ``build/views_ideal/readback_FF/top_FF.log``:
 
 =================  ============  ===========  ===========  ===========  ======  =====
 Port               Setup, block  Before       After        Hold, block  Before  After
@@ -178,20 +179,117 @@ the edge at ``clk``. Two remedies were not tried: tables indexed by the transiti
 load, measured at several transitions without a driver, or arcs measured at the 76.8 ps edge of the block's own
 driver, which would be pessimistic for setup and optimistic for hold behind a sharper clock at the top.
 
+The driver's edge at ``clk``
+----------------------------
+
+``write_timing_model`` cannot index the clock-to-output arcs by the transition at ``clk``. It writes each arc as a
+table over the output load alone (``variable_1 : total_output_net_capacitance``) and each setup and hold margin as
+one value, and the model step replaces those values with its own. The other remedy was therefore tried: arcs
+measured at the edge that the block's own driver gives at ``clk``. The integration notes promise the block a pin
+driven at least as hard as BUFx4_ASAP7_75t_R, whose edge at SS is 76 ps on the pin. The views session now reads
+that edge from the sign-off constraints' driver at the pin and, with ``MODEL_CLOCK_EDGE=driver``, writes it into
+the model constraints as a transition at ``clk`` alone::
+
+   standalone sdc: wrote build/views/agartala_tmr_model_SS.sdc (16 budgets resolved, 1 driving cell and input
+   transition lines left out, BUFx4_ASAP7_75t_R edge at clk 76.81 ps rising and 63.24 ps falling)
+
+A transition adds no delay at the port, unlike a driving cell. At the read-back's top with the SS model, ``clk``
+reaches the model's pin at 0.00 ps with a 76.81 ps transition in place of the driving cells and at 32.23 ps with
+BUFx4_ASAP7_75t_R, and the arc to ``ref_ready`` is 963.57 ps either way (``build/probe/top_transition.log``). In the
+block, the 20.2 ps that the 76 ps transition adds at the launch flop (table above) all come from the tree below
+the pin.
+
+The SS model was written again this way (``build/views``, 741 s at 4 threads, 1.79 GB), by this branch before the
+driver's edge became a choice of ``MODEL_CLOCK_EDGE``, with the same steps as that choice takes in d250927. Its
+clock-to-output tables rose by 20.33 ps at every load at ``ref_ready`` and ``cmd_ready`` and by 13.59 ps at
+``res_data[0]``, and its clock latency at ``clk`` by 12.3 to 15.0 ps (rising 280.9 ps earliest and 447.6 ps
+latest). The read-back now missed the other way, and at every input as well as at ``ref_ready``:
+
+=================  ============  ==================  ==============  ===========  ==================  ==============
+Port               Setup, block  Ideal edge          Driver's edge   Hold, block  Ideal edge          Driver's edge
+=================  ============  ==================  ==============  ===========  ==================  ==============
+``cmd_valid``      113.5         -5.5                +13.0 (miss)    -10.8        +8.7                -11.6 (miss)
+``cmd_data[0]``    310.3         -4.8                +13.6 (miss)    -24.9        +7.6                -12.7 (miss)
+``ref_valid``      235.2         +1.1                +13.4 (miss)    38.4         +1.2                -12.3 (miss)
+``rec_valid``      124.4         +0.5                +12.9 (miss)    -6.7         +1.4                -12.2 (miss)
+``res_ready``      45.2          -0.5                +11.9 (miss)    48.0         +2.1                -11.5 (miss)
+``cmd_ready``      7.1           +10.7 (miss)        -9.6            245.4        nh                  nh
+``ref_ready``      -61.9         +8.6                -11.7 (miss)    325.2        nh                  nh
+``rec_ready``      18.2          +10.8 (miss)        -9.5            195.0        nh                  nh
+``res_valid``      -0.2          +10.8 (miss)        -9.5            173.5        nh                  nh
+``res_data[0]``    168.4         +4.5                -9.1            197.8        nh                  nh
+=================  ============  ==================  ==============  ===========  ==================  ==============
+
+The ideal-edge figures are those of the models above (``build/views_ideal/readback_SS/top_SS.log``), the
+driver's-edge figures come from ``build/views/readback_SS/top_SS.log``. The other six inputs moved alike, with
+setup +12.7 to +13.3 ps and hold -11.6 to -12.6 ps, and ``res_data[63]`` as ``res_data[0]``, so 23 checks missed
+against 3 before.
+
+The edge was not the only part of the offset. An OpenSTA session of the read-back's top (``build/probe/top.tcl``,
+logs ``top_ideal.log`` and ``top_edge.log``) shows the top's BUFx4_ASAP7_75t_R driving the model's clock pin as a
+lumped 16.66 fF, in 32.23 ps late and 29.16 ps early with a 68.4 ps edge. In the block the same driver takes
+25.64 ps into that pin's net, most of whose capacitance sits behind the wire's resistance, and the tree after it
+is 2.2 ps faster than after a bare 76 ps transition (984.10 - 25.64 against 960.66 ps). The output pin
+capacitance adds 2.8 ps at ``ref_ready`` (1.00 fF) and 0.6 to 0.7 ps at the other outputs (0.23 to 0.26 fF), since
+the top reads the table at 10 fF plus that capacitance. For ``ref_ready``, in ps:
+
+====================================  ===========  ==============  =========
+Part of the launch                    Block        Ideal edge      Driver's
+                                                   model at top    edge
+====================================  ===========  ==============  =========
+driver into ``clk``                   25.64        32.23           32.23
+pin to output, at 10 fF               958.46       940.45          960.78
+output pin capacitance at the top                  2.80            2.79
+arrival at ``ref_ready``              984.10       975.47          995.80
+====================================  ===========  ==============  =========
+
+The tree loses 18.0 ps on the driver's edge at ``ref_ready``'s launch flop, but less on other branches. Through
+the two models, the ``cmd_`` inputs moved by 18.4 to 20.4 ps, as the four outputs did, while the other inputs
+moved by 12.3 to 13.6 ps and ``res_data`` by 13.6 ps. With an ideal edge, the 6.6 ps of extra driver delay and
+the output pin capacitance at the top made up most of the smaller loss, which explains ``res_data`` at +4.5 ps
+and the other inputs within 2.1 ps, but only part of the larger one at the four outputs and the ``cmd_`` inputs.
+With the driver's edge those two are left over alone, 9.1 to 11.7 ps at the outputs and 11.5 to 13.6 ps at the
+inputs. The models are therefore written with an ideal edge unless ``MODEL_CLOCK_EDGE=driver`` is given, as
+before this try, and ``build/views_ideal`` holds those models of both corners.
+
+The model step's check of its constraints now refuses a driving cell, a transition at any port but ``clk``, and a
+transition at ``clk`` that was not asked for, or none when it was. It was run on four bad copies of the SS model
+constraints, and each session stopped after reading the libraries (``build/bad_edge/run.log``)::
+
+   Error: views.tcl, 77 build/bad_edge/cmd/agartala_tmr_model_SS.sdc sets a transition other than the edge at
+   clk: set_input_transition 40 [get_ports cmd_valid]
+   Error: views.tcl, 77 build/bad_edge/driver/agartala_tmr_model_SS.sdc sets a driving cell: set_driving_cell
+   -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+   Error: views.tcl, 77 build/bad_edge/ideal/agartala_tmr_model_SS.sdc gives clk no edge, so the model's arcs
+   would start from an ideal one
+   Error: views.tcl, 77 build/bad_edge/unasked/agartala_tmr_model_SS.sdc gives clk an edge, but the model's arcs
+   are to start from an ideal one
+
+The first three were run with ``MODEL_CLOCK_EDGE=driver``, the last without it. A model step of d250927 on good
+constraints was not run, since the SS model above passed the check before it became a choice.
+
 What failed or is unchecked
 ---------------------------
 
-- The read-back fails at SS on ``cmd_ready``, ``rec_ready`` and ``res_valid``, by 10.7 to 10.8 ps against 10 ps,
-  for the cause above. ``ref_ready`` now passes at 8.6 ps.
-- Only the functional mode and the two top sessions were read back, with each corner's read-back run on its own
-  (``CORNERS=SS`` and ``CORNERS=FF``, ``MODES=func``), so ``make views-check`` as such was not run. The shift and
-  capture constraints are the same as before apart from their header lines, but were not read back on drt-4.
+- The read-back still fails at SS on ``cmd_ready``, ``rec_ready`` and ``res_valid``, by 10.7 to 10.8 ps against
+  10 ps, with the models that ``make views`` writes by default. The driver's edge did not close the miss. It moved
+  every SS port by 12.3 to 20.4 ps and left 23 misses (-9.1 to -11.7 ps at the outputs, +11.9 to +13.6 ps setup and
+  -11.5 to -12.7 ps hold at the inputs).
+- The FF model was not written with the driver's edge, so FF has the ideal-edge figures only (read-back passed,
+  above). ``build/views`` holds the SS model with the driver's edge beside the FF views with the ideal one.
+- What remains after the edge is the top's driver delay into a lumped clock pin and the output pin capacitance.
+  Neither remedy was tried: a clock pin capacitance that gives the top's driver the block's 25.64 ps, and output
+  tables indexed by the load plus the pin's own capacitance, or a pin capacitance of zero.
+- Only the functional mode and the top sessions were read back, each corner on its own (``CORNERS=SS`` or
+  ``CORNERS=FF``, ``MODES=func``), so ``make views-check`` as such was not run. The shift and capture constraints
+  are the same as before apart from their header lines, but were not read back on drt-4.
 - The top reads every output at 10 fF only, so the corrected tables away from 10 fF are checked against one
   session's timing of three outputs, not by the read-back.
 - The models are compared at 17 of their 458 timed pins. The slew tables, pin capacitances, the ``rst_n`` arc and
   the ``scan_out`` arcs are still the writer's, without derates.
-- The paths behind ``cmd_ready``, ``rec_ready`` and ``res_valid`` were not traced. That their launch flops hang on
-  the same first buffer as ``ref_ready``'s is inferred from the similar offset, and the outputs ``res_data`` at
-  +4.5 ps were not explained.
-- The driver delay of 32.3 ps at the top is derived from the read-back's figures, not reported by a tool.
+- The launch and capture flops were traced at ``ref_ready`` only. The two sizes of the edge's effect, about 20 ps
+  at the four outputs and the ``cmd_`` inputs and about 13 ps elsewhere, are read from the moves of the arcs and
+  of the read-back, not from their paths.
+- The top's driver delays of 32.23 ps late and 29.16 ps early are from an OpenSTA session of the read-back's top
+  netlist and SS constraints, not from the read-back itself.
 - The abstract was placed at a top but not routed there, and DRC and LVS of this GDS are signoff-2's.
