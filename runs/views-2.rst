@@ -250,7 +250,8 @@ the output pin capacitance at the top made up most of the smaller loss, which ex
 and the other inputs within 2.1 ps, but only part of the larger one at the four outputs and the ``cmd_`` inputs.
 With the driver's edge those two are left over alone, 9.1 to 11.7 ps at the outputs and 11.5 to 13.6 ps at the
 inputs. The models are therefore written with an ideal edge unless ``MODEL_CLOCK_EDGE=driver`` is given, as
-before this try, and ``build/views_ideal`` holds those models of both corners.
+before this try. At FF the driver's edge also moved the read-back away from the block, but within the tolerance
+(below).
 
 The model step's check of its constraints now refuses a driving cell, a transition at any port but ``clk``, and a
 transition at ``clk`` that was not asked for, or none when it was. It was run on four bad copies of the SS model
@@ -275,8 +276,12 @@ What failed or is unchecked
   10 ps, with the models that ``make views`` writes by default. The driver's edge did not close the miss. It moved
   every SS port by 12.3 to 20.4 ps and left 23 misses (-9.1 to -11.7 ps at the outputs, +11.9 to +13.6 ps setup and
   -11.5 to -12.7 ps hold at the inputs).
-- The FF model was not written with the driver's edge, so FF has the ideal-edge figures only (read-back passed,
-  above). ``build/views`` holds the SS model with the driver's edge beside the FF views with the ideal one.
+- At FF the model was written with the driver's edge as well, by d250927 with ``MODEL_CLOCK_EDGE=driver``
+  (32.29 ps rising and 28.82 ps falling, 616 s at 4 threads, ``build/views/model_fast.log``), and its model step
+  passed the new check. The read-back passed, but further from the block than with the ideal edge: inputs +6.3
+  to +8.4 ps for setup and -6.3 to -8.3 ps for hold (ideal +1.6 to +3.6 and -0.8 to -2.9), output hold +5.3 to
+  +6.8 ps (ideal +0.4 to +2.8), from ``build/views/readback_FF/top_FF.log``. ``build/views`` holds both corners'
+  models with the driver's edge, and ``build/views_ideal`` the default ones.
 - What remains after the edge is the top's driver delay into a lumped clock pin and the output pin capacitance.
   Neither remedy was tried: a clock pin capacitance that gives the top's driver the block's 25.64 ps, and output
   tables indexed by the load plus the pin's own capacitance, or a pin capacitance of zero.
