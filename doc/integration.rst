@@ -268,7 +268,7 @@ with 76 ps.
 transition alone (76.81 ps rising at SS), so that the tree runs as in the block's timing. Those models were
 not kept, because the extra driver delay and the pin capacitance are then left over: through them the outputs read
 9 to 12 ps less setup slack than the block and the inputs 12 to 14 ps more setup slack and 12 to 13 ps less hold
-slack. The model step stops if its constraints set a driving cell, a transition at any port but ``clk``, or an
+slack at SS, and every port 5 to 9 ps off at FF, against 0 to 4 ps with the ideal edge. The model step stops if its constraints set a driving cell, a transition at any port but ``clk``, or an
 edge at ``clk`` that was not asked for.
 
 Note that OpenSTA passes no clock edge through an ICG cell whose test enable is held at 1, so in shift it leaves
