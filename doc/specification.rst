@@ -50,8 +50,9 @@ there is a beat of columns 0 and 1 and then a beat of columns 2 and 3. A left-se
 column of 16 samples along the picture's vertical axis. A 16x16 block has four beats and a 32x32 block eight. In
 a part of 8 samples, samples 8 to 15 of each row are zero in the template and masked in the SAD.
 
-The macros' timing views are typical only. Their read data appears 218 ps after the clock, so every read is
-registered before any logic. Figures that rest on these views are estimates.
+The macros' timing views are typical only. Their read data appears 218 ps after the clock, so a read passes
+only the selection between its unit's macros (buffer and line bank) before it is registered. Figures that rest on
+these views are estimates.
 
 Each list has two band buffers and the template has two buffers. A buffer is written while the other one is
 searched. The writer owns the buffer status of the bands and the template builder that of the templates. Each
@@ -196,7 +197,7 @@ Search engine
 -------------
 
 The two front ends and the SAD array form one pipeline. A front end issues two line reads in a cycle, one in each
-bank of the list's current buffer, registers the read data, puts the lines in order and cuts the 19-sample window
+bank of the list's current buffer, puts the two lines in order as it registers them and cuts the 19-sample window
 that the candidate's integer offset selects. The filters sit in ``u_sad`` and are shared by both lists, because
 the array takes one beat a cycle whichever list sends it. The across-line pass runs first, over a window of
 three lines that each list keeps plus the lines just read, and the along-line pass second. Since no rounding
@@ -206,8 +207,8 @@ happens between the passes, the order gives the same result as the separable fil
 Cycle       Stage
 ==========  ===========================================================================
 f           read of two lines issued, address formed from the candidate
-f + 1       read data registered
-f + 2       line order and 19-sample window, registered
+f + 1       read data in line order, registered
+f + 2       19-sample window, registered
 f + 3, 4    across-line filter: carry-save terms, then the 16-bit add
 f + 5       along-line filter terms; template word read issued
 f + 6       rounding, shift and clip; template word registered

@@ -206,10 +206,10 @@ module agartala_tmr
   logic [1:0]        start_grant;
   logic [1:0]        pair_valid;
   logic [1:0]        pair_beat;
-  logic [1:0][8:0]   pair_beat_copy;
+  logic [1:0][27:0]  pair_beat_copy;
   logic [1:0][151:0] pair_first;
   logic [1:0][151:0] pair_second;
-  logic [1:0][1:0]   pair_across_phase;
+  logic [1:0][7:0][1:0] pair_across_phase;
   logic [1:0][1:0]   pair_along_phase;
   logic [1:0][2:0]   pair_beat_index;
   logic [1:0]        pair_first_beat;

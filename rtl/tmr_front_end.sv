@@ -35,10 +35,10 @@ module tmr_front_end
 
   output logic         pair_valid,
   output logic         pair_beat,
-  output logic [8:0]   pair_beat_copy,
+  output logic [27:0]  pair_beat_copy,
   output logic [151:0] pair_first,
   output logic [151:0] pair_second,
-  output logic [1:0]   pair_across_phase,
+  output logic [7:0][1:0] pair_across_phase,
   output logic [1:0]   pair_along_phase,
   output logic [2:0]   pair_beat_index,
   output logic         pair_first_beat,
@@ -192,8 +192,6 @@ module tmr_front_end
   // Describe the read for the search array
   logic       issued_valid;
   logic       issued_beat;
-  logic       issued_buffer;
-  logic       issued_odd;
   logic [1:0] issued_across_phase;
   logic [1:0] issued_along_phase;
   logic [3:0] issued_along_start;
@@ -215,8 +213,6 @@ module tmr_front_end
 
   always_ff @(posedge clk) begin
     issued_beat <= issue & beat;
-    issued_buffer <= buffer;
-    issued_odd <= line[0];
     issued_across_phase <= across[1:0];
     issued_along_phase <= along[1:0];
     issued_along_start <= 4'd6 + $unsigned(4'(along >>> 2));
@@ -228,13 +224,34 @@ module tmr_front_end
     issued_y <= queue_y[0];
   end
 
-  // Register the read data of all four macros before any logic
-  logic [255:0] data [2][2];
+  // Copy the buffer and bank selects for each quarter of a line, so that each copy drives 64 sample bits. Synthesis
+  // keeps every register whose name ends in _copy.
+  logic [3:0] buffer_copy;
+  logic [3:0] odd_copy;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_select_copy
+    logic buffer_select_copy;
+    logic odd_select_copy;
+
+    always_ff @(posedge clk) begin
+      buffer_select_copy <= buffer;
+      odd_select_copy <= line[0];
+    end
+
+    assign buffer_copy[quarter] = buffer_select_copy;
+    assign odd_copy[quarter] = odd_select_copy;
+  end
+
+  // Put the two lines in line order as they are registered, since a pair that starts on an odd line starts in
+  // bank 1. The selection sits ahead of the register because the window cut after it is already deep.
+  logic [255:0] line_first;
+  logic [255:0] line_second;
 
   always_ff @(posedge clk)
-    for (int b = 0; b < 2; b++)
-      for (int k = 0; k < 2; k++)
-        data[b][k] <= read_data[b][k];
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      line_first[64 * quarter +: 64] <= read_data[buffer_copy[quarter]][odd_copy[quarter]][64 * quarter +: 64];
+      line_second[64 * quarter +: 64] <= read_data[buffer_copy[quarter]][~odd_copy[quarter]][64 * quarter +: 64];
+    end
 
   // Follow the read data with its description
   logic       held_valid;
@@ -259,24 +276,6 @@ module tmr_front_end
       held_beat <= issued_valid & issued_beat;
     end
 
-  // Copy the buffer and bank selects for each quarter of a line, so that each copy drives 64 sample bits. Synthesis
-  // keeps every register whose name ends in _copy.
-  logic [3:0] buffer_copy;
-  logic [3:0] odd_copy;
-
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_select_copy
-    logic buffer_select_copy;
-    logic odd_select_copy;
-
-    always_ff @(posedge clk) begin
-      buffer_select_copy <= issued_buffer;
-      odd_select_copy <= issued_odd;
-    end
-
-    assign buffer_copy[quarter] = buffer_select_copy;
-    assign odd_copy[quarter] = odd_select_copy;
-  end
-
   always_ff @(posedge clk) begin
     held_across_phase <= issued_across_phase;
     held_along_phase <= issued_along_phase;
@@ -287,15 +286,6 @@ module tmr_front_end
     held_short <= issued_short;
     held_x <= issued_x;
     held_y <= issued_y;
-  end
-
-  // Put the two lines in line order, since a pair that starts on an odd line starts in bank 1
-  logic [255:0] line_first;
-  logic [255:0] line_second;
-
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
-    assign line_first[64 * quarter +: 64] = data[buffer_copy[quarter]][odd_copy[quarter]][64 * quarter +: 64];
-    assign line_second[64 * quarter +: 64] = data[buffer_copy[quarter]][~odd_copy[quarter]][64 * quarter +: 64];
   end
 
   // Cut the 19 samples of each line that the filter taps reach, and register them for the array
@@ -309,8 +299,9 @@ module tmr_front_end
       pair_beat <= held_beat;
     end
 
-  // Copy the beat flag for the array's list selects, which each drive one window line or one group of filters
-  for (genvar k = 0; k < 9; k++) begin : g_beat_copy
+  // Copy the beat flag for the array's list selects, which each drive a quarter of one window line or one group of
+  // filters
+  for (genvar k = 0; k < 28; k++) begin : g_beat_copy
     logic beat_copy;
 
     always_ff @(posedge clk)
@@ -322,10 +313,19 @@ module tmr_front_end
     assign pair_beat_copy[k] = beat_copy;
   end
 
+  // Copy the across-line phase for each group of the array's filters
+  for (genvar group = 0; group < 8; group++) begin : g_across_phase_copy
+    logic [1:0] across_phase_copy;
+
+    always_ff @(posedge clk)
+      across_phase_copy <= held_across_phase;
+
+    assign pair_across_phase[group] = across_phase_copy;
+  end
+
   always_ff @(posedge clk) begin
     pair_first <= line_first[8 * held_along_start +: 152];
     pair_second <= line_second[8 * held_along_start +: 152];
-    pair_across_phase <= held_across_phase;
     pair_along_phase <= held_along_phase;
     pair_beat_index <= held_beat_index;
     pair_first_beat <= held_first_beat;

@@ -18,10 +18,10 @@ module tmr_sad
 
   input  logic [1:0]           pair_valid,
   input  logic [1:0]           pair_beat,
-  input  logic [8:0]           select_copy,
+  input  logic [27:0]          select_copy,
   input  logic [1:0][151:0]    pair_first,
   input  logic [1:0][151:0]    pair_second,
-  input  logic [1:0][1:0]      pair_across_phase,
+  input  logic [1:0][7:0][1:0] pair_across_phase,
   input  logic [1:0][1:0]      pair_along_phase,
   input  logic [1:0][2:0]      pair_beat_index,
   input  logic [1:0]           pair_first_beat,
@@ -48,28 +48,29 @@ module tmr_sad
     end
 
   // Take the window of the list with a beat. The sequencer never lets both front ends deliver a beat in one cycle.
-  // Each window line and each group of across-line filters has its own copy of the list select, which is the
-  // second front end's beat flag.
+  // Each group of five samples of a window line, and each group of five across-line filters, has its own copy of
+  // the list select, which is the second front end's beat flag.
   logic         select;
   logic [151:0] window [5];
 
   assign select = pair_beat[1];
 
-  always_comb begin
-    window[0] = history[select_copy[0]][0];
-    window[1] = history[select_copy[1]][1];
-    window[2] = history[select_copy[2]][2];
-    window[3] = pair_first[select_copy[3]];
-    window[4] = pair_second[select_copy[4]];
-  end
+  always_comb
+    for (int j = 0; j < 19; j++) begin
+      window[0][8 * j +: 8] = history[select_copy[j / 5]][0][8 * j +: 8];
+      window[1][8 * j +: 8] = history[select_copy[4 + j / 5]][1][8 * j +: 8];
+      window[2][8 * j +: 8] = history[select_copy[8 + j / 5]][2][8 * j +: 8];
+      window[3][8 * j +: 8] = pair_first[select_copy[12 + j / 5]][8 * j +: 8];
+      window[4][8 * j +: 8] = pair_second[select_copy[16 + j / 5]][8 * j +: 8];
+    end
 
-  // Select the across-line phase for each half row of filters
-  logic [1:0] across_phase [2][2];
+  // Select the across-line phase for each group of filters, from the front ends' own copies for the group
+  logic [1:0] across_phase [2][4];
 
   always_comb
     for (int row = 0; row < 2; row++)
-      for (int half = 0; half < 2; half++)
-        across_phase[row][half] = pair_across_phase[select_copy[5 + 2 * row + half]];
+      for (int group = 0; group < 4; group++)
+        across_phase[row][group] = pair_across_phase[select_copy[20 + 4 * row + group]][4 * row + group];
 
   // Sum the across-line taps of two rows, 19 samples each, as carry-save pairs
   logic [15:0] across_sum [2][19];
@@ -80,7 +81,7 @@ module tmr_sad
   for (genvar row = 0; row < 2; row++) begin : g_across_row
     for (genvar j = 0; j < 19; j++) begin : g_across_sample
       tmr_across_filter u_filter (
-        .phase (across_phase[row][j / 10]),
+        .phase (across_phase[row][j / 5]),
         .tap0  (window[row][8 * j +: 8]),
         .tap1  (window[row + 1][8 * j +: 8]),
         .tap2  (window[row + 2][8 * j +: 8]),
@@ -163,9 +164,10 @@ module tmr_sad
     else
       b_valid <= a_valid;
 
-  // Copy the along-line phase for each half row of filters. Synthesis keeps every register whose name ends in _copy.
+  // Copy the along-line phase for each quarter row of filters. Synthesis keeps every register whose name ends in
+  // _copy.
   for (genvar row = 0; row < 2; row++) begin : g_along_phase_row
-    for (genvar half = 0; half < 2; half++) begin : g_along_phase_half
+    for (genvar quarter = 0; quarter < 4; quarter++) begin : g_along_phase_quarter
       logic [1:0] along_phase_copy;
 
       always_ff @(posedge clk)
@@ -195,7 +197,7 @@ module tmr_sad
   for (genvar row = 0; row < 2; row++) begin : g_along_row
     for (genvar i = 0; i < 16; i++) begin : g_along_sample
       tmr_along_filter u_filter (
-        .phase      (g_along_phase_row[row].g_along_phase_half[i / 8].along_phase_copy),
+        .phase      (g_along_phase_row[row].g_along_phase_quarter[i / 4].along_phase_copy),
         .tap0       (value[row][i]),
         .tap1       (value[row][i + 1]),
         .tap2       (value[row][i + 2]),
@@ -223,7 +225,6 @@ module tmr_sad
   logic [5:0] c_x;
   logic [5:0] c_y;
   logic [9:0] c_distance;
-  logic       c_template_buffer;
 
   always_ff @(posedge clk)
     if (reset)
@@ -239,7 +240,6 @@ module tmr_sad
     c_x <= b_x;
     c_y <= b_y;
     c_distance <= b_distance;
-    c_template_buffer <= template_buffer;
   end
 
   // Read the template word of a beat two cycles ahead of its SAD
@@ -273,12 +273,18 @@ module tmr_sad
     .read_data  (template_read_data[1])
   );
 
-  // Register the template read data of both macros before any logic
-  logic [255:0] template_data [2];
+  // Copy the template buffer select for each quarter of the word, and register the word of the beat's buffer. The
+  // selection sits ahead of the register because the differences after it take the whole cycle.
+  logic [255:0] template_word;
 
-  always_ff @(posedge clk) begin
-    template_data[0] <= template_read_data[0];
-    template_data[1] <= template_read_data[1];
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_template_quarter
+    logic template_buffer_copy;
+
+    always_ff @(posedge clk)
+      template_buffer_copy <= template_buffer;
+
+    always_ff @(posedge clk)
+      template_word[64 * quarter +: 64] <= template_read_data[template_buffer_copy][64 * quarter +: 64];
   end
 
   // Finish the rounding shift and clip to a sample
@@ -332,19 +338,8 @@ module tmr_sad
   end
 
   // Take absolute differences, masking samples 8 to 15 of each row in a part of 8
-  logic [255:0] template_word;
   logic [7:0]   difference [32];
   logic [7:0]   difference_next [32];
-
-  // Copy the template buffer select for each quarter of the word
-  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_template_quarter
-    logic template_buffer_copy;
-
-    always_ff @(posedge clk)
-      template_buffer_copy <= c_template_buffer;
-
-    assign template_word[64 * quarter +: 64] = template_data[template_buffer_copy][64 * quarter +: 64];
-  end
 
   always_comb
     for (int lane = 0; lane < 32; lane++) begin
