@@ -48,23 +48,6 @@ $port_buffer setLocation [expr {[$port_box xMax] + 2 * $dbu}] [expr {[$port_box 
 $port_buffer setPlacementStatus PLACED
 puts "Clock tree: port buffer $::env(CTS_PORT_BUFFER) drives [llength $port_loads] loads"
 
-# Latest arrival of a rising clock edge at a pin, in ps, at one corner
-proc clock_arrival {pin_name {corner slow}} {
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] end]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![string match "* $corner *" [$path tag]]} continue
-    set arrival [expr {[$path arrival] * 1e12}]
-    if {$latest eq "" || $arrival > $latest} {
-      set latest $arrival
-    }
-  }
-  $paths finish
-  return $latest
-}
-
 # Earliest, mean and latest clock arrival at the registers, in ps, at the slow corner
 proc register_latency {} {
   sta::worst_slack_cmd max
@@ -76,35 +59,6 @@ proc register_latency {} {
   }
   return [list [tcl::mathfunc::min {*}$latencies] [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
     [tcl::mathfunc::max {*}$latencies]]
-}
-
-# Nets of the tree ahead of the clock gates, with their drivers
-proc ungated_tree {root} {
-  set nets {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![string match *BUF* [[$inst getMaster] getName]]} continue
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # Tap of the ungated tree for a group buffer at (x, y), whose arrival estimate is the tap's plus the offset
@@ -135,93 +89,14 @@ proc group_latency {pins} {
   return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 }
 
-# Mean clock arrival at a set of register clock pins, at one corner
-proc mean_arrival {pins corner} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_arrival $pin $corner]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# Register clock pins below a clock net, through the tree's buffers
-proc tree_sinks {net} {
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      } elseif {![string match ICG* [[$inst getMaster] getName]] && ![[$inst getMaster] isBlock]} {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
-# The builder balances the gated subtrees at one corner only, and their wires do not scale with the corner.
-# Move each clock gate along its delay chain to where its registers come nearest the mean arrival of all
-# registers at both SS and FF, which the port budgets count from.
+# The builder balances the gated subtrees at one corner only, and their wires do not scale with the corner
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-sta::worst_slack_cmd max
-set all_sinks {}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-    dict set gates $inst $sinks
-    lappend all_sinks {*}$sinks
-  }
-}
-lappend all_sinks {*}[tree_sinks [[$block findBTerm clk] getNet]]
 for {set round 0} {$round < 2} {incr round} {
-  set mean_slow [mean_arrival $all_sinks slow]
-  set mean_fast [mean_arrival $all_sinks fast]
-  puts [format "Clock tree: registers' mean arrival %.1f ps at SS, %.1f ps at FF" $mean_slow $mean_fast]
-  dict for {gate sinks} $gates {
-    set clock_pin [$gate findITerm CLK]
-    set tap [$clock_pin getNet]
-    set driver [net_driver $tap]
-    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    set offset_slow [expr {[mean_arrival $sinks slow] - [clock_arrival $driver_name slow]}]
-    set offset_fast [expr {[mean_arrival $sinks fast] - [clock_arrival $driver_name fast]}]
-    lassign [$gate getLocation] x y
-    set best $tap
-    set best_error ""
-    foreach net [ungated_tree [[$block findBTerm clk] getNet]] {
-      set candidate [net_driver $net]
-      if {$candidate eq "NULL"} continue
-      lassign [[$candidate getInst] getLocation] cx cy
-      if {abs($cx - $x) + abs($cy - $y) > $::env(CTS_GATE_TAP_DISTANCE) * $dbu} continue
-      set name "[[$candidate getInst] getName]/[[$candidate getMTerm] getName]"
-      set error [expr {max(abs([clock_arrival $name slow] + $offset_slow - $mean_slow), \
-        abs([clock_arrival $name fast] + $offset_fast - $mean_fast))}]
-      if {$best_error eq "" || $error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best ne $tap} {
-      $clock_pin disconnect
-      $clock_pin connect $best
-    }
-  }
+  balance_clock_gates
   estimate_parasitics -placement
-  sta::worst_slack_cmd max
 }
-dict for {gate sinks} $gates {
-  puts [format "Clock tree: %s on %s, registers at %.1f ps at SS, %.1f ps at FF" [$gate getName] \
-    [[[$gate findITerm CLK] getNet] getName] [mean_arrival $sinks slow] [mean_arrival $sinks fast]]
-}
+report_clock_gates
 
 # Group the macros by the unit that holds them
 set groups {}
