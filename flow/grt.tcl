@@ -14,6 +14,7 @@ set_parasitics
 # thousands of endpoints that routing would have met.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
 repair_hold $::env(HOLD_MARGIN_PS) 20
 detailed_placement
 
@@ -46,83 +47,6 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_fi
   -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_stage grt_before_repair
-
-# Move a clock gate up its own chain of the ungated tree when its registers come late on route parasitics. The
-# tree stage balanced the gates on placement, and in grt-9 the gates at the end of the longest delay chain
-# (sequencer, command and result) came about 50 ps later than the other units, which cost the sequencer's paths
-# into the front ends as much. The moves are taken back if they leave more total negative slack.
-proc advance_late_gates {threshold} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  sta::worst_slack_cmd max
-  set gates [clock_gates]
-  set all_sinks [tree_sinks [[$block findBTerm clk] getNet]]
-  dict for {gate sinks} $gates {
-    lappend all_sinks {*}$sinks
-  }
-  set mean_slow [mean_arrival $all_sinks slow]
-  set mean_fast [mean_arrival $all_sinks fast]
-  set moves {}
-  dict for {gate sinks} $gates {
-    set sinks_slow [mean_arrival $sinks slow]
-    set sinks_fast [mean_arrival $sinks fast]
-    if {$sinks_slow - $mean_slow < $threshold} continue
-    set clock_pin [$gate findITerm CLK]
-    set tap [$clock_pin getNet]
-    set driver [net_driver $tap]
-    set offset_slow [expr {$sinks_slow - [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]}]
-    set offset_fast [expr {$sinks_fast - [clock_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" fast]}]
-    lassign [$gate getLocation] x y
-    set best $tap
-    set best_error [expr {max(abs($sinks_slow - $mean_slow), abs($sinks_fast - $mean_fast))}]
-    set net $tap
-    while {1} {
-      set input [[[net_driver $net] getInst] findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-      set net [$input getNet]
-      set upstream [net_driver $net]
-      if {$upstream eq "NULL"} break
-      lassign [[$upstream getInst] getLocation] ux uy
-      if {abs($ux - $x) + abs($uy - $y) > $::env(CTS_GATE_TAP_DISTANCE) * $dbu} continue
-      set name "[[$upstream getInst] getName]/[[$upstream getMTerm] getName]"
-      set error [expr {max(abs([clock_arrival $name slow] + $offset_slow - $mean_slow), \
-        abs([clock_arrival $name fast] + $offset_fast - $mean_fast))}]
-      if {$error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-    if {$best ne $tap} {
-      puts [format "Clock tree: %s from %s to %s, registers at %.1f ps against %.1f ps at SS" [$gate getName] \
-        [$tap getName] [$best getName] $sinks_slow $mean_slow]
-      $clock_pin disconnect
-      $clock_pin connect $best
-      lappend moves [list $clock_pin $tap]
-    }
-  }
-  return $moves
-}
-
-report_clock_gates
-set total_before [sta::total_negative_slack_cmd max]
-global_route -start_incremental
-set moves [advance_late_gates $::env(GRT_GATE_LATE_PS)]
-global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_gates.rpt
-estimate_parasitics -global_routing
-set total_after [sta::total_negative_slack_cmd max]
-puts [format "Clock gates: %d moved, setup TNS %.0f ps before and %.0f ps after" [llength $moves] \
-  [sta::time_sta_ui $total_before] [sta::time_sta_ui $total_after]]
-if {[llength $moves] && $total_after < $total_before} {
-  global_route -start_incremental
-  foreach move $moves {
-    lassign $move clock_pin tap
-    $clock_pin disconnect
-    $clock_pin connect $tap
-  }
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_gates.rpt
-  estimate_parasitics -global_routing
-  puts "Clock gates: moves taken back"
-}
 report_clock_gates
 
 # Repair on global-route parasitics, legalize and reroute the nets that moved

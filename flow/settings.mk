@@ -109,7 +109,6 @@ export GRT_WIRE_CAP_SCALE = 1.2
 export GRT_WIRE_RES_SCALE = 1.1
 export GRT_HOLD_MARGIN_PS = 5
 export GRT_REPAIR_TNS_PERCENT = 100
-export GRT_GATE_LATE_PS = 20
 # Detailed routing runs alone in a full build and is bound by its three passes over the whole die (about 4.5
 # CPU hours each in drt-4), so it takes all but one core
 export THREADS_DRT = 14
