@@ -357,3 +357,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 55 min, 8 threads
      - 3.2 GB
      - grt-9.rst
+   * - grt-10
+     - 0ef79f8
+     - synthesis to global route: line order and template select ahead of their read registers, more select and phase copies, second setup repair pass
+     - -17.6
+     - -33
+     - 5.2 (5.9 in every mode at SS, TT and FF)
+     - 0
+     -
+     - 10,353 (global route)
+     - 34 min global route, 4 threads
+     - 3.1 GB
+     - grt-10.rst
