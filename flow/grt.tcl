@@ -14,6 +14,7 @@ set_parasitics
 # thousands of endpoints that routing would have met.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
 repair_hold $::env(HOLD_MARGIN_PS) 20
 detailed_placement
 
@@ -46,6 +47,7 @@ global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_fi
   -verbose -allow_congestion
 estimate_parasitics -global_routing
 report_stage grt_before_repair
+report_clock_gates
 
 # Repair on global-route parasitics, legalize and reroute the nets that moved
 repair_design
@@ -59,9 +61,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_timing.rpt
 
+# Repair setup again on the rerouted nets, taking every endpoint that still fails. In grt-9 the first pass alone
+# ended at -44.7 ps and the stage at -55.0 ps after the reroute and hold repair.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+repair_timing -setup -repair_tns $::env(GRT_REPAIR_TNS_PERCENT) -max_utilization 75
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/grt_congestion_timing2.rpt
+
 # Repair the hold that routing and setup repair left, on route parasitics. The margin is smaller here, because
 # a hold buffer that the repair puts ahead of a flop's whole fanout also delays its setup paths.
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 repair_hold $::env(GRT_HOLD_MARGIN_PS) 5
 global_route -start_incremental
