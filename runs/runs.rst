@@ -405,3 +405,27 @@ the thread count the record gives; a dash means the record does not give it.
      - 34 min global route, 4 threads
      - 3.1 GB
      - grt-10.rst
+   * - eco-4
+     - 679dc62
+     - ECO stage with repair on drt-5, rerouted and extracted
+     - -52.3
+     - -1,161
+     - 4.4 (FF)
+     -
+     - 0
+     -
+     - 1 h 35 min, 8 threads
+     - 34.0 GB
+     - eco-4.rst
+   * - views-2
+     - 679dc62
+     - hand-off models and read-back on drt-4
+     -
+     -
+     -
+     -
+     -
+     -
+     - about 12 min a corner, 4 threads
+     - 1.8 GB
+     - views-2.rst
