@@ -60,8 +60,8 @@ module tmr_sad
       window[0][8 * j +: 8] = history[select_copy[j / 5]][0][8 * j +: 8];
       window[1][8 * j +: 8] = history[select_copy[4 + j / 5]][1][8 * j +: 8];
       window[2][8 * j +: 8] = history[select_copy[8 + j / 5]][2][8 * j +: 8];
-      window[3][8 * j +: 8] = pair_first[select_copy[12 + j / 5]][8 * j +: 8];
-      window[4][8 * j +: 8] = pair_second[select_copy[16 + j / 5]][8 * j +: 8];
+      window[3][8 * j +: 8] = select_copy[12 + j / 5] ? pair_first[1][8 * j +: 8] : pair_first[0][8 * j +: 8];
+      window[4][8 * j +: 8] = select_copy[16 + j / 5] ? pair_second[1][8 * j +: 8] : pair_second[0][8 * j +: 8];
     end
 
   // Select the across-line phase for each group of filters, from the front ends' own copies for the group
@@ -70,7 +70,8 @@ module tmr_sad
   always_comb
     for (int row = 0; row < 2; row++)
       for (int group = 0; group < 4; group++)
-        across_phase[row][group] = pair_across_phase[select_copy[20 + 4 * row + group]][4 * row + group];
+        across_phase[row][group] = select_copy[20 + 4 * row + group] ? pair_across_phase[1][4 * row + group]
+                                                                      : pair_across_phase[0][4 * row + group];
 
   // Sum the across-line taps of two rows, 19 samples each, as carry-save pairs
   logic [15:0] across_sum [2][19];
