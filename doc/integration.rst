@@ -146,10 +146,12 @@ Power
 The block takes VDD and VSS from the package bumps directly on its own M8 and M9 grid, with no supply pin at
 its edge. The bumps stand on a staggered 50 um array, VDD at (25 + 50 i, 25 + 50 j) um and VSS at
 (50 + 50 i, 50 + 50 j) um from the block's lower-left corner, where the 16 um landing pad lies wholly inside the
-block: 20 VDD and 15 VSS bumps. Each bump lands on a vertical M9 strap of 1.6 um, and the LEF gives each supply
-pin as those straps' M9 shapes under the pads, 1.6 by 16 um at each bump. Connect every bump. The sign-off's drop
-analysis feeds the grid at all 35, and signoff-1 still found 5.8% on VDD and 13.0% on VSS at the south-west edge
-memory against the specification's 2.4%.
+block: 20 VDD and 15 VSS bumps. Each pad covers three vertical M9 straps of its rail, 1.75 um wide, one of them
+centred on the bump, and the LEF gives each supply pin as those straps' M9 shapes under the pads, 1.75 by 16 um
+each. Connect every bump. The sign-off's drop analysis feeds each bump at nine points along each of its three
+straps. On the previous grid, with one strap under each pad, signoff-3 found 1.66% on VDD and 3.93% on VSS at
+the south-west register files against the specification's 2.4%; OpenROAD's analysis of the current grid reads
+1.26% and 1.88% on the placed design (pdn-2).
 
 Signals use M1 to M7 only. The abstract blocks every layer over the whole block, so you can run nothing over it,
 on M8 and M9 either, since the grid fills them.
@@ -170,31 +172,29 @@ capture    1           0          842 ps      held high
 ``scan_en`` selects the scan input of every scan flip-flop and also opens every clock gate, so every register
 shifts. ``scan_mode`` bypasses the reset synchronizer, whose two flip-flops are the only ones outside the chains.
 
-The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. The flow stitches them by location after global
-placement. It sorts the scan flip-flops from south to north and cuts them into 16 bands of equal length, chain 0
-the southernmost, so the last chain takes what remains. In each band the northern half is linked from west to
-east and the southern half back from east to west, so both ends of a chain lie at its band's west end, near the
-pins. ``scan_in[i]`` drives the first flip-flop's scan input with no buffer, and the last flip-flop drives
-``scan_out[i]`` through one BUFx2 placed beside it. The scan flip-flop, SDFHx1, has only an inverted output and
-feeds the next stage from it, so every stage inverts. A chain of odd length therefore returns its data inverted,
-and one of even length does not.
+The 16 chains run from ``scan_in[i]`` to ``scan_out[i]``. The flow stitches them by clock domain after global
+placement: the scan flip-flops of each clock gate, and those on the ungated clock, are taken together and
+ordered in rows of half a chain from south to north, alternately east and west, and the whole order is cut into
+16 chains of equal length, so the last chain takes what remains. Every ``scan_in[i]`` drives its chain through a
+BUFx2 port buffer, and the last flip-flop drives ``scan_out[i]`` through another. The scan flip-flop, SDFHx1,
+has only an inverted output and feeds the next stage from it, so every stage inverts. A chain of odd length
+therefore returns its data inverted, and one of even length does not.
 
 =========  ================  ================  ================
 Chains     Length            Data at scan_out  Run
 =========  ================  ================  ================
-0 to 14    645 flip-flops    inverted          signoff-1
-15         630 flip-flops    as shifted in     signoff-1
+0 to 14    570 flip-flops    as shifted in     CI placement at c838a8d
+15         568 flip-flops    as shifted in     CI placement at c838a8d
 =========  ================  ================  ================
 
-The chains hold 10,305 flip-flops. The lengths follow the placement, so read them from the netlist of each
-delivery. The project's scan shift check traces every chain in the netlist and shifts data through all 16.
+The chains hold 9,118 flip-flops in 9 clock domains, and change domain 8 times in all. The lengths follow the
+placement, so read them from the netlist of each delivery. The project's scan shift check traces every chain in
+the netlist and shifts data through all 16.
 
 There are no lock-up latches. Every scan flip-flop takes the same rising edge of ``clk``, also where a chain
-passes from one clock gate's registers to another's, and the links are timed for hold like any other path. In
-signoff-1, shift missed hold at 15 of the ``scan_in`` ports at SS, worst -66.4 ps at ``scan_in[12]``, because
-each port drives its chain's first flip-flop with no buffer. It also missed at 7 chain links at SS (worst
--15.0 ps) and 9 at FF (worst -24.8 ps), the same misses as in the functional mode. Until the ports are buffered,
-give ``scan_in`` at least 66 ps of hold from your side.
+passes from one clock gate's registers to another's, and the links are timed for hold like any other path. The
+flow repairs hold in every mode. In signoff-3, shift missed hold by 1.2 ps at SS from ``scan_in[11]``, and the
+routed ECO of eco-4 met hold in every mode and corner on its extraction (4.4 ps worst, not yet signed off).
 
 Hand-off views
 --------------

@@ -175,9 +175,10 @@ captures.
 
 The chains are stitched by clock domain. The flip-flops of each clock gate, and those on the ungated clock, are
 taken together and ordered in rows of half a chain from south to north, alternately east and west. The domains
-follow one another from south to north, and the whole order is cut into 16 chains of 647 flip-flops (the last
-has 635). A chain therefore changes domain only where one domain ends and the next begins, which happens 8
-times over all chains. Stitched by location alone, 1,449 of the 10,324 links changed domain.
+follow one another from south to north, and the whole order is cut into 16 chains of 570 flip-flops (the last
+has 568; 9,118 scan flip-flops in 9 clock domains). A chain therefore changes domain only where one domain ends
+and the next begins, which happens 8 times over all chains. On the RTL before grt-10, stitched by location
+alone, 1,449 of 10,324 links changed domain.
 
 In shift, a link from one gated branch of the tree to another sees the skew between the branches as hold. The
 tree puts each gate's registers near the mean latency, but their leaves still spread, and in grt-7 a link from
