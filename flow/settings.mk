@@ -128,6 +128,7 @@ export ECO_SETUP_PASSES = 10000
 export ECO_SETUP_TNS_PERCENT = 100
 export ECO_MAX_UTILIZATION = 75
 export ECO_ROUTE_ATTEMPTS = 3
-# A second round repairs what the first round's new nets read once routed
-export ECO_ROUNDS = 2
+# Rounds of repair and reroute. A second round, on the first round's routed result, stopped in eco-5 when
+# repair_timing could not build a net's tree from the incremental global route (RSZ-0074)
+export ECO_ROUNDS = 1
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
