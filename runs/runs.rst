@@ -429,3 +429,15 @@ the thread count the record gives; a dash means the record does not give it.
      - about 12 min a corner, 4 threads
      - 1.8 GB
      - views-2.rst
+   * - eco-5
+     - 679dc62
+     - second ECO round on eco-4, stopped in setup repair (RSZ-0074)
+     - -48.4
+     -
+     - 4.4 (FF)
+     -
+     -
+     -
+     - 9 min, 14 threads
+     - 4.8 GB
+     - eco-5.rst

@@ -30,8 +30,9 @@ ECO stage to the end of the sign-off scripts (signoff-3), about 4 hours in all.
 
 After signoff-3 the ECO stage repaired drt-5's routed database (eco-4): hold then met in all nine scenes once
 rerouted and extracted, and the reroute ended clean, but setup read -52.3 ps because repair_design had put a
-hold buffer on a long net. The flow now keeps hold buffers out of that repair and can run a second round on
-the first round's routed result (eco-5: ECO5_RESULT).
+hold buffer on a long net. The flow now keeps hold buffers out of that repair. A second round on the first
+round's routed result stopped in setup repair, whose incremental global route missed a net's pins (eco-5), so
+the flow runs one round.
 
 The flow at this commit has changed since signoff-3 in three more ways, judged before routing and not yet
 routed or signed off:
