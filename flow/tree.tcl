@@ -194,6 +194,15 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Balance the gates again on the loaded chains. The macro group buffers hang up to 240 um of wire on the delay
+# chain nets above the gates, which put the command, sequencer, result and writer registers 17 to 22 ps after
+# the mean (setup1's tree stage) and the writer's port registers up to 47 ps after it at global route.
+for {set round 0} {$round < 2} {incr round} {
+  balance_clock_gates
+  estimate_parasitics -placement
+}
+report_clock_gates
+
 # Build the scan enable's tree by hand, since repair strings its 10,000 loads into one long chain of buffers.
 # Leaf buffers drive the loads in square bins, and branch buffers drive four by four bins of leaves.
 proc bin_of {inst size} {
