@@ -369,3 +369,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 34 min global route, 4 threads
      - 3.1 GB
      - grt-10.rst
+   * - grt-11
+     - 0ef79f8
+     - tree to global route: clock gates balanced again after the macro taps; port registers within 30.6 ps of the mean
+     - -4.1
+     - -4
+     - 5.2 (6.6 in every mode at SS, TT and FF)
+     - 0
+     -
+     - -
+     - 30 min global route, 4 threads
+     - 3.1 GB
+     - grt-11.rst
