@@ -129,6 +129,8 @@ The tree is built in this order:
    ``u_front_end1``, ``u_sad``, ``u_template``) share a group buffer at the centre of their pins. Each group buffer
    is tapped on the ungated tree where the macros are clocked 40 ps ahead of the mean latency of the registers
    that drive their inputs, at SS.
+6. The gates are balanced again as in step 4, twice, because the group buffers' taps hang up to 240 um of wire on
+   the delay chain nets above some gates and make their registers late (grt-11).
 
 The tree stage and the setup repair after it estimate every clock wire with the resistance of M5 (19 ohm/um),
 where the kit's default for clock wire is 51 ohm/um. The upper nets are routed on M4 to M7, and the short leaf
