@@ -34,7 +34,7 @@ hold buffer on a long net. The flow now keeps hold buffers out of that repair. A
 round's routed result stopped in setup repair, whose incremental global route missed a net's pins (eco-5), so
 the flow runs one round.
 
-The flow at this commit has changed since signoff-3 in three more ways, judged before routing and not yet
+The flow at this commit has changed since signoff-3 in four more ways, judged at global route and not yet
 routed or signed off:
 
 - RTL: the front ends and the SAD array put their lines in order ahead of the read registers, and the list
@@ -43,6 +43,9 @@ routed or signed off:
 - Supply grid: the register files get M6 and M7 straps of their own and each pad three M9 straps with nine
   feed points each (pdn-2: VSS 1.88% and VDD 1.26% by OpenROAD's analysis on the placed design, against 3.82%
   and 1.63%).
+- Clock tree: the gates are balanced again after the macros' clock taps, which had made the command, writer
+  and result registers late (grt-11, on top of grt-10: the port registers within 30.6 ps of their mean against
+  42.1 ps, register skew 69.4 ps at SS, setup -4.1 ps and -4 ps in all, hold met in every mode, no overflow).
 - Hand-off views: the timing models are written with the load tables measured at each load (views-2).
 
 Figures from signoff-3 unless the Run column says otherwise:
@@ -50,7 +53,7 @@ Figures from signoff-3 unless the Run column says otherwise:
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, func and capture, 5% OCV, 25 ps uncertainty | 842 ps | -47.9 ps worst, 326 of 23,461 endpoints, -4.26 ns total | signoff-3 |
-| Setup at global route, scaled estimate, current flow | 842 ps | -17.6 ps, 4 endpoints | grt-10 |
+| Setup at global route, scaled estimate, current flow | 842 ps | -4.1 ps, -4 ps in all | grt-11 |
 | Output port setup at SS | port budgets | -3.4 ps at `ref_ready` from `enable_writer_reg` | signoff-3 |
 | Hold, every mode and corner | 0 ps | -9.9 ps in func at FF (`ref_valid`), -1.2 ps in shift at SS (`scan_in[11]`) | signoff-3 |
 | Hold after the routed ECO, nine scenes (OpenSTA on the extraction) | 0 ps | 4.4 ps worst (FF) | eco-4 |
@@ -59,6 +62,7 @@ Figures from signoff-3 unless the Run column says otherwise:
 | Slew at SS, capacitance | 320 ps, Liberty | 6 pins over 320 ps, 1 pin over capacitance | signoff-3 |
 | Clock pin slew at TT | 60 ps (SDC) | met at every register clock pin (47.1 ps worst) | signoff-3 |
 | Clock port skew at SS | 42.1 ps | 47.3 ps at 17 of 467 port registers | signoff-3 |
+| Clock port skew at global route, current flow (estimate) | 42.1 ps | 30.6 ps | grt-11 |
 | Clock skew between registers (specification) | 120 ps | 112.2 ps at SS, 96.4 at TT, 88.3 at FF | `scripts/clock_tree.sh`, signoff-3 |
 | Clock insertion delay at SS | 550 ps | 454.6 ps | same |
 | Static IR drop at SS, peak workload (at 1.25 times peak: 3%) | 2.4% | VDD 1.66%, VSS 3.93% at the south-west register files | signoff-3 |
@@ -97,7 +101,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of 864a67e with an empty home folder, `.ci/run` ended in CI PASS in 15 minutes 40 seconds
+From a clean clone of 4fc7820 with an empty home folder, `.ci/run` ended in CI PASS in 14 minutes 18 seconds
 on this 15-core machine. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
@@ -151,7 +155,8 @@ Every item below that the `signoff` command judges is in `signoff/pending` with 
   the SAD array's across sums, the second front end's queue position into its band memories' address pins, and
   the select copies into `pair_second`. The global route estimate of grt-9 read -55.0 ps, within 8 ps of the
   extraction. The RTL change of grt-10 takes the first and third classes out of the cycle (-17.6 ps at global
-  route, three endpoints from `u_sequencer.width[0]` into a band memory's address pins); not yet routed. The
+  route, three endpoints from `u_sequencer.width[0]` into a band memory's address pins), and with the tree of
+  grt-11 global route reads -4.1 ps; not yet routed. The
   ECO stage's setup repair on eco-4 lost its gain to a hold buffer on a long net, now kept out of that repair.
 - Output setup: `ref_ready` misses its budget by 3.4 ps (signoff-3). The SS timing models of `cmd_ready`,
   `rec_ready` and `res_valid` read 10.7 to 10.8 ps earlier than the block's own timing against the read-back's
@@ -162,7 +167,8 @@ Every item below that the `signoff` command judges is in `signoff/pending` with 
 - Slew and capacitance: 6 pins over 320 ps at SS and 1 over its capacitance limit (signoff-3), 9 and 2 after
   eco-4's reroute.
 - Clock port skew: 47.3 ps at SS against 42.1 ps, 17 of 467 port registers, the latest being the command data
-  registers (signoff-3). Not yet traced in the tree.
+  registers (signoff-3). The tree stage had balanced the gates before the macros' clock taps loaded their delay
+  chains; balanced again, global route reads 30.6 ps (grt-11), not yet routed.
 - Static drop: VSS 3.93% at the south-west register files (signoff-3); VDD meets the limit. The grid of pdn-2
   reads 1.88% there by OpenROAD's analysis, which matched the command within 0.03 points on signoff-3's grid.
   The command's own ir check has not run on it.
