@@ -4,8 +4,9 @@ Integration notes
 Agartala-TMR is delivered as one hard block, ``agartala_tmr``, for the video decoder's top level. This document
 tells you what the block expects of its neighbours and what you receive with it. The ports and their protocol
 are in the interface document. Figures name the run that made them. signoff-1 is the first full sign-off of the
-layout, and views-1 is the read-back of signoff-1's hand-off views. signoff-2 signed off the layout of the next
-detailed route (drt-4), and views-2 wrote and read back its views, as described in the last section.
+layout, and views-1 is the read-back of signoff-1's hand-off views. signoff-2 ran the sign-off on the layout of
+the next detailed route (drt-4), and views-2 wrote and read back its views, as described in the last section.
+signoff-3 is the latest sign-off run (drt-5); neither run was signed off.
 
 Neighbours
 ----------
