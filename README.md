@@ -101,8 +101,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of 4fc7820 with an empty home folder, `.ci/run` ended in CI PASS in 14 minutes 18 seconds
-on this 15-core machine. It starts `signoff run
+From a clean clone of f56e91f with an empty home folder, `.ci/run` ended in CI PASS in 14 minutes 51 seconds
+on this 15-core machine, beside a global route run; the commits after it change documents and records only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
