@@ -453,3 +453,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 30 min global route, 4 threads
      - 3.1 GB
      - grt-11.rst
+   * - grt-12
+     - 4fc7820
+     - merged flow (grt-10 RTL, pdn-2 grid, grt-11 tree) from an empty build to global route
+     - -61.3
+     - -170
+     - 5.0
+     - 0
+     -
+     - 9,670 (placement)
+     - 44 min, 8 threads
+     - 3.1 GB
+     - grt-12.rst

@@ -48,12 +48,18 @@ routed or signed off:
   42.1 ps, register skew 69.4 ps at SS, setup -4.1 ps and -4 ps in all, hold met in every mode, no overflow).
 - Hand-off views: the timing models are written with the load tables measured at each load (views-2).
 
+Built together from an empty build folder, these reach global route in 44 minutes at -61.3 ps and -170 ps in
+all, with hold met and no overflow (grt-12). All five failing endpoints start at one register of the first front
+end, `segment[0]`, and end at its band memories' address pins, a class that grt-10 and grt-11 ended on at -17.6
+and -4.1 ps from the sequencer's `width[0]`; it moves with the placement and needs a fix of its own before the
+next detailed route.
+
 Figures from signoff-3 unless the Run column says otherwise:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, func and capture, 5% OCV, 25 ps uncertainty | 842 ps | -47.9 ps worst, 326 of 23,461 endpoints, -4.26 ns total | signoff-3 |
-| Setup at global route, scaled estimate, current flow | 842 ps | -4.1 ps, -4 ps in all | grt-11 |
+| Setup at global route, scaled estimate, current flow | 842 ps | -61.3 ps, -170 ps in all, 5 endpoints from one register | grt-12 |
 | Output port setup at SS | port budgets | -3.4 ps at `ref_ready` from `enable_writer_reg` | signoff-3 |
 | Hold, every mode and corner | 0 ps | -9.9 ps in func at FF (`ref_valid`), -1.2 ps in shift at SS (`scan_in[11]`) | signoff-3 |
 | Hold after the routed ECO, nine scenes (OpenSTA on the extraction) | 0 ps | 4.4 ps worst (FF) | eco-4 |
@@ -102,7 +108,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 From a clean clone of f56e91f with an empty home folder, `.ci/run` ended in CI PASS in 14 minutes 51 seconds
-on this 15-core machine, beside a global route run; the commits after it change documents and records only. It starts `signoff run
+on this 15-core machine, beside a global route run; the commits after it change documents, run records and the
+pending rows only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
@@ -156,7 +163,8 @@ Every item below that the `signoff` command judges is in `signoff/pending` with 
   the select copies into `pair_second`. The global route estimate of grt-9 read -55.0 ps, within 8 ps of the
   extraction. The RTL change of grt-10 takes the first and third classes out of the cycle (-17.6 ps at global
   route, three endpoints from `u_sequencer.width[0]` into a band memory's address pins), and with the tree of
-  grt-11 global route reads -4.1 ps; not yet routed. The
+  grt-11 global route reads -4.1 ps. With the grid of pdn-2 as well (grt-12), the band memories' address paths
+  of the first front end read -61.3 ps from one register, `u_front_end0.segment[0]`; not yet routed. The
   ECO stage's setup repair on eco-4 lost its gain to a hold buffer on a long net, now kept out of that repair.
 - Output setup: `ref_ready` misses its budget by 3.4 ps (signoff-3). The SS timing models of `cmd_ready`,
   `rec_ready` and `res_valid` read 10.7 to 10.8 ps earlier than the block's own timing against the read-back's
