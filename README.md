@@ -24,9 +24,10 @@ signoff/agartala_tmr.toml` and the project's own checks. The command's verdict w
 passed, on setup, output setup, hold, slew, capacitance, clock port skew and the VSS drop; every such item
 stands in `signoff/pending` with its figure. All of the project's own checks passed, the register skew among
 them (112.2 ps against 120 ps). The stages up to detailed routing came from the build cache, whose keys are the
-content of the commit's inputs. At this commit's flow a clean build took 55 minutes to global route (grt-9, 8
+content of the commit's inputs. With signoff-3's flow a clean build takes 55 minutes to global route (grt-9, 8
 threads), 1 hour 34 minutes of detailed routing (drt-5, 14 threads, 36.9 GB) and 1 hour 30 minutes from the
-ECO stage to the end of the sign-off scripts (signoff-3), about 4 hours in all.
+ECO stage to the end of the sign-off scripts (signoff-3), about 4 hours in all. The ECO repair that the flow
+now runs adds about 1 hour 35 minutes at 8 threads (eco-4), less at the 14 threads it now takes.
 
 After signoff-3 the ECO stage repaired drt-5's routed database (eco-4): hold then met in all nine scenes once
 rerouted and extracted, and the reroute ended clean, but setup read -52.3 ps because repair_design had put a
