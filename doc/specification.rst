@@ -127,7 +127,7 @@ The tree is built in this order:
    and FF.
 5. Each macro clock pin gets its own buffer beside the pin, and the macros of one unit (``u_front_end0``,
    ``u_front_end1``, ``u_sad``, ``u_template``) share a group buffer at the centre of their pins. Each group buffer
-   is tapped on the ungated tree where the macros are clocked 40 ps ahead of the mean latency of the registers
+   is tapped on the ungated tree where the macros are clocked 40 ps after the mean latency of the registers
    that drive their inputs, at SS.
 6. The gates are balanced again as in step 4, twice, because the group buffers' taps hang up to 240 um of wire on
    the delay chain nets above some gates and make their registers late (grt-11).
@@ -137,11 +137,14 @@ where the kit's default for clock wire is 51 ohm/um. The upper nets are routed o
 nets on M2 and M3 add only 1 to 8 ps (grt-7, on its route guides). Note that the hold repair at the start of
 global routing still times the clock with the kit's default.
 
-The macro lead trades the memories' hold time against the write paths. Their views ask for 50 ps of hold at every
-input, which becomes 55 ps with the 10% derate and 63 ps with the hold uncertainty. At FF the lead shrinks to
-about 20 ps and the driving register's clock-to-output delay adds about 25 ps, so each input needs a hold buffer
-or two. At SS the lead costs the write paths 40 ps of their budget and gives the same to the read paths, which
-already start 218 ps late.
+The macro clock's offset trades the write and address paths into the memories against the read paths and the
+memories' hold time. The address paths of the band memories start at the front ends' gated registers and cross
+the memory cluster, and with the macros 40 ps early they missed by 61 ps at global route (grt-12). With the
+macros 40 ps late the read paths out of the memories keep 110 ps at SS (grt-13, placement parasitics), so the
+macros are clocked late. Their views ask for 50 ps of hold at every input, which becomes 55 ps with the 10%
+derate and 63 ps with the hold uncertainty. At FF the offset is about 20 ps, which every input must cover on top
+of that. Hold repair meets it with about 690 buffers more than the early clock needed (4,396 against 3,709 at
+global route, grt-13 and grt-12).
 
 The project's own clock check, ``scripts/clock_tree.sh``, measures the tree at SS, TT and FF in every mode. It
 extracts a routed database, estimates a globally routed one from its route guides, and estimates a placed one

@@ -97,7 +97,8 @@ export CTS_MACRO_BUFFER = BUFx12_ASAP7_75t_L
 export CTS_MACRO_PIN_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_MACRO_BUFFER_PS = 60
 # Clock the memories 40 ps after the registers that drive them. Their read data is registered at once and
-# keeps over 200 ps of slack, while the address paths into the band memories missed by up to 61 ps (grt-12).
+# keeps 110 ps of slack at SS (grt-13, placement parasitics), while the address paths into the band memories
+# missed by up to 61 ps at global route with the memories 40 ps ahead (grt-12).
 export CTS_MACRO_LEAD_PS = -40
 export CTS_MACRO_TAP_DISTANCE = 250
 export CTS_WIRE_PS_PER_UM = 0.25

@@ -465,3 +465,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 44 min, 8 threads
      - 3.1 GB
      - grt-12.rst
+   * - grt-13
+     - 4fc7820
+     - tree to global route: memories clocked 40 ps after their drivers' mean (was 40 ps ahead)
+     - -0.2
+     - -0
+     - 5.7
+     - 0
+     -
+     - -
+     - 34 min tree to global route, 8 threads
+     - 3.1 GB
+     - grt-13.rst
