@@ -176,6 +176,75 @@ proc net_pins {net} {
   lsort $pins
 }
 
+# Name the larger cells of the same function and flavour that repair may use, smallest first
+proc larger_equivalents {master} {
+  set cell [lindex [get_lib_cells */$master] 0]
+  regexp {_([^_]+)$} $master -> flavour
+  set sizes {}
+  foreach equivalent [sta::find_equiv_cells $cell] {
+    set name [get_name $equivalent]
+    if {![string match *_$flavour $name] || $name eq $master} continue
+    set excluded 0
+    foreach pattern [concat $::env(FLOW_DONT_USE) $::env(HOLD_BUFFER_PATTERN)] {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    set area [get_property $equivalent area]
+    if {!$excluded && $area > [get_property $cell area]} {
+      dict set sizes $name $area
+    }
+  }
+  lsort -real -stride 2 -index 1 $sizes
+}
+
+# Name a stronger cell for a driver: the next larger size of its flavour or, at the largest size, the same
+# cell in the next faster flavour
+proc stronger_cell {master} {
+  set larger [lindex [larger_equivalents $master] 0]
+  if {$larger ne ""} {
+    return $larger
+  }
+  regexp {^(.*)_([^_]+)$} $master -> base flavour
+  set faster [lindex {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}]]
+  if {$faster ne "" && [llength [get_lib_cells -quiet */${base}_$faster]]} {
+    return ${base}_$faster
+  }
+  return ""
+}
+
+# Size up the drivers of the pins still over their slew limit, a step at a time. repair_design has no
+# estimate of the routed wires in this session, and it left 26 pins over 320 ps at SS (signoff-4). A larger
+# cell of the same function drives the same wire, so the extracted parasitics still hold.
+proc size_up_slew_drivers {} {
+  set resized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    tee -variable report {report_check_types -max_slew -violators -max_count 100000 -no_line_splits}
+    set drivers {}
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      set inst [get_cells $name]
+      set stronger [stronger_cell [get_property $inst ref_name]]
+      if {$stronger ne ""} {
+        replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
+        incr changed
+      }
+    }
+    puts "slew sizing pass $pass: [dict size $drivers] drivers over the limit, $changed sized up"
+    if {!$changed} break
+    incr resized $changed
+  }
+  puts "slew sizing: $resized cells sized up, [sta::max_slew_violation_count] slew violations left"
+}
+
 if {$step eq "extract"} {
   open_routed $build/$routed.odb [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
   extract_routed ${tag}_before
@@ -206,6 +275,7 @@ if {$step eq "repair"} {
   # long net by repair_design came out at 179 ps once routed.
   set_dont_use [get_lib_cells */$::env(HOLD_BUFFER_PATTERN)]
   repair_design -max_utilization $::env(ECO_MAX_UTILIZATION)
+  size_up_slew_drivers
   if {$::env(ECO_SETUP_PASSES) > 0} {
     repair_timing -setup -repair_tns $::env(ECO_SETUP_TNS_PERCENT) -max_utilization $::env(ECO_MAX_UTILIZATION) \
       -max_passes $::env(ECO_SETUP_PASSES)
