@@ -1,16 +1,16 @@
 name,figure,value
 agartala_tmr,bench_cycles_per_block,233.4
 agartala_tmr,bench_latency_cycles,250
-agartala_tmr,cell_area_um2,11104.8
+agartala_tmr,cell_area_um2,10502.1
 agartala_tmr,core_area_um2,50141.1
 agartala_tmr,die_area_um2,53016
 agartala_tmr,excepted_endpoints,104
 agartala_tmr,exceptions,16
-agartala_tmr,hold_slack_ns,-0.009936
+agartala_tmr,hold_slack_ns,0.003588
 agartala_tmr,max_delays_ns,0.842
 agartala_tmr,period_ns,0.842
-agartala_tmr,power_mw,112.681
-agartala_tmr,setup_slack_ns,-0.047916
-agartala_tmr,synth_cells,73799
-agartala_tmr,timed_endpoints,70159
-agartala_tmr,wire_length_um,948139
+agartala_tmr,power_mw,108.446
+agartala_tmr,setup_slack_ns,0.010656
+agartala_tmr,synth_cells,71260
+agartala_tmr,timed_endpoints,62815
+agartala_tmr,wire_length_um,817604
