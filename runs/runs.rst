@@ -477,3 +477,39 @@ the thread count the record gives; a dash means the record does not give it.
      - 34 min tree to global route, 8 threads
      - 3.1 GB
      - grt-13.rst
+   * - drt-6
+     - 4fc7820
+     - detailed route of grt-13, clean after 9 iterations
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - 52 min, 14 threads
+     - 35.7 GB
+     - drt-6.rst
+   * - eco-6
+     - 4fc7820
+     - ECO stage on drt-6: extraction, repair in nine scenes, reroute of 10 nets
+     - 10.7
+     - 0
+     - 5.0
+     -
+     - 0
+     -
+     - 42 min, 14 threads
+     - 35.4 GB
+     - eco-6.rst
+   * - signoff-4
+     - 4fc7820
+     - make signoff on drt-6 and eco-6 (flow at 6939c08); only slew fails, 26 pins
+     - 10.7
+     - 0
+     - 3.6 (FF)
+     -
+     - 0
+     - 10,502
+     - 1 h 50 min after routing
+     - 37.4 GB
+     - signoff-4.rst
