@@ -3,10 +3,9 @@ Integration notes
 
 Agartala-TMR is delivered as one hard block, ``agartala_tmr``, for the video decoder's top level. This document
 tells you what the block expects of its neighbours and what you receive with it. The ports and their protocol
-are in the interface document. Figures name the run that made them. signoff-1 is the first full sign-off of the
-layout, and views-1 is the read-back of signoff-1's hand-off views. signoff-2 ran the sign-off on the layout of
-the next detailed route (drt-4), and views-2 wrote and read back its views, as described in the last section.
-signoff-3 is the latest sign-off run (drt-5); neither run was signed off.
+are in the interface document. Figures name the run that made them. signoff-5 is release 1.0's sign-off of the
+layout, and its hand-off views were read back as described in the last section. Earlier runs are named where
+a figure comes from them.
 
 Neighbours
 ----------
@@ -42,25 +41,23 @@ the mean arrival at the registers, not from the pin, so balance your registers t
 that mean. The sign-off measures it from the source edge with the driver at the pin, midway between the early
 and late arrival, and the block's standalone constraints count each budget from one reference register near it.
 
-==========  ==================================  ======================  ======================  ================
-Corner      Reference register                  Late arrival            Early arrival           Mean (sign-off)
-==========  ==================================  ======================  ======================  ================
-SS          ``u_sad.history[0][402]_reg``       423.2 ps                368.6 ps                395.9 ps
-FF          ``u_sad.across_carry[0][212]_reg``  251.5 ps                220.2 ps                235.8 ps
-==========  ==================================  ======================  ======================  ================
+==========  ====================================  ==============  ==============  ===============
+Corner      Reference register                    Late arrival    Early arrival   Mean (sign-off)
+==========  ====================================  ==============  ==============  ===============
+SS          ``u_template.left_beat[126]_reg``     379.6 ps        321.7 ps        350.6 ps
+FF          ``u_front_end1.line_first[52]_reg``   241.1 ps        205.1 ps        223.1 ps
+==========  ====================================  ==============  ==============  ===============
 
-The late and early arrivals include the 5% derate (views-1, and signoff-1 for the mean). The Liberty models present the latency at the clock pin
-itself, from an ideal edge and without the driver, as ``min_clock_tree_path`` (the earliest register, early) and
-``max_clock_tree_path`` (the latest register, late).
+The late and early arrivals include the 5% derate (signoff-5's views). The Liberty models present the latency at
+the clock pin itself, from an ideal edge and without the driver, as ``min_clock_tree_path`` (the earliest
+register, early) and ``max_clock_tree_path`` (the latest register, late).
 
-======  ==============  ============  ==============  ============  =======
-Corner  Earliest, rise  Latest, rise  Earliest, fall  Latest, fall  Run
-======  ==============  ============  ==============  ============  =======
-SS      297.6 ps        490.8 ps      329.4 ps        514.5 ps      views-1
-FF      185.2 ps        339.1 ps      193.3 ps        350.4 ps      views-1
-SS      268.6 ps        434.1 ps      290.7 ps        459.6 ps      views-2
-FF      169.0 ps        273.2 ps      176.3 ps        289.1 ps      views-2
-======  ==============  ============  ==============  ============  =======
+======  ==============  ============  ==============  ============
+Corner  Earliest, rise  Latest, rise  Earliest, fall  Latest, fall
+======  ==============  ============  ==============  ============
+SS      269.5 ps        413.1 ps      286.4 ps        435.9 ps
+FF      175.0 ps        279.3 ps      182.3 ps        297.5 ps
+======  ==============  ============  ==============  ============
 
 The spread between the earliest and the latest register includes the derates as well as the block's own skew.
 
@@ -106,32 +103,33 @@ The block was timed with every port, the clock included, driven by BUFx4_ASAP7_7
 at 0 and the data outputs are not timed. In func and capture ``scan_in`` is held at 0 and ``scan_out`` is not timed.
 ``scan_en`` and ``scan_mode`` are held by case analysis in every mode.
 
-The worst slack inside the block on the paths from or to each interface, with those budgets, is below (views-1,
-from signoff-1's layout). A negative figure is a miss inside the block, not a demand on your side.
+The worst slack inside the block on the paths from or to each interface, with those budgets, is below
+(signoff-5's views, read back in OpenSTA). A negative figure would be a miss inside the block, not a demand on
+your side.
 
 =====  =========  =========  ========  =========  ========
 Ports  Direction  Setup, SS  Hold, SS  Setup, FF  Hold, FF
 =====  =========  =========  ========  =========  ========
-cmd\_  input      15.6 ps    12.6 ps   225.4 ps   9.8 ps
-cmd\_  output     66.6 ps    153.1 ps  266.6 ps   76.6 ps
-ref\_  input      81.9 ps    66.3 ps   309.5 ps   29.9 ps
-ref\_  output     62.3 ps    308.4 ps  254.8 ps   178.9 ps
-rec\_  input      -27.9 ps   98.3 ps   189.3 ps   47.4 ps
-rec\_  output     71.7 ps    145.4 ps  243.3 ps   73.8 ps
-res\_  input      10.3 ps    70.1 ps   187.6 ps   38.2 ps
-res\_  output     50.5 ps    134.5 ps  218.3 ps   66.0 ps
-rst_n  input      744.0 ps   none      789.3 ps   none
+cmd\_  input      64.7 ps    30.7 ps   216.9 ps   17.7 ps
+cmd\_  output     121.0 ps   179.8 ps  290.1 ps   83.1 ps
+ref\_  input      128.8 ps   34.2 ps   317.8 ps   5.7 ps
+ref\_  output     29.7 ps    296.6 ps  276.9 ps   179.9 ps
+rec\_  input      46.5 ps    42.1 ps   200.2 ps   19.0 ps
+rec\_  output     60.7 ps    196.5 ps  224.9 ps   91.2 ps
+res\_  input      40.3 ps    40.6 ps   202.0 ps   16.7 ps
+res\_  output     41.8 ps    140.4 ps  207.4 ps   67.0 ps
+rst_n  input      746.8 ps   none      792.1 ps   none
 =====  =========  =========  ========  =========  ========
 
 The table is for the functional mode. Capture gives the same figures except at two outputs, where setup is
-better: ``ref_ready`` 129.3 ps at SS and 273.6 ps at FF, and the ``res_`` outputs 148.6 ps and 296.1 ps. The
-``rst_n`` figure is the slack against its one-period bound. In shift only the scan ports are timed:
+better: the ``rec_`` outputs 86.3 ps at SS and 253.2 ps at FF, and the ``res_`` outputs 109.5 ps and 268.6 ps.
+The ``rst_n`` figure is the slack against its one-period bound. In shift only the scan ports are timed:
 
 ======  =========  ==========  ========  ==========  ========
 Ports   Direction  Setup, SS   Hold, SS  Setup, FF   Hold, FF
 ======  =========  ==========  ========  ==========  ========
-scan\_  input      3,783.6 ps  -66.4 ps  3,850.2 ps  -37.2 ps
-scan\_  output     3,640.7 ps  123.6 ps  3,787.2 ps  59.4 ps
+scan\_  input      3,675.4 ps  43.0 ps   3,779.7 ps  20.8 ps
+scan\_  output     3,580.0 ps  132.6 ps  3,722.2 ps  57.2 ps
 ======  =========  ==========  ========  ==========  ========
 
 Pins
@@ -150,9 +148,7 @@ its edge. The bumps stand on a staggered 50 um array, VDD at (25 + 50 i, 25 + 50
 block: 20 VDD and 15 VSS bumps. Each pad covers three vertical M9 straps of its rail, 1.75 um wide, one of them
 centred on the bump, and the LEF gives each supply pin as those straps' M9 shapes under the pads, 1.75 by 16 um
 each. Connect every bump. The sign-off's drop analysis feeds each bump at nine points along each of its three
-straps. On the previous grid, with one strap under each pad, signoff-3 found 1.66% on VDD and 3.93% on VSS at
-the south-west register files against the specification's 2.4%; OpenROAD's analysis of the current grid reads
-1.26% and 1.88% on the placed design (pdn-2).
+straps, and at peak load it found 1.26% on VDD and 1.93% on VSS against the specification's 2.4% (signoff-5).
 
 Signals use M1 to M7 only. The abstract blocks every layer over the whole block, so you can run nothing over it,
 on M8 and M9 either, since the grid fills them.
@@ -184,8 +180,8 @@ therefore returns its data inverted, and one of even length does not.
 =========  ================  ================  ================
 Chains     Length            Data at scan_out  Run
 =========  ================  ================  ================
-0 to 14    570 flip-flops    as shifted in     CI placement at c838a8d
-15         568 flip-flops    as shifted in     CI placement at c838a8d
+0 to 14    570 flip-flops    as shifted in     signoff-5
+15         568 flip-flops    as shifted in     signoff-5
 =========  ================  ================  ================
 
 The chains hold 9,118 flip-flops in 9 clock domains, and change domain 8 times in all. The lengths follow the
@@ -194,8 +190,8 @@ the netlist and shifts data through all 16.
 
 There are no lock-up latches. Every scan flip-flop takes the same rising edge of ``clk``, also where a chain
 passes from one clock gate's registers to another's, and the links are timed for hold like any other path. The
-flow repairs hold in every mode. In signoff-3, shift missed hold by 1.2 ps at SS from ``scan_in[11]``, and the
-routed ECO of eco-4 met hold in every mode and corner on its extraction (4.4 ps worst, not yet signed off).
+flow repairs hold in every mode, on the routed design's extraction as well, and signoff-5 met hold in every mode
+and corner (3.6 ps worst, at FF).
 
 Hand-off views
 --------------
@@ -259,11 +255,12 @@ differ at SS (views-2):
   block's pin net, most of whose capacitance lies behind the wire's resistance. The top also reads each output table at its load plus the
   output pin's capacitance (0.23 to 1.00 fF), which adds up to 2.8 ps.
 
-The two nearly cancel where the tree loses less, so the inputs read within -5.5 and +8.7 ps of the block, but at the outputs the SS
-model gives up to 10.8 ps more setup slack than the block has. Allow 11 ps for setup at the block's outputs when
-you time them with the SS model. A sharper edge at the pin brings the block's tree nearer the model: the launch
-flop of ``ref_ready`` is clocked 12.3 ps after an ideal edge's time with a 40 ps transition, and 20.2 ps after it
-with 76 ps.
+The two nearly cancel where the tree loses less. On signoff-5's views the inputs read within -0.6 and +3.4 ps
+of the block at SS, and the SS model gives 3.5 to 5.3 ps more setup slack at the outputs than the block has
+(views-2, on an earlier layout: up to 10.8 ps). Allow 6 ps for setup at the block's outputs when you time them
+with the SS model. A sharper edge at the pin brings the block's tree nearer the model: the launch flop of
+``ref_ready`` was clocked 12.3 ps after an ideal edge's time with a 40 ps transition, and 20.2 ps after it with
+76 ps (views-2).
 
 ``make views MODEL_CLOCK_EDGE=driver`` writes the models with the driver's edge at ``clk`` instead, as a
 transition alone (76.81 ps rising at SS), so that the tree runs as in the block's timing. Those models were
@@ -296,19 +293,17 @@ the block's own beyond its tolerance (``scripts/views_readback.sh``, logs in ``b
   cells of their own name.
 
 ====================  ========  ==============================================================================
-Views                 Tool      Result (views-2, functional mode)
+Views                 Tool      Result (signoff-5, every mode)
 ====================  ========  ==============================================================================
-netlist, SPEF, SDC    OpenSTA   worst setup and hold at SS and FF within 0.01 ps of signoff-2
-SPEF                  OpenSTA   no driver with a load lacks parasitics (131 drivers have no load)
+netlist, SPEF, SDC    OpenSTA   worst setup and hold of func, shift and capture at SS and FF equal to signoff-5's
+                                to 0.01 ps
+SPEF                  OpenSTA   no driver with a load lacks parasitics (111 drivers have no load)
 LEF, models, netlist  OpenROAD  the same 494 signal pins
 LEF signal pins       OpenROAD  235 on the west edge (M4, M6), 259 on the north edge (M5, M7)
 LEF supply pins       OpenROAD  on M9 at all 35 bumps
-SS model              OpenROAD  inputs -5.5 to +8.7 ps against the block, output setup +4.5 to +10.8 ps
-FF model              OpenROAD  inputs -2.9 to +3.6 ps against the block, output hold +0.4 to +2.8 ps
+SS model              OpenROAD  inputs -0.6 to +3.4 ps against the block, output setup +3.5 to +5.3 ps
+FF model              OpenROAD  inputs -0.3 to +1.3 ps against the block, output hold -1.2 to -0.4 ps
 GDS                   KLayout   one top cell, 282 x 188 um, with the 12 memories
 ====================  ========  ==============================================================================
 
-The read-back therefore fails at SS on ``cmd_ready``, ``rec_ready`` and ``res_valid``, whose setup slack through
-the SS model is 10.7 to 10.8 ps better than the block's, for the reason given under the hand-off views. views-2
-read back the functional mode only, and the shift and capture constraints were last read back in views-1, on
-signoff-1's layout.
+``make views-check`` on signoff-5's views ended in VIEWS READBACK PASS.

@@ -144,7 +144,7 @@ Static drop
 
 The sign-off command reads the static drop of each rail at SS with the power of the workload run, holding VDD
 at 0.63 V and VSS at 0 V at nine points along each of the three M9 straps of the rail under each pad (540
-points on VDD, 405 on VSS; |power_run| used five points on the middle strap). The specification's limit is 3% of the supply at 1.25 times peak power. Static drop scales with the
+points on VDD, 405 on VSS). The specification's limit is 3% of the supply at 1.25 times peak power. Static drop scales with the
 current, so the drop at peak must stay under |power_drop_limit|.
 
 .. include:: power_drop.rst
@@ -157,17 +157,14 @@ current, so the drop at peak must stay under |power_drop_limit|.
 
    Static drop of VSS in |power_run| (white squares: VSS pads, dashed: VDD pads, cross: worst point).
 
-The figures above are from |power_run|, whose grid had single 2 um M9 straps of each rail every 10 um and no
-register-file straps of its own. On that grid VDD is under the limit and VSS is over it at the south-west
-register files (3.93%). Two grids came before: the first, with 1.6 um M8 and M9 straps 50 um apart and no memory
-straps, read 5.83% and 13.0% in signoff-2, and OpenROAD's analyze_power_grid with the command's resistances and
-feed points had predicted 1.65% and 3.90% for signoff-3's grid (run pdn-1), which the command then measured as
-1.66% and 3.93%.
-
-The grid of the Power grid section replaced signoff-3's after that run. On the placed design of the current
-flow, OpenROAD's analysis reads 1.26% on VDD and 1.88% on VSS (run pdn-2, signoff-2's instance power). The
-register files' own M6 and M7 pairs give the VSS current a short path up to M8, and three straps under each pad
-share the bump's current. The command has not yet read this grid.
+The figures above are from |power_run|, on the grid of the Power grid section, and both rails are under the
+limit at peak load and also at 1.25 times peak. The worst VSS point is still at the south-west register files,
+where the register files' own M6 and M7 pairs now give the current a short path up to M8 and three straps under
+each pad share the bump's current. Two grids came before. The first, with 1.6 um M8 and M9 straps 50 um apart
+and no memory straps, read 5.83% on VDD and 13.0% on VSS (signoff-2). The second, with single 2 um M9 straps of
+each rail every 10 um and no register-file straps of their own, read 1.66% and 3.93% (signoff-3). OpenROAD's
+analyze_power_grid with the command's resistances and feed points predicted the second (1.65% and 3.90%, run
+pdn-1) and the current grid's VSS (1.88% on the placed design, run pdn-2).
 
 Refreshing this report
 ----------------------
@@ -175,7 +172,7 @@ Refreshing this report
 The tables and the two pictures are written by ``scripts/power_report.py`` from the sign-off folder of one run
 and the idle power log of the same run::
 
-    python3 scripts/power_report.py --run signoff-3 --signoff build/signoff/agartala_tmr \
+    python3 scripts/power_report.py --run signoff-5 --signoff build/signoff/agartala_tmr \
         --idle-log build/signoff_scripts/idle_power.log
 
 It writes ``doc/power_figures.rst``, ``power_units.rst``, ``power_idle.rst``, ``power_drop.rst`` and

@@ -513,3 +513,27 @@ the thread count the record gives; a dash means the record does not give it.
      - 1 h 50 min after routing
      - 37.4 GB
      - signoff-4.rst
+   * - eco-7
+     - 4fc7820
+     - ECO stage on drt-6 with driver sizing for slew: 12 cells sized up, 46 nets rerouted
+     - 10.7
+     - 0
+     - 5.0
+     -
+     - 0
+     -
+     - 48 min, 14 threads
+     - 35.1 GB
+     - eco-7.rst
+   * - signoff-5
+     - 4fc7820
+     - release 1.0: make signoff on drt-6 and eco-7 (630b26d); SIGNOFF PASS, MAKE SIGNOFF PASS
+     - 10.7
+     - 0
+     - 3.6 (FF)
+     -
+     - 0
+     - 10,502
+     - 1 h 5 min after the ECO stage
+     - 12.8 GB
+     - signoff-5.rst

@@ -1,7 +1,7 @@
 name,figure,value
 agartala_tmr,bench_cycles_per_block,233.4
 agartala_tmr,bench_latency_cycles,250
-agartala_tmr,cell_area_um2,10502.1
+agartala_tmr,cell_area_um2,10502.3
 agartala_tmr,core_area_um2,50141.1
 agartala_tmr,die_area_um2,53016
 agartala_tmr,excepted_endpoints,104
@@ -13,4 +13,4 @@ agartala_tmr,power_mw,108.446
 agartala_tmr,setup_slack_ns,0.010656
 agartala_tmr,synth_cells,71260
 agartala_tmr,timed_endpoints,62815
-agartala_tmr,wire_length_um,817604
+agartala_tmr,wire_length_um,817606

@@ -4,11 +4,11 @@ Agartala-TMR is the template-matching merge refinement unit of an 8K TV video de
 the bitstream flags for template matching, it matches the block's L-shaped template of four reconstructed rows
 above and four columns left against the reference picture around each list's initial vector, and returns the
 refined vector of least cost (SAD plus a vector-distance term). It runs at 1.188 GHz (842 ps) in ASAP7, holds
-12 SRAM macros and about 74,000 cells, and is implemented flat as the level `agartala_tmr`.
+12 SRAM macros and about 71,000 synthesized cells, and is implemented flat as the level `agartala_tmr`.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final layout of signoff-3 on its 282 x 188 um die, drawn by `make picture` from the routed
+The picture shows the final layout of signoff-5 on its 282 x 188 um die, drawn by `make picture` from the routed
 database without the supply grid and routing. Each standard cell is coloured by its unit, the top-level instance
 that its name starts with. Cells that synthesis renamed take the unit of the nearest cell in the netlist that kept
 its name, and clock tree buffers, repair buffers and top-level cells are grey. The 12 SRAM macros are outlined and
@@ -18,73 +18,62 @@ corners, the template memories at the south centre and the edge memories at the 
 
 ## Status
 
-The design is **not signed off**. The latest `make signoff` is signoff-3, at 3619d26 (RTL 679dc62), on the
-routed database drt-5: the flow to GDS and the hand-off views, the full `signoff run
-signoff/agartala_tmr.toml` and the project's own checks. The command's verdict was SIGNOFF FAIL with 25 checks
-passed, on setup, output setup, hold, slew, capacitance, clock port skew and the VSS drop; every such item
-stands in `signoff/pending` with its figure. All of the project's own checks passed, the register skew among
-them (112.2 ps against 120 ps). The stages up to detailed routing came from the build cache, whose keys are the
-content of the commit's inputs. With signoff-3's flow a clean build takes 55 minutes to global route (grt-9, 8
-threads), 1 hour 34 minutes of detailed routing (drt-5, 14 threads, 36.9 GB) and 1 hour 30 minutes from the
-ECO stage to the end of the sign-off scripts (signoff-3), about 4 hours in all. The ECO repair that the flow
-now runs adds about 1 hour 35 minutes at 8 threads (eco-4), less at the 14 threads it now takes.
+The design is **signed off**. The release 1.0 run, signoff-5, ended in SIGNOFF PASS with 29 of the `signoff`
+command's checks passed and five not applicable, and every check of the project's own passed as well (MAKE
+SIGNOFF PASS). No pending row is left. The run is `make signoff` in a clean checkout of 630b26d, RTL 4fc7820.
 
-After signoff-3 the ECO stage repaired drt-5's routed database (eco-4): hold then met in all nine scenes once
-rerouted and extracted, and the reroute ended clean, but setup read -52.3 ps because repair_design had put a
-hold buffer on a long net. The flow now keeps hold buffers out of that repair. A second round on the first
-round's routed result stopped in setup repair, whose incremental global route missed a net's pins (eco-5), so
-the flow runs one round.
+The run did not start from an empty build folder. Its stages up to detailed routing came from the build
+cache, whose keys are the content of their inputs: synthesis to placement from grt-12, which built them from an
+empty folder with the same inputs, the clock tree to global route from grt-13 (the memories clocked 40 ps after
+the registers that drive them), and the detailed route drt-6. The stage times of those runs add up to a clean
+build with this flow, all at pinned thread counts on this 15-core, 48 GB machine:
 
-The flow at this commit has changed since signoff-3 in four more ways, judged at global route and not yet
-routed or signed off:
+| Stage | Time | Peak memory | Run |
+|---|---|---|---|
+| Synthesis, floorplan, grid, placement and its checks | 13 minutes | 1.5 GB | grt-12 |
+| Clock tree, cts, global route (8 threads) | 34 minutes | 3.1 GB | grt-13 |
+| Detailed route (14 threads) | 52 minutes | 35.7 GB | drt-6 |
+| ECO: extraction, repair, reroute, report, worst paths (14 threads) | 48 minutes | 35.1 GB | eco-7 |
+| Fill, final database, GDS, views | 13 minutes | 1.5 GB | signoff-5 |
+| `scripts/signoff.sh` (sign-off command, own checks, idle power) | 52 minutes | 12.8 GB | signoff-5 |
+| Sum | 3 hours 32 minutes | 35.7 GB | |
 
-- RTL: the front ends and the SAD array put their lines in order ahead of the read registers, and the list
-  select has more copies (grt-10: global route at -17.6 ps and -33 ps in all on the scaled estimate, against
-  -55.0 ps and -10.3 ns for grt-9, with hold met in every mode and no overflow).
-- Supply grid: the register files get M6 and M7 straps of their own and each pad three M9 straps with nine
-  feed points each (pdn-2: VSS 1.88% and VDD 1.26% by OpenROAD's analysis on the placed design, against 3.82%
-  and 1.63%).
-- Clock tree: the gates are balanced again after the macros' clock taps, which had made the command, writer
-  and result registers late (grt-11, on top of grt-10: the port registers within 30.6 ps of their mean against
-  42.1 ps, register skew 69.4 ps at SS, setup -4.1 ps and -4 ps in all, hold met in every mode, no overflow).
-- Hand-off views: the timing models are written with the load tables measured at each load (views-2).
+## Release 1.0
 
-Built together from an empty build folder, these reach global route in 44 minutes at -61.3 ps and -170 ps in
-all, with hold met and no overflow (grt-12). All five failing endpoints start at one register of the first front
-end, `segment[0]`, and end at its band memories' address pins, a class that grt-10 and grt-11 ended on at -17.6
-and -4.1 ps from the sequencer's `width[0]`; it moves with the placement and needs a fix of its own before the
-next detailed route.
+Release 1.0 is the block at commit 630b26d as signed off by signoff-5. It contains the RTL (frozen, with the two
+changes listed under RTL freeze), the constraints of the three modes, the flow from synthesis to GDS and the
+hand-off views, the project's checks, and these documents: the specification, the interface document, the
+integration notes (`doc/integration.rst`, with the port timing, clock, reset, scan and supply figures of this
+run), the power and drop report (`doc/power.rst`) and the design review. `make signoff` and `make views` rebuild
+the GDS, the netlists, the LEF abstract, the Liberty models at SS and FF, the SPEF and the standalone SDC of each
+mode from these files. The commits after 630b26d change documents and run records only.
 
-Figures from signoff-3 unless the Run column says otherwise:
+Figures from signoff-5 unless the Run column says otherwise:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func and capture, 5% OCV, 25 ps uncertainty | 842 ps | -47.9 ps worst, 326 of 23,461 endpoints, -4.26 ns total | signoff-3 |
-| Setup at global route, scaled estimate, current flow | 842 ps | -61.3 ps, -170 ps in all, 5 endpoints from one register | grt-12 |
-| Output port setup at SS | port budgets | -3.4 ps at `ref_ready` from `enable_writer_reg` | signoff-3 |
-| Hold, every mode and corner | 0 ps | -9.9 ps in func at FF (`ref_valid`), -1.2 ps in shift at SS (`scan_in[11]`) | signoff-3 |
-| Hold after the routed ECO, nine scenes (OpenSTA on the extraction) | 0 ps | 4.4 ps worst (FF) | eco-4 |
-| Detailed route violations | 0 | 0 after 15 iterations, 1 h 34 min at 14 threads, 36.9 GB | drt-5 |
-| DRC (kit deck) and LVS | clean | both passed | signoff-3 |
-| Slew at SS, capacitance | 320 ps, Liberty | 6 pins over 320 ps, 1 pin over capacitance | signoff-3 |
-| Clock pin slew at TT | 60 ps (SDC) | met at every register clock pin (47.1 ps worst) | signoff-3 |
-| Clock port skew at SS | 42.1 ps | 47.3 ps at 17 of 467 port registers | signoff-3 |
-| Clock port skew at global route, current flow (estimate) | 42.1 ps | 30.6 ps | grt-11 |
-| Clock skew between registers (specification) | 120 ps | 112.2 ps at SS, 96.4 at TT, 88.3 at FF | `scripts/clock_tree.sh`, signoff-3 |
-| Clock insertion delay at SS | 550 ps | 454.6 ps | same |
-| Static IR drop at SS, peak workload (at 1.25 times peak: 3%) | 2.4% | VDD 1.66%, VSS 3.93% at the south-west register files | signoff-3 |
-| Static drop on the current grid (OpenROAD, not the command) | 2.4% | VDD 1.26%, VSS 1.88% | pdn-2 |
-| Power at SS, peak workload (`test=workload`) | none set | 112.7 mW, most of it the memories' Liberty power plus the specification's estimate (see `doc/power.rst`) | signoff-3 |
-| Idle standard-cell power against full load | 15% | 6.5% (2.45 of 37.54 mW at SS) | `scripts/idle_power.sh`, signoff-3 |
-| SLVT share of cells | 35% | 14.9% | `scripts/slvt_share.tcl`, signoff-3 |
-| Scan shift through all 16 chains | every bit | passed | `scripts/scan_shift.sh`, signoff-3 |
-| No unknown control output after reset (Icarus, four-state) | none | passed | `scripts/reset_xcheck.sh`, signoff-3 |
-| Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, signoff-3 |
-| Latency from the last template sample | 260 cycles | 250 | bench `latency`, signoff-3 |
-| RTL line and branch coverage | 90% | 100% lines, 100% branches | signoff-3 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor is proved equivalent at every port (`formal/mutant90/run.sh`) | signoff-3 |
-| Outline, starting utilization | 282 x 188 um (locked), 52% | 282 x 188 um | signoff-3 |
-| Cells | about 50,000 planned | 73,799 synthesized, 82,522 in the final layout without fill and taps | signoff-3 |
+| Setup at SS, func and capture, 5% OCV, 25 ps uncertainty | 842 ps | 10.7 ps worst (`pair_across_phase[3]` into the SAD across sums), no endpoint of 62,815 fails | signoff-5 |
+| Output port setup at SS | port budgets | 29.7 ps at `ref_ready` | signoff-5 |
+| Hold, every mode at SS, TT and FF | 0 ps | 3.6 ps worst, at FF, in every mode | signoff-5 |
+| Detailed route violations | 0 | 0 after 9 iterations; 0 after the ECO reroute | drt-6, eco-7 |
+| DRC (kit deck, 258 rules) and LVS | clean | both passed | signoff-5 |
+| Slew at SS, capacitance | 320 ps, Liberty | no pin over; worst slew 319.1 ps, worst load 15.8 of 23.04 fF | signoff-5 |
+| Clock pin slew at TT | 60 ps (SDC) | 43.3 ps worst | signoff-5 |
+| Clock port skew at SS | 42.1 ps | 26.2 ps (467 port registers) | signoff-5 |
+| Clock skew between registers (specification) | 120 ps | 98.0 ps at SS, 83.3 at TT, 75.7 at FF | `scripts/clock_tree.sh`, signoff-5 |
+| Clock insertion delay at SS | 550 ps | 424.5 ps | same |
+| Static IR drop at SS, peak workload (at 1.25 times peak: 3%) | 2.4% | VDD 1.26%, VSS 1.93% | signoff-5 |
+| Power at SS, peak workload (`test=workload`) | none set | 108.4 mW, most of it the memories' Liberty power plus the specification's estimate (see `doc/power.rst`) | signoff-5 |
+| Idle standard-cell power against full load | 15% | 5.8% (1.95 of 33.77 mW at SS) | `scripts/idle_power.sh`, signoff-5 |
+| SLVT share of cells | 35% | 9.7% | `scripts/slvt_share.tcl`, signoff-5 |
+| Scan shift through all 16 chains | every bit | passed | `scripts/scan_shift.sh`, signoff-5 |
+| No unknown control output after reset (Icarus, four-state) | none | passed | `scripts/reset_xcheck.sh`, signoff-5 |
+| Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, signoff-5 |
+| Latency from the last template sample | 260 cycles | 250 | bench `latency`, signoff-5 |
+| RTL line and branch coverage | 90% | 100% lines (908), 100% branches (351) | signoff-5 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor is proved equivalent at every port (`formal/mutant90/run.sh`) | signoff-5 |
+| Outline, starting utilization | 282 x 188 um (locked), 52% | 282 x 188 um, 53.4% | signoff-5 |
+| Cells | about 50,000 planned | 71,260 synthesized, 79,586 in the final layout without fill and taps | signoff-5 |
 
 ## RTL freeze
 
@@ -108,9 +97,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of f56e91f with an empty home folder, `.ci/run` ended in CI PASS in 14 minutes 51 seconds
-on this 15-core machine, beside a global route run; the commits after it change documents, run records and the
-pending rows only. It starts `signoff run
+From a clean clone of 5139098 with an empty home folder, `.ci/run` ended in CI PASS in 16 minutes 22 seconds on
+this 15-core machine, beside the ECO stage of the release run; the commits after it change documents, run records
+and the pending rows only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
@@ -119,8 +108,8 @@ unconnected supply), holds the placed design to the floorplan and scan targets (
 
 `make signoff` builds everything to GDS and the hand-off views, then runs `scripts/signoff.sh`: the full
 `signoff run signoff/agartala_tmr.toml`, the scan shift simulation through every chain, the clock tree
-measurement at SS, TT and FF in every mode, the SLVT share, the idle power check (about 70 minutes of
-gate-level simulation and power analysis in signoff-3) and the four-state reset check. It fails where any of them fails,
+measurement at SS, TT and FF in every mode, the SLVT share, the idle power check (51 minutes of
+gate-level simulation and power analysis in signoff-5) and the four-state reset check. It fails where any of them fails,
 and only SIGNOFF PASS from the command counts as signed off.
 
 Other checks of the project, run by hand:
@@ -136,8 +125,8 @@ Other checks of the project, run by hand:
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, `eco`, `final`, `gds` and
 `views`. Each stage saves its database in `build/flow` and reruns only when the content of its inputs changes.
-The ECO stage repairs the routed database on its extraction and reroutes only the nets it touched
-(`ECO_REPAIR`, `ECO_ROUNDS`).
+The ECO stage repairs the routed database on its extraction, sizes up the drivers of pins still over their slew
+limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
 
 ## Layout of the repository
 
@@ -157,36 +146,23 @@ The ECO stage repairs the routed database on its extraction and reroutes only th
 
 ## Open items
 
-Every item below that the `signoff` command judges is in `signoff/pending` with its signoff-3 figure.
+Nothing that the `signoff` command judges is open. What remains is the project's own:
 
-- Setup at SS: -47.9 ps in signoff-3, 326 endpoints, on the across-line phase select and the beat copies into
-  the SAD array's across sums, the second front end's queue position into its band memories' address pins, and
-  the select copies into `pair_second`. The global route estimate of grt-9 read -55.0 ps, within 8 ps of the
-  extraction. The RTL change of grt-10 takes the first and third classes out of the cycle (-17.6 ps at global
-  route, three endpoints from `u_sequencer.width[0]` into a band memory's address pins), and with the tree of
-  grt-11 global route reads -4.1 ps. With the grid of pdn-2 as well (grt-12), the band memories' address paths
-  of the first front end read -61.3 ps from one register, `u_front_end0.segment[0]`; not yet routed. The
-  ECO stage's setup repair on eco-4 lost its gain to a hold buffer on a long net, now kept out of that repair.
-- Output setup: `ref_ready` misses its budget by 3.4 ps (signoff-3). The SS timing models of `cmd_ready`,
-  `rec_ready` and `res_valid` read 10.7 to 10.8 ps earlier than the block's own timing against the read-back's
-  10 ps tolerance, because the block's clock tree responds to the slew of its clock driver, which a
-  single-valued model arc can't carry (`runs/views-2.rst`); the FF models read back within tolerance.
-- Hold: -9.9 ps in func at FF and -1.2 ps in shift at SS (signoff-3), met in every scene after the routed ECO
-  of eco-4 (4.4 ps worst, by OpenSTA on the extraction; not signed off).
-- Slew and capacitance: 6 pins over 320 ps at SS and 1 over its capacitance limit (signoff-3), 9 and 2 after
-  eco-4's reroute.
-- Clock port skew: 47.3 ps at SS against 42.1 ps, 17 of 467 port registers, the latest being the command data
-  registers (signoff-3). The tree stage had balanced the gates before the macros' clock taps loaded their delay
-  chains; balanced again, global route reads 30.6 ps (grt-11), not yet routed.
-- Static drop: VSS 3.93% at the south-west register files (signoff-3); VDD meets the limit. The grid of pdn-2
-  reads 1.88% there by OpenROAD's analysis, which matched the command within 0.03 points on signoff-3's grid.
-  The command's own ir check has not run on it.
-- ECO turnaround: each reroute of eco-4 took 67 minutes at 8 threads, most of it in the router's first two
-  passes over the whole die, although only 205 nets had changed. With the ECO stage, a clean build is about 5
-  hours (`ECO_ROUNDS = 1`).
-- The idle power check's activity gives the ungated clock net no toggles, which left about 0.53 mW out of
-  signoff-1's figures (9.3% idle rather than 8.0%; `doc/power.rst`). The script is not yet corrected.
-- The cell count is about 74,000 against the plan's 50,000. The filters of the shared interpolation path and the
-  registered read data of the band and template memories are most of it; grt-10's RTL removes 1,280 of the
-  read registers.
-- The specification's scan figures (flops per chain and links) date from before grt-10's RTL change.
+- Margins: setup holds 10.7 ps at SS, on the SAD array's across sums from the across-line phase and the beat
+  copies; hold 3.6 ps at FF; the worst slew 319.1 ps against 320 ps, at a wire buffer (signoff-5). A change near
+  those paths needs the full run again.
+- ECO turnaround: the reroute of eco-7 took 31 minutes for 46 touched nets, most of it in the router's first two
+  passes over the whole die. A second ECO round, repairing the first round's routed result, stopped in setup
+  repair on an incremental global route that missed a net's pins (RSZ-0074, eco-5), so the flow runs one round.
+- Hand-off views: `make views-check` passed on signoff-5's views in every mode and corner. The SS timing model
+  still reads output setup 3.5 to 5.3 ps better than the block, because its arcs start from an ideal clock edge
+  (`doc/integration.rst`, Hand-off views).
+- The idle power check's activity gives the ungated clock net no toggles, which leaves about 0.59 mW out of the
+  idle figure (7.4% rather than 5.8% in signoff-5, `doc/power.rst`). The script is not yet corrected.
+- The specification's clock targets for units with port registers (mean within 10 ps of all registers') are
+  missed at TT and FF by the command registers (-15.1 and -18.6 ps) and at FF by the template's (-13.2 ps),
+  while the port skew that the sign-off limits is 26.2 ps against 42.1 ps (signoff-5).
+- The sign-off counts 467 port registers in func and 466 in capture, where a structural count of the netlist
+  gives 482; the difference was not traced.
+- The cell count is about 71,000 synthesized against the plan's 50,000. The filters of the shared interpolation
+  path and the registered read data of the band and template memories are most of it.
