@@ -97,9 +97,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of 5139098 with an empty home folder, `.ci/run` ended in CI PASS in 16 minutes 22 seconds on
-this 15-core machine, beside the ECO stage of the release run; the commits after it change documents, run records
-and the pending rows only. It starts `signoff run
+From a clean clone of 0ecc91d with an empty home folder, `.ci/run` ended in CI PASS in 14 minutes 32 seconds on
+this 15-core machine with nothing else running; the commits after it change documents only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
