@@ -89,12 +89,15 @@ workload's standard-cell power.
 
 .. include:: power_idle.rst
 
-Idle was |power_idle_share| of full load (limit |power_idle_limit|), most of it leakage. Note that the
-activity files of both runs give the ungated clock nets (``clk``, the root buffers and the delay buffers ahead of
-the gates) no toggles, although the gated clocks below them do toggle. The ungated tree is therefore missing from
-both figures. From the command's per-instance power it takes |power_ungated_mw| at clock rate (the buffers, the
-macro clock buffers, the clock gates and the ten ungated registers), and with it added to both runs idle would be
-|power_idle_corrected| of full load (an estimate).
+Idle was |power_idle_share| of full load (limit |power_idle_limit|), most of it leakage. The activity files of
+both runs give the ungated clock nets (``clk``, the root buffers and the delay buffers ahead of the gates) no
+toggles, although the gated clocks below them do toggle. OpenSTA does not use those zeros: a pin in the clock
+network takes the clock's own activity, two transitions a cycle, whatever the activity file says. Both figures
+therefore count the ungated tree at the clock rate. A probe on signoff-5's database and idle activity (record
+``idle-clock-1``) read the same 0.046 mW for the port buffer, the root buffer and the first delay buffer with no
+activity file, with the file, and with their pins set to two transitions a cycle, and 0.61 mW for the 69
+standard cells of the ungated network in the idle run. By the command's per-instance power the same cells take
+|power_ungated_mw| at the peak workload.
 
 Bumps
 -----

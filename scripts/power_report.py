@@ -237,13 +237,11 @@ def main():
             ["workload", *(f"{value:.2f}" for value in idle["workload"])],
             ["idle", *(f"{value:.2f}" for value in idle["idle"])],
         ])], run)
-        corrected = 100.0 * (idle["idle"][0] + ungated_mw) / (idle["workload"][0] + ungated_mw)
         names += [substitution("idle_share", f"{idle['share']:.1f}%"),
                   substitution("idle_limit", f"{idle['limit']:.0f}%"),
-                  substitution("ungated_mw", f"{ungated_mw:.2f} mW"),
-                  substitution("idle_corrected", f"{corrected:.1f}%")]
+                  substitution("ungated_mw", f"{ungated_mw:.2f} mW")]
         print(f"power report: idle {idle['idle'][0]:.2f} mW against {idle['workload'][0]:.2f} mW, {idle['share']:.1f}%; "
-              f"with the ungated tree ({ungated_mw:.2f} mW) {corrected:.1f}%")
+              f"ungated tree at clock rate by the command {ungated_mw:.2f} mW")
 
     # Static drop of each rail
     log = open(os.path.join(signoff, "ir", "VDD.log")).read()

@@ -156,8 +156,6 @@ Nothing that the `signoff` command judges is open. What remains is the project's
 - Hand-off views: `make views-check` passed on signoff-5's views in every mode and corner. The SS timing model
   still reads output setup 3.5 to 5.3 ps better than the block, because its arcs start from an ideal clock edge
   (`doc/integration.rst`, Hand-off views).
-- The idle power check's activity gives the ungated clock net no toggles, which leaves about 0.59 mW out of the
-  idle figure (7.4% rather than 5.8% in signoff-5, `doc/power.rst`). The script is not yet corrected.
 - The specification's clock targets for units with port registers (mean within 10 ps of all registers') are
   missed at TT and FF by the command registers (-15.1 and -18.6 ps) and at FF by the template's (-13.2 ps),
   while the port skew that the sign-off limits is 26.2 ps against 42.1 ps (signoff-5).
