@@ -11,7 +11,8 @@ every net of the ungated clock tree no toggles (signoff-5's ``idle.saif``)::
 The power report and the README had taken this to mean that the check leaves the ungated tree out of both the
 idle and the workload figure (0.59 mW by the command's per-instance power, idle 7.4% rather than 5.8%). That
 was reasoned from the activity file, not measured. Two probes measured it on signoff-5's database
-(``final.odb``, the func constraints, views at SS), in OpenROAD at 2 threads.
+(``final.odb``, the func constraints, views at SS), in OpenROAD at 2 threads, from a checkout whose ``build``
+folder held signoff-5's build.
 
 The first reads the power of the port buffer, the root buffer and the first delay buffer with no activity file,
 with signoff-5's idle activity, and with every pin of those cells set to two transitions a cycle, without
@@ -19,7 +20,7 @@ parasitics::
 
    source flow/common.tcl
    read_views slow
-   read_db /var/cache/agartala_tmr/build_rc3/flow/final.odb
+   read_db build/flow/final.odb
    read_constraints func
    set scene [sta::cmd_scene]
    set block [ord::get_db_block]
@@ -36,7 +37,7 @@ parasitics::
    }
    puts $insts
    show none
-   read_saif -scope power_trace/bench/dut/netlist /var/cache/agartala_tmr/build_rc3/power/idle.saif
+   read_saif -scope power_trace/bench/dut/netlist build/power/idle.saif
    show saif
    foreach i $insts { foreach p [get_pins $i/*] { lappend pins $p } }
    set_power_activity -pins $pins -activity 2 -duty 0.5
@@ -60,12 +61,12 @@ gates, registers and macros, and sums the standard cells' power in the idle run 
 
    source flow/common.tcl
    read_views slow
-   read_db /var/cache/agartala_tmr/build_rc3/flow/final.odb
+   read_db build/flow/final.odb
    read_constraints func
-   read_spef /var/cache/agartala_tmr/build_rc3/flow/final.spef
+   read_spef build/flow/final.spef
    set scene [sta::cmd_scene]
    set block [ord::get_db_block]
-   read_saif -scope power_trace/bench/dut/netlist /var/cache/agartala_tmr/build_rc3/power/idle.saif
+   read_saif -scope power_trace/bench/dut/netlist build/power/idle.saif
    set nets [list [$block findNet clk]]; set walked {}; set insts {}
    while {[llength $nets]} {
      set nets [lassign $nets net]

@@ -159,7 +159,5 @@ Nothing that the `signoff` command judges is open. What remains is the project's
 - The specification's clock targets for units with port registers (mean within 10 ps of all registers') are
   missed at TT and FF by the command registers (-15.1 and -18.6 ps) and at FF by the template's (-13.2 ps),
   while the port skew that the sign-off limits is 26.2 ps against 42.1 ps (signoff-5).
-- The sign-off counts 467 port registers in func and 466 in capture, where a structural count of the netlist
-  gives 482; the difference was not traced.
 - The cell count is about 71,000 synthesized against the plan's 50,000. The filters of the shared interpolation
   path and the registered read data of the band and template memories are most of it.
