@@ -83,8 +83,9 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.key
 	@yosys -c flow/synth.tcl > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; exit 1; }
 	@tail -4 $(BUILD_DIR)/synth.log
 
-$(BUILD_DIR)/drt.odb: THREADS = $(THREADS_DRT)
-$(BUILD_DIR)/eco.odb: THREADS = $(THREADS_DRT)
+# Private, so that the stages before them keep their own thread count
+$(BUILD_DIR)/drt.odb: private THREADS = $(THREADS_DRT)
+$(BUILD_DIR)/eco.odb: private THREADS = $(THREADS_DRT)
 $(BUILD_DIR)/%.odb: $(BUILD_DIR)/%.key
 	@echo "$*: log in $(BUILD_DIR)/$*.log"
 	@openroad -no_init -no_splash -exit -threads $(THREADS) flow/$*.tcl > $(BUILD_DIR)/$*.log 2>&1 || { tail -30 $(BUILD_DIR)/$*.log; exit 1; }

@@ -3,7 +3,8 @@
 # Design
 export DESIGN_NAME = agartala_tmr
 export DESIGN_JSON ?= design.json
-export THREADS = 8
+# A full build runs one stage at a time, so each takes all but one core
+export THREADS = 14
 
 # Kit
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
