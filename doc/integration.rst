@@ -3,9 +3,11 @@ Integration notes
 
 Agartala-TMR is delivered as one hard block, ``agartala_tmr``, for the video decoder's top level. This document
 tells you what the block expects of its neighbours and what you receive with it. The ports and their protocol
-are in the interface document. Figures name the run that made them. signoff-5 is release 1.0's sign-off of the
-layout, and its hand-off views were read back as described in the last section. Earlier runs are named where
-a figure comes from them.
+are in the interface document. Figures name the run that made them. signoff-5 signed off the layout and its
+hand-off views were read back as described in the last section. Release 1.0's own run, signoff-6, rebuilt the
+block from an empty build folder and gave the same layout and figures, and views equal to signoff-5's except for
+date stamps, so the figures of signoff-5 hold for release 1.0. Earlier runs are named where a figure comes from
+them.
 
 Neighbours
 ----------
@@ -306,4 +308,5 @@ FF model              OpenROAD  inputs -0.3 to +1.3 ps against the block, output
 GDS                   KLayout   one top cell, 282 x 188 um, with the 12 memories
 ====================  ========  ==============================================================================
 
-``make views-check`` on signoff-5's views ended in VIEWS READBACK PASS.
+``make views-check`` on signoff-5's views ended in VIEWS READBACK PASS. It was not run again on signoff-6's
+views, which differ from these only in the SPEF date lines and the GDS time stamps.

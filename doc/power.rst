@@ -175,7 +175,7 @@ Refreshing this report
 The tables and the two pictures are written by ``scripts/power_report.py`` from the sign-off folder of one run
 and the idle power log of the same run::
 
-    python3 scripts/power_report.py --run signoff-5 --signoff build/signoff/agartala_tmr \
+    python3 scripts/power_report.py --run signoff-6 --signoff build/signoff/agartala_tmr \
         --idle-log build/signoff_scripts/idle_power.log
 
 It writes ``doc/power_figures.rst``, ``power_units.rst``, ``power_idle.rst``, ``power_drop.rst`` and

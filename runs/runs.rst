@@ -537,3 +537,15 @@ the thread count the record gives; a dash means the record does not give it.
      - 1 h 5 min after the ECO stage
      - 12.8 GB
      - signoff-5.rst
+   * - signoff-6
+     - 4fc7820
+     - make signoff from an empty build folder (42ce15e), every stage built; SIGNOFF PASS, MAKE SIGNOFF PASS, figures equal to signoff-5's
+     - 10.7
+     - 0
+     - 3.6 (FF)
+     - 0
+     - 0
+     - 10,502
+     - 4 h 2 min from an empty build folder
+     - 37.4 GB
+     - signoff-6.rst
