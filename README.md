@@ -104,8 +104,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of 0ecc91d with an empty home folder, `.ci/run` ended in CI PASS in 14 minutes 32 seconds on
-this 15-core machine with nothing else running; the commits after it change documents only. It starts `signoff run
+From a clean clone of b0ec25c with an empty home folder, `.ci/run` ended in CI PASS in 18 minutes 32 seconds on
+this 15-core machine with nothing else running; the commits after it change documents and run records only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
