@@ -38,7 +38,11 @@ Synthesis to global route ran at 14 threads, not at the 8 that ``flow/settings.m
 passes a target's own variables to its prerequisites, and the detailed route's thread count reached every stage
 before it. grt-13, built with ``make grt``, ran the same stages at 8 threads, and its tree, cts and global route
 logs equal this run's line for line except the times, so the thread count changed no result. The Makefile now
-keeps those counts private to the detailed route and the ECO stage, and every stage runs at 14 threads.
+keeps those counts private to the detailed route and the ECO stage, and every stage runs at 14 threads. With
+that flow (b0ec25c), ``make views`` on a copy of this run's build up to the ECO stage rebuilt the worst paths,
+fill, the final database, the GDS and the views at 14 threads in 30 minutes (the models one corner after the
+other, 12 minutes each). The final netlist, the final SPEF and every view equal this run's, except for the SPEF
+date lines and the GDS time stamps.
 
 ``scripts/signoff.sh`` took 78 minutes against 52 in signoff-5. The idle power check's Verilator build of the
 netlist took 2,731 s (1,780 s in signoff-5) and its workload simulation 1,021 s (725 s), because both ran

@@ -13,9 +13,9 @@ signoff run signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants 
 function_pid=$!
 
 # Run the flow through placement, which fails on unconstrained endpoints, unmatched constraints,
-# illegal macros and unconnected supplies
+# illegal macros and unconnected supplies. It runs at 8 threads, since the function checks take 4 cores beside it.
 echo "ci: flow through placement"
-if ! make place; then
+if ! make place THREADS=8; then
   echo "ci: flow failed"
   failed=1
 fi
@@ -23,7 +23,7 @@ fi
 # Hold the placed design to the floorplan and scan targets
 if [ $failed -eq 0 ]; then
   echo "ci: floorplan and scan check"
-  make check-floorplan || failed=1
+  make check-floorplan THREADS=8 || failed=1
 fi
 
 # Judge the constraints on the placed database

@@ -41,8 +41,8 @@ with its stages up to detailed routing taken from the build cache. The detailed 
 violation counts, and the hand-off views are equal byte for byte except for date stamps (`runs/signoff-6.rst`).
 The stages before detailed routing ran at 14 threads in signoff-6 because make handed the detailed route's
 thread count down to them; they gave the same logs as at 8 threads (grt-13). The flow now sets 14 threads for
-every stage and keeps the detailed route's count to itself (b0ec25c), so fill, the final database and the views
-will run at 14 threads rather than 8; that was not run again.
+every stage and keeps the detailed route's count to itself (b0ec25c). Fill, the final database, the GDS and the
+views, rebuilt at 14 threads on signoff-6's ECO database, came out equal to signoff-6's except for date stamps.
 
 ## Release 1.0
 
@@ -164,8 +164,6 @@ Nothing that the `signoff` command judges is open. What remains is the project's
 - Hand-off views: `make views-check` passed on signoff-5's views in every mode and corner, which equal
   signoff-6's except for date stamps. The SS timing model still reads output setup 3.5 to 5.3 ps better than the
   block, because its arcs start from an ideal clock edge (`doc/integration.rst`, Hand-off views).
-- Thread counts: since b0ec25c, fill, the final database and the views run at 14 threads instead of 8. No build
-  has run them at 14 yet.
 - The specification's clock targets for units with port registers (mean within 10 ps of all registers') are
   missed at TT and FF by the command registers (-15.1 and -18.6 ps) and at FF by the template's (-13.2 ps),
   while the port skew that the sign-off limits is 26.2 ps against 42.1 ps (signoff-6).
