@@ -40,7 +40,8 @@ signoff-6 gave exactly the figures of signoff-5, which had signed off 630b26d (t
 with its stages up to detailed routing taken from the build cache. The detailed route passed through the same
 violation counts, and the hand-off views are equal byte for byte except for date stamps (`runs/signoff-6.rst`).
 The stages before detailed routing ran at 14 threads in signoff-6 because make handed the detailed route's
-thread count down to them; they gave the same logs as at 8 threads (grt-13). The flow now sets 14 threads for
+thread count down to them. The placed database and the logs of the tree, cts and global route were the same
+as at 8 threads (grt-12, grt-13). The flow now sets 14 threads for
 every stage and keeps the detailed route's count to itself (b0ec25c). Fill, the final database, the GDS and the
 views, rebuilt at 14 threads on signoff-6's ECO database, came out equal to signoff-6's except for date stamps.
 
@@ -104,8 +105,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of b0ec25c with an empty home folder, `.ci/run` ended in CI PASS in 18 minutes 32 seconds on
-this 15-core machine with nothing else running; the commits after it change documents and run records only. It starts `signoff run
+From a clean clone of c3bd72c with an empty home folder, `.ci/run` ended in CI PASS in 15 minutes 48 seconds on
+this 15-core machine with nothing else running; the commits after it change documents only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
