@@ -12,8 +12,20 @@ signoff run signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants 
   > "$out/function.log" 2>&1 &
 function_pid=$!
 
+# The same checks on the patched copy of ECO 1
+echo "ci: ECO 1 copy, then its lock, design, bench, coverage and mutants in the background (log $out/function_eco1.log)"
+eco1_pid=
+if make eco1-source; then
+  signoff run signoff/agartala_tmr_eco1.toml --only lock,design,bench,coverage,mutants --out "$out/function_eco1" -j 4 \
+    > "$out/function_eco1.log" 2>&1 &
+  eco1_pid=$!
+else
+  echo "ci: the ECO 1 patch does not apply"
+  failed=1
+fi
+
 # Run the flow through placement, which fails on unconstrained endpoints, unmatched constraints,
-# illegal macros and unconnected supplies. It runs at 8 threads, since the function checks take 4 cores beside it.
+# illegal macros and unconnected supplies. It runs at 8 threads, since the function checks take cores beside it.
 echo "ci: flow through placement"
 if ! make place THREADS=8; then
   echo "ci: flow failed"
@@ -44,6 +56,13 @@ wait $function_pid
 function_status=$?
 tail -12 "$out/function.log"
 [ $function_status -eq 0 ] || failed=1
+if [ -n "$eco1_pid" ]; then
+  echo "ci: waiting for the ECO 1 function checks"
+  wait $eco1_pid
+  eco1_status=$?
+  tail -12 "$out/function_eco1.log"
+  [ $eco1_status -eq 0 ] || failed=1
+fi
 
 if [ $failed -eq 0 ]; then
   echo "CI PASS"

@@ -1,0 +1,671 @@
+# ECO 1: twelve-bit block tag on the routed database of release 1.0
+#
+# The stage runs in sessions of its own (ECO_STEP): edit, route and report. Edit adds the tag's new registers
+# and logic to 1.0's routed database, repairs design rules to a margin and the timing of the touched paths,
+# and drops the wires of every net whose pins changed. Route routes those nets alone. Report extracts the
+# result and times it in every scene.
+
+# Borrow the routed-database procedures of 1.0's ECO stage; with no step of its own the file runs nothing
+set eco1_step $::env(ECO_STEP)
+set ::env(ECO_STEP) none
+source flow/eco.tcl
+set step $eco1_step
+set ::env(ECO_STEP) $step
+set modes {func shift capture}
+set corners {SS TT FF}
+set start_dir $::env(ECO1_START_DIR)
+
+# Write a step's run time and peak memory
+proc finish_eco1_step {} {
+  set status [read [open /proc/self/status]]
+  regexp {VmHWM:\s+(\d+)} $status -> peak_kb
+  set line [format "eco1 %s: %.0f s, peak memory %.2f GB, %d threads" $::step \
+    [expr {([clock milliseconds] - $::stage_start) / 1000.0}] [expr {$peak_kb / 1048576.0}] $::env(THREADS)]
+  puts $line
+  set runtimes [open $::build/runtimes.txt a]
+  puts $runtimes $line
+  close $runtimes
+}
+
+# Instances, nets and pins by name. The database keeps the brackets of bus bits in names escaped.
+proc db_name {name} {
+  string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+proc inst_named {name} {
+  set inst [$::block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "no instance $name in the database"
+  }
+  return $inst
+}
+proc pin_net {inst pin} {
+  [$inst findITerm $pin] getNet
+}
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+proc is_flop {inst} {
+  regexp {^(S?DFF|SDF)} [[$inst getMaster] getName]
+}
+proc input_iterms {inst} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+# A net's combinational driver, or NULL at a register, macro, port or tie
+proc logic_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_flop $inst] || [[$inst getMaster] isBlock] || [string match TIE* $master] || [string match ICG* $master]} {
+      return NULL
+    }
+    return $inst
+  }
+  return NULL
+}
+
+# Register bits that carry tag bits 7:0 today, and the bits that will carry 11:8. Each entry names a register
+# field by its bit of tag bit 0 (header entries, the sequencer's result register, the result unit's tag) or
+# by the port field beside it (the command beat and the result output).
+proc tag_field {pattern low} {
+  set pairs {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend pairs [format $pattern [expr {$low + $bit}]] [format $pattern [expr {$low + 8 + $bit}]]
+  }
+  return $pairs
+}
+
+# Signals whose copy a cloned cone reads in place of the original: old tag bit (or the command field that
+# holds it) on the left, the bit of tag 11:8 on the right
+proc find_tag_registers {} {
+  set fields {}
+  for {set entry 0} {$entry < 4} {incr entry} {
+    lappend fields [tag_field "u_command.headers\[$entry\]\[%d\]_reg" 26] new
+  }
+  lappend fields [tag_field "result\[%d\]_reg" 102] new
+  lappend fields [tag_field "u_result.tag\[%d\]_reg" 0] new
+  set pairs {}
+  set new_registers {}
+  foreach {field kind} $fields {
+    foreach {old new} $field {
+      inst_named $old
+      lappend pairs $old $new
+      lappend new_registers $new $old
+    }
+  }
+
+  # Command beat bits 59:52 carry tag 7:0 and bits 51:48 tag 11:8; result bits 63:56 and 55:52 likewise
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend pairs "u_command.beat_data\[[expr {52 + $bit}]\]_reg" "u_command.beat_data\[[expr {48 + $bit}]\]_reg"
+    lappend pairs "res_data\[[expr {56 + $bit}]\]_reg" "res_data\[[expr {52 + $bit}]\]_reg"
+  }
+  list $pairs $new_registers
+}
+
+# Mark the nets of a register's input cone that depend on a substituted net, and collect the register
+# outputs at the cone's edge
+proc mark_cone {net substitutions} {
+  set name [$net getName]
+  if {[dict exists $::affected $name]} {
+    return [dict get $::affected $name]
+  }
+  dict set ::affected $name 0
+  set hit [dict exists $substitutions $name]
+  set driver [logic_driver $net]
+  if {$driver eq "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_flop [$iterm getInst]]} {
+        dict set ::cone_registers [[$iterm getInst] getName] $name
+      }
+    }
+  } else {
+    foreach iterm [input_iterms $driver] {
+      if {[mark_cone [$iterm getNet] $substitutions]} {
+        set hit 1
+      }
+    }
+  }
+  dict set ::affected $name $hit
+  return $hit
+}
+
+# A cell of the same function whose inputs are already on these nets, to share instead of a copy
+proc existing_twin {master nets} {
+  set base [footprint [$master getName]]
+  set first [lindex $nets 0]
+  foreach iterm [[lindex $first 1] getITerms] {
+    set inst [$iterm getInst]
+    if {[footprint [[$inst getMaster] getName]] ne $base} continue
+    set same 1
+    foreach pair $nets {
+      lassign $pair pin net
+      if {[[$inst findITerm $pin] getNet] ne $net} {
+        set same 0
+        break
+      }
+    }
+    if {$same} {
+      return [[output_iterm $inst] getNet]
+    }
+  }
+  return NULL
+}
+
+# Copy the cells of a cone that depend on a substituted net, and return the copy of the net
+proc clone_net {net substitutions} {
+  set name [$net getName]
+  if {[dict exists $substitutions $name]} {
+    return [dict get $substitutions $name]
+  }
+  if {![dict get $::affected $name]} {
+    return $net
+  }
+  set driver [logic_driver $net]
+  set inputs {}
+  foreach iterm [input_iterms $driver] {
+    lappend inputs [list [[$iterm getMTerm] getName] [clone_net [$iterm getNet] $substitutions]]
+  }
+  set key [list [$driver getName] $inputs]
+  if {[dict exists $::clones $key]} {
+    return [dict get $::clones $key]
+  }
+  set master [$driver getMaster]
+  set twin [existing_twin $master $inputs]
+  if {$twin ne "NULL"} {
+    incr ::shared_cells
+    dict set ::clones $key $twin
+    return $twin
+  }
+  incr ::cell_count
+  set inst [odb::dbInst_create $::block $master eco1_cell_$::cell_count]
+  set output [odb::dbNet_create $::block eco1_net_$::cell_count]
+  [output_iterm $inst] connect $output
+  foreach pair $inputs {
+    lassign $pair pin copy
+    [$inst findITerm $pin] connect $copy
+  }
+  lassign [$driver getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  dict set ::placed_near [$inst getName] [$driver getName]
+  dict set ::clones $key $output
+  return $output
+}
+
+# Leaves of a clock tree under a root net: the nets that reach register clock pins
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_flop $inst]} {
+        set leaf 1
+      } elseif {[string match {BUF*} [[$inst getMaster] getName]]} {
+        set output [[output_iterm $inst] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# The root of a register's clock tree: the clock gate's output, or the clock port's net
+proc clock_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[lindex [input_iterms $driver] 0] getNet]
+  }
+}
+
+# Distance between an instance and a net's driver
+proc driver_distance {inst net} {
+  lassign [$inst getLocation] x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] dx dy
+      return [expr {abs($x - $dx) + abs($y - $dy)}]
+    }
+  }
+  return 1e12
+}
+
+# Follow a scan output through buffers to the next flop's scan input
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set next [scan_successor [[output_iterm $inst] getNet]]
+      if {$next ne "NULL"} {
+        return $next
+      }
+    }
+  }
+  return NULL
+}
+
+# Note every cell's master and place and every net's pins, then compare after a step
+proc snapshot {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [cell_state $inst]
+  }
+  set nets {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] [net_pins $net]
+  }
+  list $cells $nets
+}
+
+# Count added, resized, swapped, moved and removed cells against a snapshot, and list the touched nets
+proc changes_since {before} {
+  lassign $before cells nets
+  set counts [dict create added 0 resized 0 swapped 0 moved 0 removed 0]
+  set changed {}
+  set present {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $cells $name]} {
+      dict incr counts added
+      dict set changed $name 1
+      continue
+    }
+    lassign [dict get $cells $name] master location orient
+    set new_master [[$inst getMaster] getName]
+    set in_place [expr {$location eq [$inst getLocation] && $orient eq [$inst getOrient]}]
+    if {$master ne $new_master && $in_place && [footprint $master] eq [footprint $new_master]} {
+      dict incr counts swapped
+    } elseif {$master ne $new_master} {
+      dict incr counts resized
+      dict set changed $name 1
+      if {!$in_place} {
+        dict incr counts moved
+        lappend ::moved_cells $name
+      }
+    } elseif {!$in_place} {
+      dict incr counts moved
+      dict set changed $name 1
+      lappend ::moved_cells $name
+    }
+  }
+  dict for {name state} $cells {
+    if {![dict exists $present $name]} {
+      dict incr counts removed
+    }
+  }
+  set touched {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set hit [expr {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {$hit} break
+      set hit [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {$hit} {
+      lappend touched $net
+    }
+  }
+  list $counts $touched
+}
+
+# Legalize the new and resized cells around the unchanged ones
+proc legalize_changed {before} {
+  set cells [lindex $before 0]
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [dict get $cells $name] eq [cell_state $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Rows of placed cells, to find room for a larger cell in place
+proc row_map {} {
+  set rows {}
+  foreach inst [$::block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  }
+  return $rows
+}
+proc fits_in_place {rows inst master} {
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [expr {$left + [$master getWidth]}]
+  if {$right > [[$::block getCoreArea] xMax]} {
+    return 0
+  }
+  foreach cell [dict get $rows [$box yMin]] {
+    lassign $cell xmin xmax name
+    if {$name ne [$inst getName] && $xmin < $right && $xmax > $left} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Drive every pin within a margin of its slew or capacitance limit harder: a faster flavour of the driver,
+# which keeps its footprint and wires, or a larger cell where the row has room for it in place
+proc repair_to_margin {slew_margin cap_margin} {
+  set rows [row_map]
+  set swapped 0
+  set sized 0
+  set stuck {}
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set drivers {}
+    foreach {check margin} [list -max_slew $slew_margin -max_capacitance $cap_margin] {
+      tee -quiet -variable report [list report_check_types $check -max_count 20000 -no_line_splits]
+      foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} continue
+        if {$limit <= 0 || $value < $limit * (1.0 - $margin / 100.0)} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+      }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+      if {[dict exists $stuck $name]} continue
+      set inst [$::block findInst $name]
+      set master [[$inst getMaster] getName]
+      regexp {^(.*)_([^_]+)$} $master -> base flavour
+      set faster [lindex {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}]]
+      if {$faster ne "" && [llength [get_lib_cells -quiet */${base}_$faster]]} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_$faster] 0]
+        incr swapped
+        incr changed
+        continue
+      }
+      set larger [lindex [larger_equivalents $master] 0]
+      if {$larger ne "" && [fits_in_place $rows $inst [[ord::get_db] findMaster $larger]]} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
+        set rows [row_map]
+        incr sized
+        incr changed
+        continue
+      }
+      dict set stuck $name 1
+    }
+    note "margin pass $pass: [dict size $drivers] drivers within ${slew_margin}% of a slew or ${cap_margin}% of a\
+      capacitance limit, $changed changed"
+    if {!$changed} break
+  }
+  note "margin repair: $swapped drivers to a faster flavour, $sized sized up in place, [dict size $stuck] left\
+    ([join [dict keys $stuck] {, }])"
+}
+
+# Print and keep a step's counts
+proc note {line} {
+  puts "eco1: $line"
+  set out [open $::build/eco1_changes.txt a]
+  puts $out "$::step: $line"
+  close $out
+}
+
+if {$step eq "margin"} {
+  file delete $build/eco1_changes.txt
+
+  # Time 1.0's layout on its own extracted wires
+  set eco1_build $build
+  set build $start_dir
+  load_scenes $start_dir/eco.odb eco 0
+  set build $eco1_build
+  set before [snapshot]
+
+  # Give the pins near their slew and capacitance limits a margin, so that a rebuild that routes a little
+  # differently stays within the limits. A cell sized up in place needs its nets routed again.
+  repair_to_margin $::env(ECO1_SLEW_MARGIN_PCT) $::env(ECO1_CAP_MARGIN_PCT)
+  lassign [changes_since $before] counts touched
+  set list [open $build/eco1_margin_nets.txt w]
+  foreach net $touched {
+    puts $list [$net getName]
+  }
+  close $list
+  note "margin: [llength $touched] nets to route again"
+  write_db $build/eco1_margin.odb
+  finish_eco1_step
+}
+
+if {$step eq "edit"} {
+  open_routed $build/eco1_margin.odb [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)]
+  set before [snapshot]
+  global_route -start_incremental
+
+  # Find the tag registers, and the registers that will carry tag bits 11:8
+  lassign [find_tag_registers] pairs new_registers
+  note "[expr {[llength $new_registers] / 2}] new registers from [expr {[llength $pairs] / 2}] register pairs"
+
+  # Create each new register beside its template, on the nearest leaf of the template's clock tree, with the
+  # template's scan enable
+  set qn_of {}
+  foreach {new old} $new_registers {
+    set template [inst_named $old]
+    set register [odb::dbInst_create $block [$template getMaster] [db_name $new]]
+    lassign [$template getLocation] x y
+    $register setLocation $x $y
+    $register setPlacementStatus PLACED
+    dict set placed_near [db_name $new] $old
+    set qn [odb::dbNet_create $block eco1_[regsub -all {[^A-Za-z0-9_]} $new _]_qn]
+    [$register findITerm QN] connect $qn
+    [$register findITerm SE] connect [pin_net $template SE]
+    set leaves [clock_leaves [clock_root [pin_net $template CLK]]]
+    set nearest [lindex $leaves 0]
+    foreach leaf $leaves {
+      if {[driver_distance $template $leaf] < [driver_distance $template $nearest]} {
+        set nearest $leaf
+      }
+    }
+    [$register findITerm CLK] connect $nearest
+    note "register $new beside $old, clock [$nearest getName] of [llength $leaves] leaves under\
+      [[clock_root $nearest] getName]"
+  }
+
+  # Substitute each tag register's output by its counterpart's
+  set substitutions {}
+  foreach {old new} $pairs {
+    dict set substitutions [[pin_net [inst_named $old] QN] getName] [pin_net [inst_named $new] QN]
+  }
+
+  # Copy the template's input cone into each new register
+  set affected {}
+  set clones {}
+  set cell_count 0
+  set shared_cells 0
+  foreach {new old} $new_registers {
+    set cone_registers {}
+    set d [pin_net [inst_named $old] D]
+    mark_cone $d $substitutions
+    [[inst_named $new] findITerm D] connect [clone_net $d $substitutions]
+  }
+  note "new registers' input cones: $cell_count cells added, $shared_cells shared with existing cells"
+
+  # Load result bits 55:52 in beat 1 as bits 63:56 are loaded, from tag bits 11:8. The vector bits that the
+  # template loads in beat 0 are replaced by the register's own, found as the registers of the same name
+  # that only one of the two cones reads.
+  set removed_cells {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set target [inst_named "res_data\[[expr {52 + $bit}]\]_reg"]
+    set template [inst_named "res_data\[[expr {56 + $bit}]\]_reg"]
+    set old_d [pin_net $target D]
+    set affected {}
+    set cone_registers {}
+    mark_cone $old_d {}
+    set target_registers $cone_registers
+    set affected {}
+    set cone_registers {}
+    mark_cone [pin_net $template D] $substitutions
+    set template_registers $cone_registers
+    set data $substitutions
+    dict for {name net_name} $template_registers {
+      if {[dict exists $target_registers $name] || [dict exists $substitutions $net_name]} continue
+      regsub {\\?\[\d+\\?\]_reg$} $name {} base
+      set match {}
+      dict for {other other_net} $target_registers {
+        if {[dict exists $template_registers $other] || $other eq [$target getName]} continue
+        if {[regsub {\\?\[\d+\\?\]_reg$} $other {}] eq $base} {
+          lappend match $other
+        }
+      }
+      if {[llength $match] != 1} {
+        error "no single counterpart of $name in the cone of [$target getName]: $match"
+      }
+      dict set data $net_name [pin_net [inst_named [lindex $match 0]] QN]
+      note "[$target getName] reads [lindex $match 0] where [$template getName] reads $name"
+    }
+    set affected {}
+    mark_cone [pin_net $template D] $data
+    set new_d [clone_net [pin_net $template D] $data]
+    [$target findITerm D] disconnect
+    [$target findITerm D] connect $new_d
+
+    # Remove the old load logic once nothing reads it
+    set queue [list $old_d]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads || [llength [$net getBTerms]]} continue
+      set driver [logic_driver $net]
+      if {$driver eq "NULL"} continue
+      foreach iterm [input_iterms $driver] {
+        lappend queue [$iterm getNet]
+      }
+      lappend removed_cells [$driver getName]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+    }
+  }
+  note "result bits 55:52: $cell_count cells added in all, [llength $removed_cells] cells of the old load\
+    logic removed ([join $removed_cells {, }])"
+
+  # Put each new register on the scan chain right after its template
+  foreach {new old} $new_registers {
+    set template [inst_named $old]
+    set successor [scan_successor [pin_net $template QN]]
+    if {$successor eq "NULL"} {
+      error "$old has no scan successor"
+    }
+    set link [$successor getNet]
+    $successor disconnect
+    $successor connect [pin_net [inst_named $new] QN]
+    [[inst_named $new] findITerm SI] connect $link
+    note "scan: $new after $old, ahead of [[$successor getInst] getName]"
+  }
+
+  # Place the copies on their originals, then legalize the new cells alone
+  global_connect
+  legalize_changed $before
+  lassign [changes_since $before] counts touched
+  note "cells added [dict get $counts added], resized [dict get $counts resized], moved [dict get $counts moved],\
+    removed [dict get $counts removed]; [llength $touched] nets touched"
+  if {[dict get $counts moved]} {
+    error "legalization moved cells of 1.0: $::moved_cells"
+  }
+  set in [open $build/eco1_margin_nets.txt]
+  foreach name [split [string trim [read $in]] \n] {
+    if {$name ne "" && [set net [$block findNet $name]] ne "NULL" && $net ni $touched} {
+      lappend touched $net
+    }
+  }
+  close $in
+  set dropped [destroy_wires $touched]
+  global_route -end_incremental
+  note "[llength $touched] nets touched, $dropped wires dropped and routed again globally"
+  set list [open $build/eco1_touched.txt w]
+  foreach net $touched {
+    puts $list [$net getName]
+  }
+  close $list
+  write_db $build/eco1_edited.odb
+  finish_eco1_step
+}
+
+if {$step eq "route"} {
+  load_stage eco1_edited slow
+  set block [ord::get_db_block]
+
+  # Route the nets that lost their wires. The stock schedule takes the whole die through two passes that rip
+  # up every net in each window, about 12 minutes each for 46 nets in 1.0's ECO. The first pass here rips up
+  # only the nets without wires, and the later ones work only around the markers that it leaves.
+  set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
+  detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) -single_step_dr \
+    -output_drc $build/eco1_violations.rpt -verbose 1
+  note "router ready after [expr {([clock milliseconds] - $stage_start) / 1000}] s"
+  drt::detailed_route_step_drt 7 0 3 8 0 8 0.95 $::env(ECO1_FIRST_RIPUP) 1
+  set markers [drt::detailed_route_num_drvs]
+  note "first pass: $markers markers after [expr {([clock milliseconds] - $stage_start) / 1000}] s"
+  set offsets {-2 -5 0 -3 -6 -1 -4}
+  for {set pass 0} {$markers > 0 && $pass < $::env(ECO1_REPAIR_PASSES)} {incr pass} {
+    drt::detailed_route_step_drt 7 [lindex $offsets [expr {$pass % 7}]] 8 32 32 32 0.95 0 1
+    set markers [drt::detailed_route_num_drvs]
+    note "repair pass [expr {$pass + 1}]: $markers markers after [expr {([clock milliseconds] - $stage_start) / 1000}] s"
+  }
+  drt::step_end
+  if {$markers} {
+    error "the ECO route left $markers markers"
+  }
+  write_db $build/eco.odb
+  finish_eco1_step
+}
+
+if {$step eq "report"} {
+  load_scenes $build/eco.odb eco 1
+  report_eco eco
+  write_verilog $build/eco.v
+  finish_eco1_step
+}
