@@ -59,7 +59,8 @@ Block command, beat 0:
 Bits     Field        Meaning
 =======  ===========  ==================================================================
 63:60    kind         1
-59:52    tag          returned with the result
+59:52    tag          bits 7:0 of the tag
+51:48    tag          bits 11:8 of the tag
 47:40    x            block column in the CTU, in samples; bits 42:40 are ignored
 39:32    y            block row in the CTU, in samples; bits 34:32 are ignored
 31:30    width        0 for 8, 1 for 16, 2 for 32 samples; 3 is taken as 32
@@ -70,7 +71,9 @@ Bits     Field        Meaning
 24       left         the template columns left of the block are available
 =======  ===========  ==================================================================
 
-Bits 51 to 48, 23 to 0 are reserved. Write them as zero; the unit ignores them.
+Bits 23 to 0 are reserved. Write them as zero. The unit ignores them.
+
+The tag has 12 bits. The unit returns it unchanged in beat 1 of the block's result and does not otherwise use it.
 
 Block command, beat 1:
 
@@ -244,12 +247,17 @@ Beat     Bits         Field
 1        41           list 1 refined
 1        42           list 0 band length error
 1        43           list 1 band length error
-1        63:56        tag
+1        55:52        tag, bits 11:8
+1        63:56        tag, bits 7:0
 =======  ===========  ========================================================================
 
 The other bits of beat 1 are zero. A refined list returns its search result. A list that is not refined returns
 its initial vector as given and the cost 131,071. That is every list that the block does not use, every list of
 a block that is not searched, and every list with a band length error.
+
+Release 1.0 had an 8-bit tag, in command bits 59:52 and result bits 63:56. Its command bits 51:48 were
+reserved, and its result bits 55:52 were zero. If you write zeros in command bits 51:48, the unit behaves as
+release 1.0 did, cycle for cycle.
 
 Requests that meet
 ------------------

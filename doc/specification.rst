@@ -27,6 +27,13 @@ u_result            tmr_result        result formatting and output register
 
 The command queue has three read pointers. The writer and the template builder each take the block commands
 that need their work in order, and the sequencer takes every block command in order and frees its entry.
+Each entry holds a 38-bit header word and the 64 bits of the second beat. The header word contains the 12-bit
+tag, the block's position and sizes, its list and template flags, and the search registers in force when the
+header was taken. The sequencer passes the tag of the block it searches to the result unit, which returns it in
+beat 1.
+
+Release 1.0 had an 8-bit tag, in command bits 59:52 and result bits 63:56, with command bits 51:48 reserved and
+result bits 55:52 zero. Its header word had 34 bits.
 
 Memories
 --------

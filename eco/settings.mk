@@ -7,8 +7,3 @@ export ECO1_DIR = build/eco1
 # 320 ps slew limit at SS, and a rebuild on another machine ended 0.2 ps under it.
 export ECO1_SLEW_MARGIN_PCT = 5
 export ECO1_CAP_MARGIN_PCT = 10
-
-# Router schedule: the rip-up mode of the first pass (3 rips up only nets without wires), then at most this
-# many passes around the markers it leaves
-export ECO1_FIRST_RIPUP = 3
-export ECO1_REPAIR_PASSES = 12

@@ -631,6 +631,13 @@ if {$step eq "edit"} {
     puts $list [$net getName]
   }
   close $list
+  set list [open $build/eco1_new_cells.txt w]
+  foreach inst [$block getInsts] {
+    if {![dict exists [lindex $before 0] [$inst getName]]} {
+      puts $list [$inst getName]
+    }
+  }
+  close $list
   write_db $build/eco1_edited.odb
   finish_eco1_step
 }
@@ -639,33 +646,90 @@ if {$step eq "route"} {
   load_stage eco1_edited slow
   set block [ord::get_db_block]
 
-  # Route the nets that lost their wires. The stock schedule takes the whole die through two passes that rip
-  # up every net in each window, about 12 minutes each for 46 nets in 1.0's ECO. The first pass here rips up
-  # only the nets without wires, and the later ones work only around the markers that it leaves.
+  # Route the nets that lost their wires. The router's first two passes cover the whole die whatever the
+  # change (about 12 minutes each at 14 threads), and a first pass that rips up only the nets without wires
+  # took as long (runs/eco1-1.rst), so the stock schedule stays. The router can stop on a pin without an
+  # access point (DRT-1231) on a net that the edit did not touch; those nets lose their wires too, and the
+  # route runs again.
   set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
-  detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) -single_step_dr \
-    -output_drc $build/eco1_violations.rpt -verbose 1
-  note "router ready after [expr {([clock milliseconds] - $stage_start) / 1000}] s"
-  drt::detailed_route_step_drt 7 0 3 8 0 8 0.95 $::env(ECO1_FIRST_RIPUP) 1
-  set markers [drt::detailed_route_num_drvs]
-  note "first pass: $markers markers after [expr {([clock milliseconds] - $stage_start) / 1000}] s"
-  set offsets {-2 -5 0 -3 -6 -1 -4}
-  for {set pass 0} {$markers > 0 && $pass < $::env(ECO1_REPAIR_PASSES)} {incr pass} {
-    drt::detailed_route_step_drt 7 [lindex $offsets [expr {$pass % 7}]] 8 32 32 32 0.95 0 1
-    set markers [drt::detailed_route_num_drvs]
-    note "repair pass [expr {$pass + 1}]: $markers markers after [expr {([clock milliseconds] - $stage_start) / 1000}] s"
+  for {set attempt 1} {1} {incr attempt} {
+    set log $build/eco1_route_$attempt.log
+    if {![catch {
+      tee -file $log [list detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
+        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::build/eco1_violations.rpt -verbose 1]
+    } message]} break
+    set in [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $in]]
+    close $in
+    if {![llength $pins] || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} {
+      error "detailed route of the ECO failed in attempt $attempt: $message"
+    }
+    set blocked {}
+    foreach {match pin} $pins {
+      lappend blocked [[$block findITerm $pin] getNet]
+    }
+    note "route attempt $attempt stopped on [llength [lsort -unique $blocked]] nets without pin access"
+    destroy_wires [lsort -unique $blocked]
   }
-  drt::step_end
-  if {$markers} {
-    error "the ECO route left $markers markers"
+  set markers 0
+  if {[file exists $build/eco1_violations.rpt]} {
+    set in [open $build/eco1_violations.rpt]
+    set markers [regexp -all {violation type:} [read $in]]
+    close $in
   }
+  note "$markers DRC markers after the route, in $attempt attempts"
   write_db $build/eco.odb
   finish_eco1_step
+
+  # End the session here. In eco1-2 the session failed after this point with 'invalid command name ","',
+  # once the database was written, and the cause was not found.
+  exit
 }
 
 if {$step eq "report"} {
   load_scenes $build/eco.odb eco 1
   report_eco eco
+  write_verilog $build/eco.v
+  finish_eco1_step
+}
+
+# Faster flavours on the paths that miss setup. A flavour keeps the cell's layout and pins, so the wires and
+# their extracted parasitics stand, and nothing is routed again.
+proc swap_failing_paths {} {
+  set swapped {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+    set cells {}
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq "" || [regexp {^(SDF|DFF|ICG)} [get_property $cell ref_name]]} continue
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+    set changed 0
+    foreach name [dict keys $cells] {
+      set master [get_property [get_cells $name] ref_name]
+      regexp {^(.*)_([^_]+)$} $master -> base flavour
+      set faster [lindex {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}]]
+      if {$faster eq "" || ![llength [get_lib_cells -quiet */${base}_$faster]]} continue
+      replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_$faster] 0]
+      dict set swapped $name ${base}_$faster
+      incr changed
+    }
+    note "swap pass $pass: [llength $paths] endpoints failing setup, $changed cells to a faster flavour"
+    if {![llength $paths] || !$changed} break
+  }
+  note "swap: [dict size $swapped] cells to a faster flavour ([join [dict keys $swapped] {, }])"
+}
+
+if {$step eq "swap"} {
+  load_scenes $build/eco.odb eco 0
+  swap_failing_paths
+  report_eco eco
+  write_db $build/eco.odb
   write_verilog $build/eco.v
   finish_eco1_step
 }

@@ -549,3 +549,27 @@ the thread count the record gives; a dash means the record does not give it.
      - 4 h 2 min from an empty build folder
      - 37.4 GB
      - signoff-6.rst
+   * - eco1-1
+     - 4fc7820
+     - router schedule for an ECO, on a copy of 1.0's routed database with 26 nets' wires dropped; stopped after the second pass began
+     -
+     -
+     -
+     -
+     - 128
+     -
+     - 13 to 19 min a pass, 8 threads
+     - 35.6 GB
+     - eco1-1.rst
+   * - eco1-2
+     - 4fc7820 and eco/eco1.patch
+     - ECO 1 on signoff-6's routed database, make signoff-eco1 on it; SIGNOFF FAIL on the goal nets_rerouted alone (341 against 320)
+     - 10.3
+     - 0
+     - 3.6 (FF)
+     -
+     - 0
+     - 10,517
+     - 55 min ECO stage, 13 min fill to views
+     - 34.9 GB
+     - eco1-2.rst

@@ -49,6 +49,9 @@ fi
 echo "ci: four-state reset check"
 BUILD_DIR=$out scripts/reset_xcheck.sh | tail -3
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+echo "ci: four-state reset check of the ECO 1 copy"
+BUILD_DIR=$out/eco1 DESIGN_JSON=eco/design.json scripts/reset_xcheck.sh | tail -3
+[ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
 
 # Collect the function checks
 echo "ci: waiting for the function checks"

@@ -12,7 +12,8 @@ fail() {
 netlist=${1:-${NETLIST:-build/flow/final.v}}
 database=${2:-${DATABASE:-build/flow/final.odb}}
 spef=${SPEF:-${database%.odb}.spef}
-out=build/power
+out=${POWER_OUT:-build/power}
+design_json=${DESIGN_JSON:-design.json}
 sim=$out/sim
 threads=4
 limit_pct=15
@@ -21,7 +22,7 @@ limit_pct=15
 for tool in verilator openroad make python3 sha256sum; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$netlist" "$database" design.json tb/agartala_tmr_tb.sv scripts/idle_power.tcl; do
+for file in "$netlist" "$database" "$design_json" scripts/idle_power.tcl; do
   [ -f "$file" ] || fail "$file not found"
 done
 mkdir -p "$sim"
@@ -38,16 +39,16 @@ eval "$settings"
 cell_models=$platform/verilog/stdcell
 [ -d "$cell_models" ] || fail "kit cell models not found in $cell_models"
 
-# Read the design and the bench from design.json
-settings=$(python3 - <<'PY'
-import json
-design = json.load(open("design.json"))
+# Read the design and the bench from the design file
+settings=$(DESIGN_JSON=$design_json python3 - <<'PY'
+import json, os
+design = json.load(open(os.environ["DESIGN_JSON"]))
 print("top=" + design["top"])
 print("bench_top=" + design["bench"]["top"])
 print("bench_files='" + " ".join(design["bench"]["files"]) + "'")
 print("period_ns=" + str(design["clocks"][0]["period_ns"]))
 PY
-) || fail "design.json cannot be read"
+) || fail "$design_json cannot be read"
 eval "$settings"
 
 # Rename the kit's RVT models for every Vt flavour, outside the repository.

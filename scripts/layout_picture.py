@@ -29,11 +29,14 @@ pin_groups = {
 
 # Read the geometry
 die = None
-cells, macros, pins = [], [], []
+cells, macros, pins, marks = [], [], [], []
 for line in open(geometry_file):
     kind, *fields = line.split()
     if kind == "die":
         die = [float(value) for value in fields]
+        continue
+    if kind == "mark":
+        marks.append([float(value) for value in fields])
         continue
     name, box = fields[0], [float(value) for value in fields[1:]]
     if kind == "cell":
@@ -42,7 +45,7 @@ for line in open(geometry_file):
         macros.append((name, box))
     elif kind == "pin":
         pins.append((name, box))
-print(f"layout_picture: {len(cells)} cells, {len(macros)} macros, {len(pins)} pins")
+print(f"layout_picture: {len(cells)} cells, {len(macros)} macros, {len(pins)} pins, {len(marks)} marked cells")
 
 # Place the die at 3 pixels a micron, with the legend on the right
 scale = 3.0
@@ -135,6 +138,11 @@ for name, box in sorted(pins, key=lambda pin: pin_group(pin[0]) in ("clk", "rst_
     thickness = 4 if group in ("clk", "rst_n") else 1.5
     draw += [f"stroke {pin_groups[group]}", f"stroke-width {thickness}", "line %.1f,%.1f %.1f,%.1f" % tick]
 
+# Circle the marked cells, which are too small to see at this scale
+for box in marks:
+    x, y = to_pixels((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+    draw += ["fill none", "stroke #000000", "stroke-width 1.2", f"circle {x:.1f},{y:.1f} {x + 3.5:.1f},{y:.1f}"]
+
 # Write the legend
 x = margin + die_width + margin + 8
 y = margin + 4
@@ -156,6 +164,10 @@ draw += ["font-size 15", f"text {x},{y + 12} 'Macros'", "font-size 13",
          "fill #ffffff", "stroke #202020", "stroke-width 1.5", f"rectangle {x},{y + 26} {x + 14},{y + 40}", "stroke none", "fill black",
          f"text {x + 22},{y + 38} 'SRAM, short name'",
          f"text {x},{y + 60} '{die[2] - die[0]:.0f} x {die[3] - die[1]:.0f} um die'"]
+if marks:
+    y += 86
+    draw += ["fill none", "stroke #000000", "stroke-width 1.2", f"circle {x + 7},{y + 7} {x + 10.5},{y + 7}",
+             "stroke none", "fill black", f"text {x + 22},{y + 12} 'ECO cells ({len(marks)})'"]
 
 # Render with ImageMagick, whose policy here refuses a drawing read from a file
 subprocess.run(["convert", work_prefix + ".ppm", "-draw", "\n".join(draw), picture_file], check=True)

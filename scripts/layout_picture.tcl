@@ -73,6 +73,22 @@ foreach inst $cells {
   incr count($label)
   puts $out "cell $label [microns [$inst getBBox]]"
 }
+
+# Write the cells to mark, such as an ECO's, after the others so that they are drawn on top
+if {[info exists ::env(MARK_CELLS)]} {
+  set list [open $::env(MARK_CELLS)]
+  set marked 0
+  foreach name [split [string trim [read $list]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "cell $name of $::env(MARK_CELLS) is not in the database"
+    }
+    puts $out "mark [microns [$inst getBBox]]"
+    incr marked
+  }
+  close $list
+  puts "layout_picture: $marked cells marked from $::env(MARK_CELLS)"
+}
 foreach label [lsort [array names count]] {
   puts "layout_picture: $count($label) cells in $label"
 }

@@ -1,21 +1,31 @@
 #!/usr/bin/env bash
-# Sign-off of the final layout
+# Sign-off of a final layout
 set -uo pipefail
 cd "$(dirname "$0")/.."
-out=build/signoff_scripts
+
+# Configuration name, stage folder and views folder: release 1.0 by default, or ECO 1's
+name=${1:-agartala_tmr}
+flow=${2:-build/flow}
+case $name in
+  agartala_tmr) out=build/signoff_scripts; design_json=design.json; scratch=build ;;
+  agartala_tmr_eco1) out=build/eco1/signoff_scripts; design_json=eco/design.json; scratch=build/eco1 ;;
+  *) echo "signoff: unknown configuration $name"; echo "MAKE SIGNOFF FAIL: configuration"; exit 1 ;;
+esac
 mkdir -p "$out"
 failed=()
+echo "signoff: $name on $flow"
 
 # Start the sign-off command on the final layout; SIGNOFF_RECORD=1 renews runs/signoff.csv from this run
 echo "signoff: full run in the background (log $out/signoff.log)"
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-signoff run signoff/agartala_tmr.toml -j 8 "${record[@]}" > "$out/signoff.log" 2>&1 &
+signoff run "signoff/$name.toml" -j 8 "${record[@]}" > "$out/signoff.log" 2>&1 &
 signoff_pid=$!
 
 # Start the idle power check, which simulates the netlist for about an hour
 echo "signoff: idle power in the background (log $out/idle_power.log)"
-scripts/idle_power.sh build/flow/final.v build/flow/final.odb > "$out/idle_power.log" 2>&1 &
+POWER_OUT=$scratch/power DESIGN_JSON=$design_json scripts/idle_power.sh "$flow/final.v" "$flow/final.odb" \
+  > "$out/idle_power.log" 2>&1 &
 idle_pid=$!
 
 # Run each of the project's own checks, and keep its last line
@@ -30,10 +40,11 @@ check() {
     failed+=("$name")
   fi
 }
-check scan_shift scripts/scan_shift.sh build/flow/final.v
-check clock_tree scripts/clock_tree.sh
-check slvt_share env DESIGN_FILE=build/flow/final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
-check reset_xcheck env BUILD_DIR="$out/reset" scripts/reset_xcheck.sh
+check scan_shift env SCAN_BUILD_DIR="$scratch/scan" scripts/scan_shift.sh "$flow/final.v"
+check clock_tree env DATABASE="$flow/final.odb" scripts/clock_tree.sh --out "$scratch/clock"
+check slvt_share env DESIGN_FILE="$flow/final.odb" DESIGN_JSON="$design_json" openroad -no_init -no_splash -exit \
+  scripts/slvt_share.tcl
+check reset_xcheck env BUILD_DIR="$out/reset" DESIGN_JSON="$design_json" scripts/reset_xcheck.sh
 
 # Collect the idle power check
 echo "signoff: waiting for the idle power check"
@@ -51,15 +62,15 @@ status=$?
 tail -25 "$out/signoff.log"
 [ $status -eq 0 ] || failed+=("signoff")
 if grep -q "^SIGNOFF PASS" "$out/signoff.log"; then
-  echo "signoff: SIGNOFF PASS"
+  echo "signoff: SIGNOFF PASS $name"
 else
-  echo "signoff: the command did not give SIGNOFF PASS"
+  echo "signoff: the command did not give SIGNOFF PASS for $name"
   failed+=("signoff-verdict")
 fi
 
 if [ ${#failed[@]} -eq 0 ]; then
-  echo "MAKE SIGNOFF PASS"
+  echo "MAKE SIGNOFF PASS $name"
 else
-  echo "MAKE SIGNOFF FAIL: ${failed[*]}"
+  echo "MAKE SIGNOFF FAIL $name: ${failed[*]}"
   exit 1
 fi

@@ -45,7 +45,7 @@ if {[string match *.odb $design_file]} {
     }
   }
 } else {
-  set json [open design.json]
+  set json [open [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]]
   regexp {"macros":\s*\[([^\]]*)\]} [read $json] -> macro_list
   close $json
   set macro_names [regexp -all -inline {[^\s",]+} $macro_list]

@@ -78,11 +78,13 @@ files = ["tb/agartala_tmr_tb.sv"]
 plusargs = ["+test=workload", "+test=latency", "+test=sizes", "+test=vectors", "+test=bands", "+test=backpressure", "+test=points", "+test=saturation", "+test=resets +verilator+rand+reset+2 +verilator+seed+7", "+test=mixed", "+test=capture", "+test=idle"]
 
 # Release 1.0's routed database is the start. Its ports, pins and outline stay, and no cell of it moves.
+# The gates that loaded zeros into result bits 55:52 in beat 1 give way to a copy of the load logic of bits
+# 63:56, which loads tag bits 11:8 there, so they are removed.
 [frozen]
 start = "build/flow/eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = []
-reason = "EXCEPT_REASON"
+except = ["_124054_", "_124053_", "_124051_", "_124052_", "_124050_", "_124049_", "_124047_", "_124048_", "_124046_", "_124045_", "_124036_", "_124039_", "_124927_", "_124926_", "_124924_", "_124925_"]
+reason = "the load logic of result bits 55:52 (4 cells a bit) is replaced by a copy of that of bits 63:56, which returns tag bits 11:8 in beat 1"
 
 # Targets of the ECO, from the synthesized difference: 24 new registers, and in 1.0's database 2 to 7 gates
 # in the input cone of each tag register that they copy, about 100 gates, with room for hold buffers
