@@ -100,3 +100,9 @@ change.
 
 The layout picture with the 112 new cells circled is ``doc/layout_eco1.png`` (``make eco1-picture``). The own
 checks of ``scripts/signoff.sh`` on the ECO's final layout are in the README.
+
+The project's own checks on the ECO's final layout all passed (``scripts/signoff.sh agartala_tmr_eco1``): scan
+shift through all 16 chains, the clock tree (register skew 97.8, 83.1 and 75.6 ps at SS, TT and FF, insertion
+424.4 ps, against 98.0, 83.3, 75.7 and 424.5 in 1.0; the command unit's domain holds 499 registers, 16 more), the
+SLVT share (9.7% of 79,682 cells), the four-state reset check on the patched RTL, and idle power (1.9483 against
+33.7974 mW, 5.8%).

@@ -6,6 +6,9 @@ above and four columns left against the reference picture around each list's ini
 refined vector of least cost (SAD plus a vector-distance term). It runs at 1.188 GHz (842 ps) in ASAP7, holds
 12 SRAM macros and about 71,000 synthesized cells, and is implemented flat as the level `agartala_tmr`.
 
+Release 1.0 carries an 8-bit block tag. Release 1.1 widens the tag to 12 bits (command bits 51:48, result bits
+55:52) as a functional ECO on 1.0's routed database, with the same ports, pins, outline and budgets.
+
 ![Routed layout](doc/layout.png)
 
 The picture shows the final layout of signoff-5 on its 282 x 188 um die, drawn by `make picture` from the routed
@@ -18,7 +21,12 @@ corners, the template memories at the south centre and the edge memories at the 
 
 ## Status
 
-The design is **signed off**. The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh
+| Release | What it is | Commit | Sign-off |
+|---|---|---|---|
+| 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6 (SIGNOFF PASS, MAKE SIGNOFF PASS) |
+| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | 9924ea1 for the ECO run eco1-2 | **not signed off**: 29 checks and every own check pass, the ECO's goal `nets_rerouted` is missed (341 against 320), and the one clean `make signoff` of both is still to run |
+
+Release 1.0 is the release. The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh
 clone of 42ce15e (RTL 4fc7820) with an empty build folder, so every stage from synthesis to the hand-off views
 was built in the run. It ended in SIGNOFF PASS with 29 of the `signoff` command's checks passed and five not
 applicable, and every check of the project's own passed as well (MAKE SIGNOFF PASS). No pending row is left.
@@ -83,6 +91,71 @@ Figures from signoff-6 unless the Run column says otherwise:
 | Outline, starting utilization | 282 x 188 um (locked), 52% | 282 x 188 um, 53.4% | signoff-6 |
 | Cells | about 50,000 planned | 71,260 synthesized, 79,586 in the final layout without fill and taps | signoff-6 |
 
+## Release 1.1 (ECO 1)
+
+ECO 1 widens the block tag from 8 to 12 bits, so that a decoder can keep more blocks in flight before a tag comes
+round again. Command beat 0 carries tag bits 11:8 in bits 51:48, and result beat 1 returns them in bits 55:52.
+A sender that writes zeros in command bits 51:48 sees release 1.0's behaviour exactly, cycle for cycle. No pin,
+pin order, outline or port budget changes (`doc/interface.rst`, `doc/integration.rst`).
+
+The change is made as an ECO. Release 1.0's RTL, constraints and stage scripts stay as they are, so `make`
+rebuilds 1.0's database as before, and `signoff/agartala_tmr.toml` still signs it off. The RTL, reference model,
+case generator and bench changes are a patch, `eco/eco1.patch`, which `make eco1-source` applies to a copy in
+`build/eco1` (and then writes the patched generator's cases there). `make eco1-synth` synthesizes the copy with
+1.0's synthesis script, and that netlist is the reference for equivalence. `make eco1` runs the ECO stage
+(`flow/eco1.tcl`) on 1.0's routed database in five sessions:
+
+1. margin: every pin within 5% of its slew limit or 10% of its capacitance limit, at SS, TT and FF in every mode,
+   gets a faster flavour of its driver (or a larger cell where the row has room in place), so that a rebuild
+   that routes a little differently stays within the limits;
+2. edit: finds the registers that carry tag bits 7:0, adds the 24 registers for bits 11:8 beside them with copies
+   of their input cones, reloads result bits 55:52 like bits 63:56, stitches each new register into the scan
+   chain after its template and onto the nearest leaf of its unit's gated clock, legalizes the new cells alone,
+   and drops the wires of the nets whose pins changed;
+3. route: routes those nets;
+4. report: extracts the result and times it in the nine scenes;
+5. swap: moves the cells of any path that misses setup to a faster flavour, which keeps their wires.
+
+`make eco1-views` then builds fill, the final database, the GDS and the views by 1.0's rules in `build/eco1/flow`
+and `build/eco1/views`, and `signoff/agartala_tmr_eco1.toml` signs the result off, with the locked limits of
+1.0, the function checks on the patched copy (release 1.0's bench and cases run on it as a second bench), a
+`[frozen]` table against 1.0's routed database (ports, pins, pin order, outline and placement, with the 16 removed
+gates of the old result load logic listed) and the ECO's own goals. `make signoff` builds and signs off both
+releases, and `make signoff-release` rebuilds and signs off 1.0 alone.
+
+The ECO run so far, eco1-2, ran the stage on signoff-6's build, which a clean build of this commit reproduces
+(signoff-6 rebuilt it from an empty folder). Its figures, with 1.0's beside them:
+
+| Target | Limit or goal | 1.0 (signoff-6) | 1.1 (eco1-2) |
+|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | PASS | FAIL on one goal: 29 passed, `goals` failed |
+| Cells added, removed, moved | 160, -, 0 (goals) | - | 112, 16, 0 |
+| Nets rerouted | 320 (goal) | - | 341, missed: 228 touched by the edit, 113 rerouted by the router (pending) |
+| Setup at SS | 0 ps | 10.7 ps | 10.3 ps |
+| Hold, every mode and corner | 0 ps | 3.6 ps (FF) | 3.6 ps (FF) |
+| Worst slew at SS | 320 ps (5% margin 304 ps) | 319.1 ps | 303.2 ps |
+| Worst load | Liberty | 15.8 of 23.04 fF | 15.8 of 23.04 fF |
+| Port skew | 42.1 ps | 39.6 ps | 39.6 ps |
+| Static IR drop, worst rail | 2.4% | 1.93% | 1.93% |
+| Power at SS, peak workload | none set | 108.4 mW | 108.5 mW |
+| DRC, LVS, routing | clean | pass | pass |
+| Equivalence with the resynthesized RTL, RTL check | proved | pass | pass |
+| Bench, gate simulation, coverage, mutants | bars | pass | pass (lines and branches 100%, mutants 100% and 95%) |
+| Clock skew between registers at SS, TT, FF; insertion at SS | 120 ps; 550 ps | 98.0, 83.3, 75.7; 424.5 ps | 97.8, 83.1, 75.6; 424.4 ps |
+| Scan shift through every chain, reset check, SLVT share | own checks; 35% | pass; 9.7% | pass; 9.7% |
+| Idle power against full load | 15% | 5.8% (1.9471 of 33.7711 mW) | 5.8% (1.9483 of 33.7974 mW) |
+| ECO stage time | under an hour (aim) | - | 55 min, 37 of them in the route |
+
+The route sets the stage's time: the router makes two passes over the whole die whatever the change, about 14
+minutes each (`runs/eco1-1.rst`). The stage runs no repair round after the route, so it does not meet 1.0's
+second-round stop (RSZ-0074). The goal `nets_rerouted` was set before the first run from the nets that the edit
+touches and left out the neighbours that the router reroutes while it clears its markers.
+
+A rebuild on another machine routes differently. A clean `make signoff` of f63a117 on another machine with 15
+cores and 48 GB passed with 23,490 markers after the first detailed-route pass (23,861 here), setup 13.5 ps,
+hold 6.7 ps and a worst slew of 319.8 ps (limit 320 ps) at `_084039_/A2`. Results repeat exactly only on one
+machine at a fixed thread count, which is why the ECO repairs slew and capacitance to a margin.
+
 ## RTL freeze
 
 The RTL was frozen at 89ea1a8, and signoff-1 ran on it. Two changes have been made since, each for a reason from
@@ -107,17 +180,21 @@ The test command, which CI runs through `.ci/run`, is
 
 From a clean clone of c3bd72c with an empty home folder, `.ci/run` ended in CI PASS in 15 minutes 48 seconds on
 this 15-core machine with nothing else running; the commits after it change documents only. It starts `signoff run
-signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants`, builds the flow through placement (`make
+signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
+`signoff/agartala_tmr_eco1.toml` on the patched copy, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
 `signoff run --early` on the placed database, and runs the four-state reset check in Icarus
-(`scripts/reset_xcheck.sh`).
+(`scripts/reset_xcheck.sh`) on both RTL copies.
 
-`make signoff` builds everything to GDS and the hand-off views, then runs `scripts/signoff.sh`: the full
-`signoff run signoff/agartala_tmr.toml`, the scan shift simulation through every chain, the clock tree
-measurement at SS, TT and FF in every mode, the SLVT share, the idle power check (78 minutes of
-gate-level simulation and power analysis in signoff-6, beside the command's checks) and the four-state reset check. It fails where any of them fails,
-and only SIGNOFF PASS from the command counts as signed off.
+`make signoff` builds release 1.0 to GDS and the hand-off views, applies ECO 1 and builds its views, then runs
+`scripts/signoff.sh` for each: the full `signoff run` of its configuration, the scan shift simulation through
+every chain, the clock tree measurement at SS, TT and FF in every mode, the SLVT share, the idle power check
+(78 minutes of gate-level simulation and power analysis in signoff-6, beside the command's checks) and the
+four-state reset check. It fails where any of them fails, and only SIGNOFF PASS from the command counts as
+signed off. Release 1.0's sign-off waits for the ECO's route, so that the router's 35 GB and a sign-off run do not
+share the memory; the two sign-offs then run side by side. `make signoff-release` and `make signoff-eco1` run one
+of them.
 
 Other checks of the project, run by hand:
 
@@ -129,6 +206,9 @@ Other checks of the project, run by hand:
 | `formal/mutant90/run.sh` | the proof that the surviving mutant is equivalent at every port (8 minutes) |
 | `tests/review/run_review.sh`, `mutants.sh` | the search engine review bench and its fault copies (`doc/design_review.rst`) |
 | `make picture` | redraws `doc/layout.png` from the final database |
+| `make eco1-picture` | draws `doc/layout_eco1.png`, the ECO's final layout with its new cells circled |
+| `make eco1-views-check` | reads the ECO's views back, and holds its LEF's outline and pins to 1.0's (`scripts/lef_compare.py`) |
+| `make eco1-port-paths` | slack of the tag fields' port paths in the ECO's final layout at SS and FF |
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, `eco`, `final`, `gds` and
 `views`. Each stage saves its database in `build/flow` and reruns only when the content of its inputs changes.
@@ -146,14 +226,28 @@ limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
 | `constraints/` | SDC of the modes `func`, `shift` and `capture` |
 | `flow/` | one script per stage from synthesis to GDS and views, settings, bump placement |
 | `scripts/` | CI, sign-off driver and the project's own checks |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of 1.0 and of ECO 1, the specification's locked limits, pending rows |
+| `eco/` | ECO 1: the patch of RTL, model, case generator and bench, its design file and settings |
 | `formal/` | the equivalence proof of the surviving mutant |
 | `tests/review/` | the search engine review bench |
 | `runs/` | run table and the records of the runs that decided something |
 
 ## Open items
 
-Nothing that the `signoff` command judges is open. What remains is the project's own:
+Release 1.0: nothing that the `signoff` command judges is open. Release 1.1:
+
+- The ECO's goal `nets_rerouted` is missed in eco1-2: 341 nets against 320. The edit touched 228 nets, and the
+  router rerouted 113 untouched neighbours while it cleared its 731 markers (`signoff/pending`, first attempt).
+- One clean `make signoff` that builds 1.0, applies the ECO and signs off both has not run yet. Its time is
+  estimated from signoff-6 and eco1-2 at about 5 hours: 2 h 30 min to 1.0's routed database, 55 minutes of ECO
+  stage, then the two sign-off runs side by side (about 80 minutes each when alone).
+- The ECO stage took 55 minutes, above its aim with fill and views added (about 15 more), because the router's two
+  passes over the whole die take 28 minutes for any change (`runs/eco1-1.rst`).
+- The route session of eco1-2 failed after it had written the database, with 'invalid command name ","' on a
+  line that holds no such command; the route step now ends its session with `exit`, and the cause is unknown.
+- `make eco1-views-check` has not run on the ECO's views yet.
+
+Both releases:
 
 - Margins: setup holds 10.7 ps at SS, on the SAD array's across sums from the across-line phase and the beat
   copies; hold 3.6 ps at FF; the worst slew 319.1 ps against 320 ps, at a wire buffer (signoff-6). A change near
