@@ -9,6 +9,36 @@ block from an empty build folder and gave the same layout and figures, and views
 date stamps, so the figures of signoff-5 hold for release 1.0. Earlier runs are named where a figure comes from
 them.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, which widens the block tag from 8 to 12 bits. For your top level:
+
+- No pin, pin place, pin order, outline, supply pin or port budget changes. The LEF abstract's outline and pins
+  are held equal to 1.0's by ``make eco1-views-check``.
+- ``cmd_data[51:48]`` carry tag bits 11:8 in a block header, and ``res_data[55:52]`` return them in beat 1 of
+  the block's result. In 1.0 these command bits were reserved and these result bits were zero. A top that keeps
+  an 8-bit tag drives zeros on ``cmd_data[51:48]`` and then reads zeros on ``res_data[55:52]``, exactly as
+  from 1.0.
+- Both fields were already registered at the boundary in 1.0: the command beat register holds all 64 bits,
+  since the second beat carries a vector there, and ``res_data[55:52]`` were output registers that loaded zero
+  in beat 1. Their port paths are timed under the ``cmd_`` and ``res_`` budgets like their neighbours.
+
+Slack of the tag fields' port paths in the ECO's final layout, from its netlist and extracted parasitics with the
+standalone functional constraints (eco1-2, ``make eco1-port-paths``):
+
+===================  =========  ========  =========  ========
+Port bits            Setup SS   Hold SS   Setup FF   Hold FF
+===================  =========  ========  =========  ========
+cmd_data[51:48]      184.5 ps   69.8 ps   293.1 ps   39.2 ps
+cmd_data[59:52]      178.0 ps   76.4 ps   288.8 ps   43.4 ps
+res_data[55:52]      185.2 ps   161.2 ps  311.5 ps   76.5 ps
+res_data[63:56]      180.2 ps   166.2 ps  308.3 ps   79.5 ps
+===================  =========  ========  =========  ========
+
+The other figures of this document are release 1.0's. Release 1.1's own, where they differ, are in the README
+and in the eco1-2 record.
+
 Neighbours
 ----------
 

@@ -82,7 +82,12 @@ simulations, coverage and mutants on the patched copy. It failed one goal::
    SIGNOFF FAIL agartala_tmr_eco1 (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, record
 
 The goal of 320 was set before the run from the nets that the edit would touch, and left out the nets that the
-router reroutes while it clears its markers: 113 nets that the edit did not touch. It stands in
+router reroutes while it clears its markers: 113 nets that the edit did not touch. A comparison of the NETS
+sections of the two DEF files that the frozen check wrote (a script in a scratch folder, not kept) finds 215
+changed nets and 112 new ones, and 99 changed nets that are not on the edit's list, 39 of them clock nets. The
+router rips up such neighbours to clear the markers that its first passes leave, and neither a fixed wire type
+nor dont_touch holds them. A route in which every untouched net is held as fixed shapes would keep them, and
+might also shorten the two passes over the whole die; that is the next attempt, not yet tried. The miss stands in
 ``signoff/pending`` as the first attempt. The worst routed setup paths are those of 1.0, with the ECO's result
 bits behind them::
 

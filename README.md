@@ -144,6 +144,7 @@ The ECO run so far, eco1-2, ran the stage on signoff-6's build, which a clean bu
 | Clock skew between registers at SS, TT, FF; insertion at SS | 120 ps; 550 ps | 98.0, 83.3, 75.7; 424.5 ps | 97.8, 83.1, 75.6; 424.4 ps |
 | Scan shift through every chain, reset check, SLVT share | own checks; 35% | pass; 9.7% | pass; 9.7% |
 | Idle power against full load | 15% | 5.8% (1.9471 of 33.7711 mW) | 5.8% (1.9483 of 33.7974 mW) |
+| Hand-off views read back, LEF outline and pins against 1.0 | match | pass | pass, equal |
 | ECO stage time | under an hour (aim) | - | 55 min, 37 of them in the route |
 
 The route sets the stage's time: the router makes two passes over the whole die whatever the change, about 14
@@ -178,8 +179,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of c3bd72c with an empty home folder, `.ci/run` ended in CI PASS in 15 minutes 48 seconds on
-this 15-core machine with nothing else running; the commits after it change documents only. It starts `signoff run
+From a clean clone of d7680d1 with an empty home folder, `.ci/run` ended in CI PASS in 17 minutes 4 seconds on
+this 15-core machine, with a read-back of the ECO's views running beside it for most of that time (c3bd72c,
+without the ECO's checks and with nothing beside it, took 15 minutes 48 seconds). It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
 `signoff/agartala_tmr_eco1.toml` on the patched copy, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
@@ -245,7 +247,10 @@ Release 1.0: nothing that the `signoff` command judges is open. Release 1.1:
   passes over the whole die take 28 minutes for any change (`runs/eco1-1.rst`).
 - The route session of eco1-2 failed after it had written the database, with 'invalid command name ","' on a
   line that holds no such command; the route step now ends its session with `exit`, and the cause is unknown.
-- `make eco1-views-check` has not run on the ECO's views yet.
+- The ECO's views passed `make eco1-views-check` (read back in every mode and corner, LEF outline and all 496
+  pins equal to 1.0's), but the SS model still reads output setup 3.5 ps (`ref_ready`) and 5.3 ps (`res_valid`)
+  better than the block, and input hold up to 3.4 ps better (`cmd_valid`), as in 1.0; the next release asks for
+  no model figure more optimistic than the block.
 
 Both releases:
 
