@@ -168,12 +168,16 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(BUILD_DIR)/final.gds
 views-check: views
 	scripts/views_readback.sh
 
-# Sign-off of both layouts: the sign-off command and the project's own checks. Release 1.0's waits for the
-# ECO's route, so that the router's 30 GB and a sign-off run never share the memory.
-signoff: signoff-release signoff-eco1
+# Sign-off of both layouts: the sign-off command and the project's own checks. Release 1.0's views are built
+# beside the ECO stage, and its sign-off starts once the ECO's route is over, so that the router's 35 GB and a
+# sign-off run never share the memory.
+signoff:
+	@$(MAKE) --no-print-directory $(BUILD_DIR)/eco.odb
+	@$(MAKE) --no-print-directory -j2 eco1 views
+	@$(MAKE) --no-print-directory -j2 signoff-release signoff-eco1
 	@echo "MAKE SIGNOFF PASS"
 
-signoff-release: $(BUILD_DIR)/final.gds views | $(ECO1_DIR)/flow/eco.odb
+signoff-release: $(BUILD_DIR)/final.gds views
 	scripts/signoff.sh agartala_tmr $(BUILD_DIR)
 
 signoff-eco1: eco1-views
