@@ -142,7 +142,15 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/gds.py
 	@tail -1 $(BUILD_DIR)/gds.log
 
 # Hand-off views, in sessions of one corner each: constraints, parasitics, netlists and abstract, then the timing model
-view_inputs = $(BUILD_DIR)/final.odb flow/common.tcl flow/views.tcl scripts/standalone_sdc.tcl $(SDC_FILES) $(BUMP_FILE)
+view_inputs = $(BUILD_DIR)/final.odb flow/common.tcl flow/views.tcl scripts/standalone_sdc.tcl $(SDC_FILES) $(BUMP_FILE) \
+  $(VIEWS_DIR)/views.key
+
+# Rewrite the views' key only when a model setting changes
+$(VIEWS_DIR)/views.key: FORCE
+	@mkdir -p $(VIEWS_DIR)
+	@printf '%s\n' 'MODEL_ARCS=$(MODEL_ARCS)' 'MODEL_CLOCK_EDGE=$(MODEL_CLOCK_EDGE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "views settings changed"; fi
+
 $(VIEWS_DIR)/$(DESIGN_NAME)_SS.spef $(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib: CORNER = slow
 $(VIEWS_DIR)/$(DESIGN_NAME)_FF.spef $(VIEWS_DIR)/$(DESIGN_NAME)_FF.lib: CORNER = fast
 

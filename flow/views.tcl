@@ -48,17 +48,31 @@ if {$clock_edge_source ni {ideal driver}} {
   error "MODEL_CLOCK_EDGE is $clock_edge_source, not ideal or driver"
 }
 
+# Timing of the model's arcs: ideal edges at every pin, as in release 1.0, or the block's own timing with the
+# constraints' drivers at every input, less the delay that the same drivers add in front of the model at a top.
+# The ideal edge made the SS model 3.5 to 5.3 ps better than the block at the outputs (views-3).
+set arc_source [expr {[info exists ::env(MODEL_ARCS)] ? $::env(MODEL_ARCS) : "ideal"}]
+if {$arc_source ni {ideal driven}} {
+  error "MODEL_ARCS is $arc_source, not ideal or driven"
+}
+if {$arc_source eq "driven" && $clock_edge_source ne "ideal"} {
+  error "MODEL_ARCS=driven times clk with the constraints' driver, so MODEL_CLOCK_EDGE=$clock_edge_source does not apply"
+}
+
 # Check the model's constraints before the long load.
-# A driving cell would go into every arc, and the top adds its own driver. No port but clk may have a transition,
-# since the model's arcs cannot follow the slew at a pin.
+# The ideal model takes no driving cell, since the top adds its own driver, and the driven model needs one at every
+# input. No port but clk may have a transition, since the model's arcs cannot follow the slew at a pin.
 if {$step eq "model"} {
   set constraints $views/${design}_model_$tag.sdc
   set file [open $constraints]
   set text [read $file]
   close $file
   set drivers [regexp -all -inline -line {^\s*set_driving_cell\s.*$} $text]
-  if {[llength $drivers]} {
+  if {$arc_source eq "ideal" && [llength $drivers]} {
     error "$constraints sets a driving cell: [lindex $drivers 0]"
+  }
+  if {$arc_source eq "driven" && ![regexp -line {^\s*set_driving_cell\s+-lib_cell\s+(\S+)\s.*\[all_inputs\]\s*$} $text -> driver]} {
+    error "$constraints gives not every input a driving cell, so the model's arcs would start from ideal edges"
   }
   set clock_edges 0
   foreach line [regexp -all -inline -line {^\s*set_input_transition\s.*$} $text] {
@@ -73,7 +87,11 @@ if {$step eq "model"} {
   if {$clock_edge_source eq "ideal" && $clock_edges > 0} {
     error "$constraints gives clk an edge, but the model's arcs are to start from an ideal one"
   }
-  progress "model constraints hold no driving cell and [expr {$clock_edges ? "the driver's edge at clk" : "no transition"}]"
+  if {$arc_source eq "driven"} {
+    progress "model constraints drive every input with $driver and set no transition"
+  } else {
+    progress "model constraints hold no driving cell and [expr {$clock_edges ? "the driver's edge at clk" : "no transition"}]"
+  }
 }
 
 read_db $source
@@ -129,25 +147,55 @@ if {$step eq "model"} {
   }
   progress "measured the setup and hold margins of [dict size $margins] inputs"
 
+  # Bound of each input that the constraints time by a maximum delay without clock latency (rst_n).
+  # The model writer takes the latency into that arc, which made the reset input 362 ps better at a top than in
+  # the block (views-3), so the margin here leaves it out, as the top does under the same constraints.
+  set bounds {}
+  if {$arc_source eq "driven"} {
+    foreach {- bound name} [regexp -all -inline -line \
+        {^\s*set_max_delay\s+([\d.]+)\s+-ignore_clock_latency\s+-from\s+\[get_ports\s+(\w+)\]\s*$} $text] {
+      foreach transition {rise fall} {
+        set path [worst_path -${transition}_from [get_ports $name] -path_delay max]
+        set start [get_property [lindex [get_property $path points] 0] arrival]
+        dict set bounds $name $transition [expr {$bound - $start - [get_property $path slack]}]
+      }
+    }
+    progress "measured the maximum-delay margins of [dict size $bounds] inputs: [dict keys $bounds]"
+  }
+
   # Clock-to-output delays, with the parasitics read again at every load.
   # OpenSTA reduces each driver's parasitics once, with the port load of the first timing, and set_load leaves that
   # reduction in place. Every delay below the constraints' load then came out as the delay at that load.
+  # The driven model also takes the constraints' own load, which the top then reads without interpolation, and the
+  # scan outputs. Their false path in the functional mode is lifted here, so that they are timed against the
+  # nominal output delay, on the same paths as in shift.
+  # Both sides are measured for the driven model, which is written once with each (see below).
   set loads {1.44 2.88 5.76 11.52 23.04 46.08 92.16}
-  set outputs [get_ports -filter "direction == output" {cmd_* ref_* rec_* res_*}]
+  set output_patterns {cmd_* ref_* rec_* res_*}
+  set output_sides [list $output_side]
+  if {$arc_source eq "driven"} {
+    set loads [lsort -real -unique [concat $loads $sdc_load]]
+    lappend output_patterns scan_out*
+    unset_path_exceptions -to [get_ports scan_out*]
+    set output_sides [list $output_side [dict get {max min min max} $output_side]]
+  }
+  set outputs [get_ports -filter "direction == output" $output_patterns]
   set delays {}
   foreach load $loads {
     set_load $load $outputs
     read_spef $parasitics
     foreach port $outputs {
-      foreach transition {rise fall} {
-        set path [worst_path -${transition}_to $port -path_delay $output_side]
-        dict lappend delays [get_property $port name],$transition [get_property [lindex [get_property $path points] end] arrival]
+      foreach side $output_sides {
+        foreach transition {rise fall} {
+          set path [worst_path -${transition}_to $port -path_delay $side]
+          dict lappend delays [get_property $port name],$side,$transition [get_property [lindex [get_property $path points] end] arrival]
+        }
       }
     }
   }
   set_load $sdc_load $outputs
   read_spef $parasitics
-  progress "measured the $output_side clock-to-output delays of [llength $outputs] outputs at [llength $loads] loads"
+  progress "measured the [join $output_sides " and "] clock-to-output delays of [llength $outputs] outputs at [llength $loads] loads"
 
   # Clock latency at the earliest and latest register
   set registers {}
@@ -164,7 +212,20 @@ if {$step eq "model"} {
       $transition [dict get $latencies $transition min] [dict get $latencies $transition max]]
   }
 
-  # Timing model of the functional mode, from constraints without driving cells.
+  # Ports by bus, for the top below
+  set buses {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set direction [string tolower [$bterm getIoType]]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+      set range [expr {[dict exists $buses $bus] ? [lindex [dict get $buses $bus] 1] : [list $bit $bit]}]
+      dict set buses $bus [list $direction [list [expr {max([lindex $range 0], $bit)}] [expr {min([lindex $range 1], $bit)}]]]
+    } else {
+      dict set buses $name [list $direction {}]
+    }
+  }
+
+  # Timing model of the functional mode.
   # The session's timing is measured first, since the writer leaves the session unfit for more timing.
   set lib $views/${design}_$tag.lib
   write_timing_model -library_name ${design}_$tag -cell_name $design $lib
@@ -172,6 +233,72 @@ if {$step eq "model"} {
   set text [read $file]
   close $file
   progress "wrote $lib"
+
+  # Time the written model at a top with the same drivers, in a session of its own, to find the delay that each
+  # driver adds in front of its pin. The top sees the pin as one lumped capacitance, and the arcs measured above hold
+  # the driver's delay into the block's own pin net, so the driven model's arcs start after the top's delay.
+  set pin_delays {}
+  if {$arc_source eq "driven"} {
+    set top_dir [file join $::env(TMPDIR) views_top_${tag}_[pid]]
+    file mkdir $top_dir
+    set file [open $top_dir/top.v w]
+    puts $file "module views_top ([join [dict keys $buses] {, }]);"
+    dict for {name port} $buses {
+      lassign $port direction range
+      puts $file "  $direction [expr {[llength $range] ? "\[[join $range :]\] " : ""}]$name;"
+    }
+    puts $file "  $design u_block ([join [lmap name [dict keys $buses] {format {.%s(%s)} $name $name}] {, }]);"
+    puts $file "endmodule"
+    close $file
+    set inputs [dict keys $margins]
+    set script [string map [list @libs@ [list [concat [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}] \
+      $::env(MACRO_LIBS)]] @lib@ [list $lib] @top@ [list $top_dir/top.v] @constraints@ [list $constraints] \
+      @design@ $design @inputs@ [list [concat $inputs [dict keys $bounds]]] @half@ [expr {$period / 2}]] {
+      suppress_msg 1212
+      foreach lib @libs@ {
+        read_liberty $lib
+      }
+      read_liberty @lib@
+      read_verilog @top@
+      link_design views_top
+      read_sdc @constraints@
+      set_timing_derate -early -cell_delay 1.0 [get_lib_cells */@design@]
+      set_timing_derate -late -cell_delay 1.0 [get_lib_cells */@design@]
+      foreach name @inputs@ {
+        foreach side {max min} {
+          foreach transition {rise fall} {
+            set path [lindex [find_timing_paths -${transition}_from [get_ports $name] -path_delay $side -unconstrained] 0]
+            if {$path eq ""} continue
+            set points [get_property $path points]
+            puts "delay $name $side $transition [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]"
+          }
+        }
+      }
+      foreach side {max min} {
+        foreach transition {rise fall} edge {0 @half@} {
+          puts "delay clk $side $transition [expr {[get_property [get_pins u_block/clk] arrival_${side}_$transition] - $edge}]"
+        }
+      }
+    }]
+    set file [open $top_dir/top.tcl w]
+    puts $file $script
+    close $file
+    if {[catch {exec sta -no_init -no_splash -exit $top_dir/top.tcl 2>@1} output]} {
+      error "the top session for the drivers' delays failed: [string range $output end-2000 end]"
+    }
+    foreach {- name side transition delay} [regexp -all -inline -line {^delay (\S+) (max|min) (rise|fall) ([-\d.e]+)$} $output] {
+      dict set pin_delays $name $side $transition $delay
+    }
+    file delete -force $top_dir
+    set missing [lmap name [concat clk $inputs [dict keys $bounds]] {expr {[dict exists $pin_delays $name max rise] ? [continue] : $name}}]
+    if {[llength $missing]} {
+      error "the top gave no driver delay at [llength $missing] pins, such as [lindex $missing 0]"
+    }
+    progress [format "drivers' delays at a top: clk %.2f ps late, %.2f ps early (rising), inputs %.2f to %.2f ps late" \
+      [dict get $pin_delays clk max rise] [dict get $pin_delays clk min rise] \
+      [tcl::mathfunc::min {*}[lmap name $inputs {dict get $pin_delays $name max rise}]] \
+      [tcl::mathfunc::max {*}[lmap name $inputs {dict get $pin_delays $name max rise}]]]
+  }
 
   # Give the model the die's area, since the model writer sums the cells' area
   set die [$block getDieArea]
@@ -196,48 +323,108 @@ if {$step eq "model"} {
     lappend parts [string range $text $start [expr {$end - 1}]]
   }
 
-  # Put the measured arcs in
-  set rise {rise_constraint\(scalar\) \{\s*values\("}
-  set fall {rise_constraint\(scalar\) \{\s*values\("[^"]+"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("}
-  set replaced {}
-  for {set index 1} {$index < [llength $parts]} {incr index} {
-    set part [lindex $parts $index]
-    regexp {pin\("([^"]+)"\)} $part -> name
-    if {[dict exists $margins $name]} {
-      foreach check {setup hold} {
-        foreach transition {rise fall} {
-          set value [format %.5f [dict get $margins $name $check $transition]]
-          set part [replace_value $part "timing_type : ${check}_rising;\\s*[set $transition]" $value]
-        }
-      }
-      dict incr replaced inputs
-    } elseif {[dict exists $delays $name,rise]} {
-      foreach transition {rise fall} {
-        set values [join [lmap delay [dict get $delays $name,$transition] {format %.5f $delay}] ,]
-        set pattern [format {cell_%s\(template_\d+\) \{\s*index_1\("} $transition]
-        set part [replace_value $part $pattern [join $loads ,]]
-        set part [replace_value $part "$pattern\[^\"\]+\"\\);\\s*values\\(\"" $values]
-      }
-      dict incr replaced outputs
-    } elseif {$name eq "clk"} {
-      foreach transition {rise fall} {
-        set pattern "clock_tree_path;\\s*[string map {rise_constraint cell_rise fall_constraint cell_fall} [set $transition]]"
-        set part [replace_value $part min_$pattern [format %.5f [dict get $latencies $transition min]]]
-        set part [replace_value $part max_$pattern [format %.5f [dict get $latencies $transition max]]]
-      }
-      dict incr replaced clock
+  # Driver delay at a pin of the top, none for the ideal model
+  proc pin_delay {name side transition} {
+    if {![dict size $::pin_delays]} {
+      return 0
     }
-    lset parts $index $part
-  }
-  if {[dict get $replaced inputs] != [dict size $margins] || [dict get $replaced outputs] != [llength $outputs]} {
-    error "measured [dict size $margins] inputs and [llength $outputs] outputs, but the model has arcs for $replaced"
+    return [dict get $::pin_delays $name $side $transition]
   }
 
-  set file [open $lib w]
-  puts -nonewline $file [join $parts ""]
-  close $file
-  stamp $lib "/* $generated, $tag corner, functional mode, arcs from the block's derated timing */"
-  progress "wrote $lib with the die's area and the measured arcs ($replaced)"
+  # Note what the driven model took out
+  proc note_delays {part text} {
+    if {$::arc_source ne "driven"} {
+      return $part
+    }
+    return [regsub {\{\n} $part "\{\n      /* $text */\n"]
+  }
+  set clock_note [format "%.2f ps late and %.2f ps early at clk" [pin_delay clk max rise] [pin_delay clk min rise]]
+
+  # Put the measured arcs in, once for each side of the clock-to-output delays.
+  # The driven model gets a second file with the other side, which a top reads as the other library of the corner
+  # (read_liberty -min or -max), since with one file its output hold at SS and setup at FF read far better than the
+  # block. A setup margin gains the clock driver's early delay and loses the data driver's late delay, and the
+  # reverse for hold, so that the top's slack with its drivers is the block's.
+  set rise {rise_constraint\(scalar\) \{\s*values\("}
+  set fall {rise_constraint\(scalar\) \{\s*values\("[^"]+"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("}
+  set measured $parts
+  foreach side $output_sides {
+    set parts $measured
+    set replaced {}
+    set delay_name [dict get {max late min early} $side]
+    for {set index 1} {$index < [llength $parts]} {incr index} {
+      set part [lindex $parts $index]
+      regexp {pin\("([^"]+)"\)} $part -> name
+      if {[dict exists $margins $name]} {
+        foreach transition {rise fall} {
+          set value [expr {[dict get $margins $name setup $transition] + [pin_delay clk min rise] - [pin_delay $name max $transition]}]
+          set part [replace_value $part "timing_type : setup_rising;\\s*[set $transition]" [format %.5f $value]]
+          set value [expr {[dict get $margins $name hold $transition] + [pin_delay $name min $transition] - [pin_delay clk max rise]}]
+          set part [replace_value $part "timing_type : hold_rising;\\s*[set $transition]" [format %.5f $value]]
+        }
+        set part [note_delays $part [format "less the drivers' delays at a top, %.2f and %.2f ps rising, %.2f and %.2f ps falling late and early here, %s" \
+          {*}[lmap key {{max rise} {min rise} {max fall} {min fall}} {pin_delay $name {*}$key}] $clock_note]]
+        dict incr replaced inputs
+      } elseif {[dict exists $bounds $name]} {
+        foreach transition {rise fall} {
+          set value [expr {[dict get $bounds $name $transition] - [pin_delay $name max $transition]}]
+          set part [replace_value $part "timing_type : setup_rising;\\s*[set $transition]" [format %.5f $value]]
+        }
+        set part [note_delays $part [format "margin to the maximum delay without clock latency, less the driver's delay at a top, %.2f ps rising and %.2f ps falling" \
+          [pin_delay $name max rise] [pin_delay $name max fall]]]
+        dict incr replaced bounds
+      } elseif {[dict exists $delays $name,$side,rise]} {
+
+        # The top reads a driven model's table at its load plus the pin's own capacitance, which the block's
+        # delays already hold, so the table is indexed by that sum
+        set index_loads $loads
+        set capacitance 0
+        if {$arc_source eq "driven"} {
+          if {![regexp {capacitance : ([\d.]+);} $part -> capacitance]} {
+            error "no capacitance at the output $name"
+          }
+          set index_loads [lmap load $loads {format %.5f [expr {$load + $capacitance}]}]
+        }
+        foreach transition {rise fall} {
+          set values [join [lmap delay [dict get $delays $name,$side,$transition] {format %.5f [expr {$delay - [pin_delay clk $side rise]}]}] ,]
+          set pattern [format {cell_%s\(template_\d+\) \{\s*index_1\("} $transition]
+          set part [replace_value $part $pattern [join $index_loads ,]]
+          set part [replace_value $part "$pattern\[^\"\]+\"\\);\\s*values\\(\"" $values]
+        }
+        set part [note_delays $part "$delay_name delays less the clock driver's delay at a top, $clock_note, indexed by the load plus the pin's $capacitance fF"]
+        dict incr replaced outputs
+      } elseif {$name eq "clk"} {
+        foreach transition {rise fall} {
+          set pattern "clock_tree_path;\\s*[string map {rise_constraint cell_rise fall_constraint cell_fall} [set $transition]]"
+          set part [replace_value $part min_$pattern [format %.5f [expr {[dict get $latencies $transition min] - [pin_delay clk min $transition]}]]]
+          set part [replace_value $part max_$pattern [format %.5f [expr {[dict get $latencies $transition max] - [pin_delay clk max $transition]}]]]
+        }
+        set part [note_delays $part "less the driver's delay at a top, $clock_note"]
+        dict incr replaced clock
+      }
+      lset parts $index $part
+    }
+    if {[dict get $replaced inputs] != [dict size $margins] || [dict get $replaced outputs] != [llength $outputs]
+        || ([dict size $bounds] && [dict get $replaced bounds] != [dict size $bounds])} {
+      error "measured [dict size $margins] inputs, [dict size $bounds] bounds and [llength $outputs] outputs, but the model has arcs for $replaced"
+    }
+
+    # Write the corner's own side under the model's name, the other one beside it
+    set path $lib
+    set text [join $parts ""]
+    if {$side ne $output_side} {
+      set path [file rootname $lib]_$delay_name.lib
+      if {[regsub {^library \(([^)]+)\)} $text "library (\\1_$delay_name)" text] != 1} {
+        error "no library name in $lib"
+      }
+    }
+    set file [open $path w]
+    puts -nonewline $file $text
+    close $file
+    stamp $path "/* $generated, $tag corner, functional mode, arcs from the block's derated timing[expr {$arc_source eq "driven" ?
+      " with the constraints' drivers, $delay_name clock-to-output delays" : ""}] */"
+    progress "wrote $path with the die's area and the measured arcs ($replaced)"
+  }
 
 } else {
 
@@ -253,7 +440,24 @@ if {$step eq "model"} {
   if {$clock_edge_source eq "driver"} {
     set clock_edge [clock_pin_edge clk [dict get {slow max fast min} $corner]]
   }
-  write_standalone_sdc func $tag $reference $source $views/${design}_model_$tag.sdc 1 $clock_edge
+  set model_constraints $views/${design}_model_$tag.sdc
+  if {$arc_source eq "driven"} {
+
+    # Keep the drivers in the model's constraints, and say so in the title
+    write_standalone_sdc func $tag $reference $source $model_constraints
+    set file [open $model_constraints]
+    set text [read $file]
+    close $file
+    if {[regsub {^(# Agartala-TMR func mode, \w+ corner,) standalone constraints\n} $text \
+          "\\1 timing model constraints, with the drivers that the model's arcs take out again\n" text] != 1} {
+      error "no title line in $model_constraints"
+    }
+    set file [open $model_constraints w]
+    puts -nonewline $file $text
+    close $file
+  } else {
+    write_standalone_sdc func $tag $reference $source $model_constraints 1 $clock_edge
+  }
 
   # Parasitics under this corner's name
   set spef $views/${design}_$tag.spef

@@ -7,13 +7,13 @@ export READBACK_DIR=${READBACK_DIR:-$VIEWS_DIR/readback}
 report=${SIGNOFF_REPORT:-build/signoff/agartala_tmr/report.json}
 
 # Worst slack may differ from the sign-off's by rounding only, since both read the same layout and parasitics.
-# The model's port slack differs more, because its arcs are single values taken with an ideal edge at each pin.
+# A model's slack at a port may be worse than the block's by MODEL_TOLERANCE_PS, and better by no more than the
+# few 1e-5 ps by which the same path differs in single precision.
 export TOLERANCE_PS=${TOLERANCE_PS:-2}
 export MODEL_TOLERANCE_PS=${MODEL_TOLERANCE_PS:-10}
+export MODEL_OPTIMISM_PS=${MODEL_OPTIMISM_PS:-0.001}
 corners=${CORNERS:-SS FF}
 modes=${MODES:-func shift capture}
-export MODEL_PORTS="cmd_valid cmd_data[0] cmd_data[63] ref_valid ref_data[0] ref_data[255] ref_last rec_valid rec_data[0]
-  rec_last res_ready cmd_ready ref_ready rec_ready res_valid res_data[0] res_data[63]"
 
 fail() {
   echo "views readback: $1"
@@ -68,19 +68,22 @@ for tag in $corners; do
   done
 done
 
-# Abstract and timing model at a top level in OpenROAD
+# Abstract and timing model at a top level in OpenROAD, in the functional mode and, for the scan ports, in shift
 for tag in $corners; do
-  sessions=$((sessions + 1))
-  log=$READBACK_DIR/top_$tag.log
-  [ -f "$READBACK_DIR/model_ports_$tag.tsv" ] || { echo "  no block slack at the model's ports for $tag"; failures=$((failures + 1)); continue; }
-  echo "views readback: top with the abstract and the $tag model in openroad, log in $log"
-  TAG=$tag openroad -no_init -no_splash -exit -threads ${READBACK_THREADS:-4} scripts/views_readback_top.tcl > "$log" 2>&1
-  status=$?
-  grep '^readback' "$log" | sed 's/^/  /'
-  if [ $status -ne 0 ]; then
-    grep -q '^readback .*\(mismatches\|agree\)' "$log" || tail -5 "$log" | sed 's/^/  /'
-    failures=$((failures + 1))
-  fi
+  for mode in func shift; do
+    case " $modes " in *" $mode "*) ;; *) continue ;; esac
+    sessions=$((sessions + 1))
+    log=$READBACK_DIR/top_${mode}_$tag.log
+    [ -f "$READBACK_DIR/model_ports_${mode}_$tag.tsv" ] || { echo "  no block slack at the ports for $mode $tag"; failures=$((failures + 1)); continue; }
+    echo "views readback: top with the abstract and the $tag model in openroad, $mode mode, log in $log"
+    TAG=$tag MODE=$mode openroad -no_init -no_splash -exit -threads ${READBACK_THREADS:-4} scripts/views_readback_top.tcl > "$log" 2>&1
+    status=$?
+    grep '^readback' "$log" | sed 's/^/  /'
+    if [ $status -ne 0 ]; then
+      grep -q '^readback .*\(mismatches\|agree\)' "$log" || tail -5 "$log" | sed 's/^/  /'
+      failures=$((failures + 1))
+    fi
+  done
 done
 
 # Layout in KLayout

@@ -86,13 +86,13 @@ compare "setup" $setup $::env(SIGNOFF_SETUP_PS)
 compare "hold" $hold $::env(SIGNOFF_HOLD_PS)
 
 # Worst slack at each interface's inputs and outputs
-proc port_slack {direction ports side} {
+proc port_slack {direction ports side {digits 1}} {
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
   set paths [find_timing_paths $option $ports -path_delay $side -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
     return "-"
   }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
+  return [format %.${digits}f [get_property [lindex $paths 0] slack]]
 }
 set table [open $out/ports_${mode}_$tag.tsv w]
 puts $table "interface\tdirection\tsetup_ps\thold_ps"
@@ -107,16 +107,31 @@ foreach prefix {cmd_ ref_ rec_ res_ scan_ rst_n} {
 }
 close $table
 
-# Slack at the ports that the timing model is held to
-if {$mode eq "func"} {
-  set table [open $out/model_ports_$tag.tsv w]
-  foreach name $::env(MODEL_PORTS) {
-    set port [get_ports $name]
+# Slack at every port, and the clock's earliest and latest register, for the timing model at a top
+if {$mode in {func shift}} {
+  set table [open $out/model_ports_${mode}_$tag.tsv w]
+  set count 0
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
     set direction [get_property $port direction]
-    puts $table [join [list $name $direction [port_slack $direction $port max] [port_slack $direction $port min]] "\t"]
+    if {$name eq "clk"} continue
+    puts $table [join [list $name $direction [port_slack $direction $port max 4] [port_slack $direction $port min 4]] "\t"]
+    incr count
+  }
+  if {$mode eq "func"} {
+    set registers {}
+    foreach pin [all_registers -clock_pins] {
+      if {![string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend registers $pin
+      }
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $registers {get_property $pin arrival_max_rise}]]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $registers {get_property $pin arrival_min_rise}]]
+    puts $table [join [list clk clock [format %.4f $latest] [format %.4f $earliest]] "\t"]
+    say [format "clock at %d registers from the source: %.2f ps latest, %.2f ps earliest" [llength $registers] $latest $earliest]
   }
   close $table
-  say "wrote the slack at [llength $::env(MODEL_PORTS)] ports to $out/model_ports_$tag.tsv"
+  say "wrote the slack at $count ports to $out/model_ports_${mode}_$tag.tsv"
 }
 
 say [expr {$failures ? "$failures mismatches" : "matches the sign-off"}]

@@ -4,9 +4,11 @@ set design $::env(DESIGN_NAME)
 set views $::env(VIEWS_DIR)
 set out $::env(READBACK_DIR)
 set tag $::env(TAG)
+set mode $::env(MODE)
 set tolerance $::env(MODEL_TOLERANCE_PS)
+set optimism $::env(MODEL_OPTIMISM_PS)
 set libs [expr {$tag eq "SS" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
-set label "top $tag"
+set label "top $mode $tag"
 set failures 0
 
 proc say {message} {
@@ -29,13 +31,29 @@ read_lef $views/$design.lef
 foreach lib [concat $libs $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-read_liberty $views/${design}_$tag.lib
-say "read $views/$design.lef and $views/${design}_$tag.lib"
+
+# A model with a file for the other side of its clock-to-output delays is read as the corner's two libraries
+set model $views/${design}_$tag.lib
+set other_model $views/${design}_${tag}_[dict get {SS early FF late} $tag].lib
+if {[file exists $other_model]} {
+  read_liberty [dict get {SS -max FF -min} $tag] $model
+  read_liberty [dict get {SS -min FF -max} $tag] $other_model
+  say "read $views/$design.lef, $model and $other_model"
+} else {
+  read_liberty $model
+  say "read $views/$design.lef and $model"
+}
 
 # Ports of the hand-off netlist, as buses
 set file [open $views/$design.v]
 set header [read $file 200000]
 close $file
+
+# Cut the text after the first wire, since the pattern below takes minutes on the whole header
+set cut [string first "\n wire " $header]
+if {$cut > 0} {
+  set header [string range $header 0 [expr {$cut + 6}]]
+}
 if {![regexp "module $design\\s*\\((.*?)\\);(.*?)\\n\\s*(wire|\\w+_ASAP7)" $header -> - declarations]} {
   error "no module $design in $views/$design.v"
 }
@@ -159,58 +177,141 @@ foreach bump $bumps {
 say "[llength $bumps] bumps checked against the supply pins on M9"
 
 # Clock latency that the model presents at its pin
+set latencies {}
 foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([\d.]+)"\)} $kind]
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)} $kind]
   if {![regexp $pattern $model_text -> latency]} {
     fail "no ${kind}_clock_tree_path at the model's clock pin"
     continue
   }
+  dict set latencies $kind $latency
   say "model's $kind clock latency at clk, rising: $latency ps"
 }
 
-# Time the top with the block's own functional constraints.
+# Time the top with the block's own constraints of this mode.
 # The model's arcs already carry the block's derates, so the block's instance takes none of its own.
-read_sdc $views/${design}_func_$tag.sdc
+read_sdc $views/${design}_${mode}_$tag.sdc
 set_timing_derate -early -cell_delay 1.0 [get_lib_cells */$design]
 set_timing_derate -late -cell_delay 1.0 [get_lib_cells */$design]
-say "read $views/${design}_func_$tag.sdc, with no derate on the model's arcs"
+say "read $views/${design}_${mode}_$tag.sdc, with no derate on the model's arcs"
 
-# Compare the slack at each held port with the block's own
-set table [open $out/model_ports_$tag.tsv]
+# Compare the slack at every port with the block's own.
+# A figure of the model may be worse than the block's by the tolerance, and never better, since a top that relies on
+# a better figure can fail on the block. Only the functional mode's arcs are in the model, so a port that the block
+# times in another mode and the model leaves untimed is listed, not failed.
+set table [open $out/model_ports_${mode}_$tag.tsv]
+set rows [split [string trim [read $table]] "\n"]
+close $table
+set comparison [open $out/model_compare_${mode}_$tag.tsv w]
+puts $comparison "port\tgroup\tdirection\tcheck\tmodel_ps\tblock_ps\tdifference_ps\tverdict"
+set checks {}
+set groups {}
 set compared 0
-foreach line [split [string trim [read $table]] "\n"] {
-  lassign [split $line "\t"] name direction block_setup block_hold
+set reported 0
+proc group_of {name} {
+  foreach prefix {cmd_ ref_ rec_ res_ scan_} {
+    if {[string match $prefix* $name]} {
+      return $prefix
+    }
+  }
+  return $name
+}
+foreach row $rows {
+  lassign [split $row "\t"] name direction block_setup block_hold
+  set group [group_of $name]
+
+  # Clock's latest and earliest register, through the model's clock tree path and the top's driver.
+  # A later earliest or an earlier latest register than the block's counts as better.
+  if {$direction eq "clock"} {
+    find_timing_paths -path_delay min_max -group_path_count 1
+    set pin [get_pins u_block/clk]
+    set figures [list latest [expr {[get_property $pin arrival_max_rise] + [dict get $latencies max]}] $block_setup \
+      earliest [expr {[get_property $pin arrival_min_rise] + [dict get $latencies min]}] $block_hold]
+    foreach {check model block} $figures {
+      set model [format %.4f $model]
+      set difference [expr {$check eq "latest" ? $block - $model : $model - $block}]
+      lappend checks [list $name $group $direction $check $model $block $difference 1]
+    }
+    continue
+  }
   set port [get_ports $name]
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
   foreach side {max min} block [list $block_setup $block_hold] check {setup hold} {
+    set paths [find_timing_paths $option $port -path_delay $side -group_path_count 1]
+    set model -
+    if {[llength $paths]} {
+      set model [format %.4f [get_property [lindex $paths 0] slack]]
+    }
 
     # A model's clock-to-output arc holds one delay: the late one at SS for setup, the early one at FF for hold
-    set held [expr {$direction eq "input" || ($tag eq "SS") == ($check eq "setup")}]
-    set paths [find_timing_paths $option $port -path_delay $side -group_path_count 1]
-    set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "-"}]
-    if {$slack eq "-" || $block eq "-"} {
-      if {$slack ne $block} {
-        fail "$name $check: the model gives $slack, the block $block"
-      }
-      continue
+    set held [expr {$direction eq "input" || [file exists $other_model] || ($tag eq "SS") == ($check eq "setup")}]
+    set difference -
+    if {$model ne "-" && $block ne "-"} {
+      set difference [expr {$model - $block}]
     }
-    set difference [expr {$slack - $block}]
-    if {!$held} {
-      set verdict "not held, the model's arc is for the other check"
-    } elseif {abs($difference) <= $tolerance} {
-      set verdict ok
-    } else {
-      set verdict MISMATCH
-      incr failures
-    }
-    say [format "%-14s %-5s model %8.1f ps, block %8.1f ps, difference %+6.1f ps (%s)" $name $check $slack $block $difference $verdict]
-    incr compared $held
+    lappend checks [list $name $group $direction $check $model $block $difference $held]
   }
 }
-close $table
+foreach entry $checks {
+  lassign $entry name group direction check model block difference held
+  if {$model eq "-" && $block eq "-"} {
+    set verdict untimed
+  } elseif {$model eq "-" && $direction eq "input" && $mode ne "func"} {
+    set verdict "not in the model"
+  } elseif {$model eq "-" || $block eq "-"} {
+    set verdict MISMATCH
+  } elseif {!$held} {
+    set verdict "not held"
+  } elseif {$difference > $optimism} {
+    set verdict OPTIMISTIC
+  } elseif {$difference < -$tolerance} {
+    set verdict MISMATCH
+  } else {
+    set verdict ok
+  }
+  puts $comparison [join [list $name $group $direction $check $model $block \
+    [expr {$difference eq "-" ? "-" : [format %.4f $difference]}] $verdict] "\t"]
+  if {$verdict in {OPTIMISTIC MISMATCH}} {
+    incr failures
+    if {[incr reported] <= 20} {
+      say [format "%-14s %-8s model %10s ps, block %10s ps, %s" $name $check $model $block $verdict]
+    }
+  }
+
+  # Worst difference of each group, direction and check
+  set key [list $group $direction $check]
+  if {$verdict in {ok OPTIMISTIC MISMATCH}} {
+    incr compared
+    set worst [list $difference $name 1]
+    if {[dict exists $groups $key] && [llength [dict get $groups $key]] == 3} {
+      lassign [dict get $groups $key] group_difference group_name count
+      set worst [list {*}[expr {$group_difference >= $difference ? [list $group_difference $group_name] :
+        [list $difference $name]}] [expr {$count + 1}]]
+    }
+    dict set groups $key $worst
+  } elseif {![dict exists $groups $key] || [llength [dict get $groups $key]] != 3} {
+    set counts [expr {[dict exists $groups $key] ? [dict get $groups $key] : {}}]
+    dict incr counts $verdict
+    dict set groups $key $counts
+  }
+}
+close $comparison
+if {$reported > 20} {
+  say "[expr {$reported - 20}] more failures in $out/model_compare_${mode}_$tag.tsv"
+}
+foreach key [lsort [dict keys $groups]] {
+  lassign $key group direction check
+  set entry [dict get $groups $key]
+  if {[llength $entry] != 3} {
+    say [format "%-6s %-6s %-8s %s" $group $direction $check [join [lmap {verdict count} $entry {format "%s at %d" $verdict $count}] ", "]]
+  } else {
+    lassign $entry difference name count
+    say [format "%-6s %-6s %-8s model better by %+7.2f ps at worst, at %s (%d compared)" $group $direction $check $difference $name $count]
+  }
+}
 if {$compared == 0} {
   fail "no port compared"
 }
 
-say [expr {$failures ? "$failures mismatches" : "abstract and model agree with the block"}]
+say [expr {$failures ? "$failures mismatches" : "abstract and model agree with the block, none of its figures better than the block's"}]
 exit [expr {$failures > 0}]
