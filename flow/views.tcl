@@ -181,6 +181,7 @@ if {$step eq "model"} {
   }
   set outputs [get_ports -filter "direction == output" $output_patterns]
   set delays {}
+  set slews {}
   foreach load $loads {
     set_load $load $outputs
     read_spef $parasitics
@@ -189,6 +190,7 @@ if {$step eq "model"} {
         foreach transition {rise fall} {
           set path [worst_path -${transition}_to $port -path_delay $side]
           dict lappend delays [get_property $port name],$side,$transition [get_property [lindex [get_property $path points] end] arrival]
+          dict lappend slews [get_property $port name],$side,$transition [get_property $port slew_${side}_$transition]
         }
       }
     }
@@ -390,8 +392,16 @@ if {$step eq "model"} {
           set pattern [format {cell_%s\(template_\d+\) \{\s*index_1\("} $transition]
           set part [replace_value $part $pattern [join $index_loads ,]]
           set part [replace_value $part "$pattern\[^\"\]+\"\\);\\s*values\\(\"" $values]
+
+          # Give the driven model the block's own slew at the pin, on the same index
+          if {$arc_source eq "driven"} {
+            set values [join [lmap slew [dict get $slews $name,$side,$transition] {format %.5f $slew}] ,]
+            set pattern [format {%s_transition\(template_\d+\) \{\s*index_1\("} $transition]
+            set part [replace_value $part $pattern [join $index_loads ,]]
+            set part [replace_value $part "$pattern\[^\"\]+\"\\);\\s*values\\(\"" $values]
+          }
         }
-        set part [note_delays $part "$delay_name delays less the clock driver's delay at a top, $clock_note, indexed by the load plus the pin's $capacitance fF"]
+        set part [note_delays $part "$delay_name delays less the clock driver's delay at a top, $clock_note, and slews, indexed by the load plus the pin's $capacitance fF"]
         dict incr replaced outputs
       } elseif {$name eq "clk"} {
         foreach transition {rise fall} {
