@@ -570,6 +570,18 @@ the thread count the record gives; a dash means the record does not give it.
      -
      - 0
      - 10,517
-     - 55 min ECO stage, 13 min fill to views
+     - 55 min ECO stage, 29 min fill to views beside the sign-off
      - 34.9 GB
      - eco1-2.rst
+   * - views-3
+     - 4fc7820
+     - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port
+     -
+     -
+     -
+     -
+     -
+     -
+     - 25 min for both corners, 1 thread a session
+     - 2.7 GB
+     - views-3.rst
