@@ -220,7 +220,8 @@ picture: $(BUILD_DIR)/final.odb
 # synthesis is the reference for equivalence, and the stage edits 1.0's routed database.
 ifeq ($(START_STAGE),)
 eco1_flow = $(ECO1_DIR)/flow
-eco1_make = $(MAKE) --no-print-directory BUILD_DIR=$(eco1_flow) VIEWS_DIR=$(ECO1_DIR)/views DESIGN_JSON=eco/design.json
+eco1_make = $(MAKE) --no-print-directory BUILD_DIR=$(eco1_flow) VIEWS_DIR=$(ECO1_DIR)/views DESIGN_JSON=eco/design.json \
+  MODEL_ARCS=driven
 eco1_copied = rtl tb model
 eco1_source_inputs = eco/eco1.patch $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py)
 eco1_inputs = flow/common.tcl flow/repair.tcl flow/eco.tcl flow/eco1.tcl $(SDC_FILES) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef

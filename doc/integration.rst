@@ -36,6 +36,18 @@ res_data[55:52]      185.2 ps   161.2 ps  311.5 ps   76.5 ps
 res_data[63:56]      180.2 ps   166.2 ps  308.3 ps   79.5 ps
 ===================  =========  ========  =========  ========
 
+Release 1.1's timing models are written from the block's own timing with the constraints' drivers (the views
+step's ``MODEL_ARCS=driven``). Each arc is the block's delay less the delay that the same driver adds at a top,
+the ``rst_n`` arc is bounded by its maximum delay without clock latency, the ``scan_out`` arcs carry the derate,
+and each output table is indexed by the load plus the pin's own capacitance. Each corner also has a second file
+with the other side of the clock-to-output delays. Read ``agartala_tmr_SS.lib`` with ``agartala_tmr_SS_early.lib``
+as its ``-min`` library, and ``agartala_tmr_FF.lib`` with ``agartala_tmr_FF_late.lib`` as its ``-max`` library,
+or output hold at SS and output setup at FF read up to 192 and 114 ps better than the block. Drive the pins as the
+constraints do: a harder clock driver gives a sharper edge at ``clk``, which the arcs do not follow, and with an
+ideal edge input setup and output hold would read up to 5.8 ps better than the block at SS. The read-back of
+eco1-2's models compared every port in every mode and corner, and no model figure read better than the block's
+by more than 0.001 ps.
+
 The other figures of this document are release 1.0's. Release 1.1's own, where they differ, are in the README
 and in the eco1-2 record.
 

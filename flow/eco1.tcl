@@ -680,10 +680,6 @@ if {$step eq "route"} {
   note "$markers DRC markers after the route, in $attempt attempts"
   write_db $build/eco.odb
   finish_eco1_step
-
-  # End the session here. In eco1-2 the session failed after this point with 'invalid command name ","',
-  # once the database was written, and the cause was not found.
-  exit
 }
 
 if {$step eq "report"} {

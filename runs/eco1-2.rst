@@ -3,9 +3,9 @@ eco1-2: ECO 1, the twelve-bit tag, on release 1.0's routed database
 
 The ECO stage (``flow/eco1.tcl``) ran step by step on the routed database of signoff-6's build (``build/flow/eco.odb``,
 release 1.0 before fill), at 14 threads for the margin step and 12 for the others, and ``make signoff-eco1`` then
-signed off its result. The stage's script was that of the commit that follows this record except for the
-``exit`` that now ends the route step (see below). The sign-off command's only failure is one of the ECO's own
-goals.
+signed off its result. The steps ran with the stage's script as it now stands, except that the list of new cells
+for the picture, which the edit step now writes, came from a second run of the margin and edit steps. The
+sign-off command's only failure is one of the ECO's own goals.
 
 What the stage did
 ------------------
@@ -43,8 +43,9 @@ Route
       [INFO DRT-0199]   Number of violations = 0.
 
    The session then failed after writing the database, with 'invalid command name ","' on the line of the next
-   step's test, which holds no such command. The cause was not found, and the route step now ends its session
-   with ``exit``.
+   step's test, which holds no such command. The stage's script had been edited while the route ran (the list of
+   new cells was added to the edit step, eight lines above), and OpenROAD reads a script as it runs, so the
+   session went on at a shifted place in the new text. Nothing in the script needed a change for it.
 
 Report and swap
    Extracted and timed in nine scenes, three result bits missed setup by up to 6.1 ps on the paths from
@@ -102,6 +103,10 @@ The stage took 55 minutes: margin 437 s (3.9 GB), edit 38 s, route 2,226 s (34.9
 326 s, flavour swaps and report 293 s. Fill, the final database and the GDS took 2 minutes, and the views 27
 minutes beside the sign-off run. The route sets the time, and eco1-1 shows why it does not shrink with the
 change.
+
+The views were written again with ``MODEL_ARCS=driven`` (views-3) in 28 minutes beside other work, and the
+read-back compared every port in every mode and corner: VIEWS READBACK PASS, no model figure better than the
+block's, and ``scripts/lef_compare.py`` found the LEF's outline and all 496 pins equal to 1.0's.
 
 The layout picture with the 112 new cells circled is ``doc/layout_eco1.png`` (``make eco1-picture``). The own
 checks of ``scripts/signoff.sh`` on the ECO's final layout are in the README.

@@ -144,7 +144,7 @@ The ECO run so far, eco1-2, ran the stage on signoff-6's build, which a clean bu
 | Clock skew between registers at SS, TT, FF; insertion at SS | 120 ps; 550 ps | 98.0, 83.3, 75.7; 424.5 ps | 97.8, 83.1, 75.6; 424.4 ps |
 | Scan shift through every chain, reset check, SLVT share | own checks; 35% | pass; 9.7% | pass; 9.7% |
 | Idle power against full load | 15% | 5.8% (1.9471 of 33.7711 mW) | 5.8% (1.9483 of 33.7974 mW) |
-| Hand-off views read back, LEF outline and pins against 1.0 | match | pass | pass, equal |
+| Hand-off views read back at every port, model no better than the block; LEF against 1.0 | match | models up to 5.3 ps better at outputs (and more at `rst_n`, `scan_out`) | pass, no port better; LEF equal |
 | ECO stage time | under an hour (aim) | - | 55 min, 37 of them in the route |
 
 The route sets the stage's time: the router makes two passes over the whole die whatever the change, about 14
@@ -245,12 +245,9 @@ Release 1.0: nothing that the `signoff` command judges is open. Release 1.1:
   stage, then the two sign-off runs side by side (about 80 minutes each when alone).
 - The ECO stage took 55 minutes, above its aim with fill and views added (about 15 more), because the router's two
   passes over the whole die take 28 minutes for any change (`runs/eco1-1.rst`).
-- The route session of eco1-2 failed after it had written the database, with 'invalid command name ","' on a
-  line that holds no such command; the route step now ends its session with `exit`, and the cause is unknown.
-- The ECO's views passed `make eco1-views-check` (read back in every mode and corner, LEF outline and all 496
-  pins equal to 1.0's), but the SS model still reads output setup 3.5 ps (`ref_ready`) and 5.3 ps (`res_valid`)
-  better than the block, and input hold up to 3.4 ps better (`cmd_valid`), as in 1.0; the next release asks for
-  no model figure more optimistic than the block.
+- The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`) and passed the read-back of every
+  port in every mode and corner, with no model figure better than the block's, and the LEF's outline and all
+  496 pins equal to 1.0's (`make eco1-views-check`, run by its two commands on the eco1-2 views).
 
 Both releases:
 
@@ -261,9 +258,11 @@ Both releases:
   in the router's first two passes over the whole die. A second ECO round, repairing the first round's routed
   result, stopped in setup repair on an incremental global route that missed a net's pins (RSZ-0074, eco-5), so
   the flow runs one round.
-- Hand-off views: `make views-check` passed on signoff-5's views in every mode and corner, which equal
-  signoff-6's except for date stamps. The SS timing model still reads output setup 3.5 to 5.3 ps better than the
-  block, because its arcs start from an ideal clock edge (`doc/integration.rst`, Hand-off views).
+- Hand-off views of 1.0: their timing models start from an ideal edge at `clk`, so the SS model reads output
+  setup 3.5 to 5.3 ps better than the block (`doc/integration.rst`, Hand-off views). The read-back now compares
+  every port and fails there, and also finds the `rst_n` arc 362 ps and the `scan_out` arcs up to 55 ps better
+  than the block (`runs/views-3.rst`). Release 1.0's views stay as they were signed off; release 1.1's are
+  written with `MODEL_ARCS=driven`, which removes these differences.
 - The specification's clock targets for units with port registers (mean within 10 ps of all registers') are
   missed at TT and FF by the command registers (-15.1 and -18.6 ps) and at FF by the template's (-13.2 ps),
   while the port skew that the sign-off limits is 26.2 ps against 42.1 ps (signoff-6).
