@@ -117,7 +117,8 @@ case generator and bench changes are a patch, `eco/eco1.patch`, which `make eco1
 5. swap: moves the cells of any path that misses setup to a faster flavour, which keeps their wires.
 
 `make eco1-views` then builds fill, the final database, the GDS and the views by 1.0's rules in `build/eco1/flow`
-and `build/eco1/views`, and `signoff/agartala_tmr_eco1.toml` signs the result off, with the locked limits of
+and `build/eco1/views`, with timing models taken from the block's own timing with its drivers
+(`MODEL_ARCS=driven`, `runs/views-3.rst`), and `signoff/agartala_tmr_eco1.toml` signs the result off, with the locked limits of
 1.0, the function checks on the patched copy (release 1.0's bench and cases run on it as a second bench), a
 `[frozen]` table against 1.0's routed database (ports, pins, pin order, outline and placement, with the 16 removed
 gates of the old result load logic listed) and the ECO's own goals. `make signoff` builds and signs off both
@@ -179,9 +180,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of d7680d1 with an empty home folder, `.ci/run` ended in CI PASS in 17 minutes 4 seconds on
-this 15-core machine, with a read-back of the ECO's views running beside it for most of that time (c3bd72c,
-without the ECO's checks and with nothing beside it, took 15 minutes 48 seconds). It starts `signoff run
+From a clean clone of aa7c8c9 with an empty home folder, `.ci/run` ended in CI PASS in 20 minutes 39 seconds on
+this 15-core machine with nothing else running (d7680d1 took 17 minutes 4 seconds, and c3bd72c, without the
+ECO's checks, 15 minutes 48 seconds); the commit after it changes the README only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
 `signoff/agartala_tmr_eco1.toml` on the patched copy, builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
