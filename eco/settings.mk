@@ -7,3 +7,7 @@ export ECO1_DIR = build/eco1
 # 320 ps slew limit at SS, and a rebuild on another machine ended 0.2 ps under it.
 export ECO1_SLEW_MARGIN_PCT = 5
 export ECO1_CAP_MARGIN_PCT = 10
+
+# Router passes of each route attempt but the last, which gets the release's DRT_END_ITERATION. In eco1-3 the
+# markers that the held wires leave settled within eight passes.
+export ECO1_ROUTE_PASSES = 10

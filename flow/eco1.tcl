@@ -642,42 +642,158 @@ if {$step eq "edit"} {
   finish_eco1_step
 }
 
+# Write the guides that the edit step's global route left in the database for the listed nets
+proc write_net_guides {nets path} {
+  set out [open $path w]
+  foreach net $nets {
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+      error "[$net getName] has no global route guides"
+    }
+    puts $out "[$net getName]\n("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $out "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $out ")"
+  }
+  close $out
+}
+
+# Give a net the wires of a NETS entry's regular wiring as OpenROAD's DEF writer prints it: paths of points
+# (with extensions) and vias, and patches; no rule, taper or mask
+proc encode_wiring {net wiring} {
+  set tech [ord::get_db_tech]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set tokens [regexp -all -inline {\(|\)|[^\s()]+} $wiring]
+  set last {}
+  for {set i 0} {$i < [llength $tokens]} {} {
+    set token [lindex $tokens $i]
+    if {$token eq "ROUTED" || $token eq "NEW"} {
+      set layer [$tech findLayer [lindex $tokens [expr {$i + 1}]]]
+      if {$layer eq "NULL"} {
+        error "[$net getName]: no layer [lindex $tokens [expr {$i + 1}]]"
+      }
+      $encoder newPath $layer ROUTED
+      incr i 2
+    } elseif {$token eq "("} {
+      lassign [lrange $tokens [expr {$i + 1}] [expr {$i + 3}]] x y extension
+      if {$x eq "*"} {
+        set x [lindex $last 0]
+      }
+      if {$y eq "*"} {
+        set y [lindex $last 1]
+      }
+      if {$extension eq ")"} {
+        $encoder addPoint $x $y
+        incr i 4
+      } else {
+        $encoder addPoint $x $y $extension
+        incr i 5
+      }
+      set last [list $x $y]
+    } elseif {$token eq "RECT"} {
+      $encoder addRect {*}[lrange $tokens [expr {$i + 2}] [expr {$i + 5}]]
+      incr i 7
+    } elseif {[set via [$tech findVia $token]] ne "NULL"} {
+      $encoder addTechVia $via
+      incr i
+    } elseif {[set via [[ord::get_db_block] findVia $token]] ne "NULL"} {
+      $encoder addVia $via
+      incr i
+    } else {
+      error "[$net getName]: cannot read '$token' in its wiring"
+    }
+  }
+  $encoder end
+}
+
+# Nets named in the route's remaining markers that the route held
+proc held_nets_in_markers {report listed} {
+  set nets {}
+  if {![file exists $report]} {
+    return [list 0 {}]
+  }
+  set in [open $report]
+  set text [read $in]
+  close $in
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    if {$name ni $listed && $name ni {VDD VSS}} {
+      lappend nets $name
+    }
+  }
+  list [regexp -all {violation type:} $text] [lsort -unique $nets]
+}
+
 if {$step eq "route"} {
   load_stage eco1_edited slow
   set block [ord::get_db_block]
 
-  # Route the nets that lost their wires. The router's first two passes cover the whole die whatever the
-  # change (about 12 minutes each at 14 threads), and a first pass that rips up only the nets without wires
-  # took as long (runs/eco1-1.rst), so the stock schedule stays. The router can stop on a pin without an
-  # access point (DRT-1231) on a net that the edit did not touch; those nets lose their wires too, and the
-  # route runs again.
-  set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
+  # Route the touched nets with every other net held as fixed shapes, in a session of its own
+  # (flow/eco1_route.tcl). The stock route of the whole database rerouted about a hundred untouched
+  # neighbours, a third of them clock nets, to clear its markers (eco1-2), and its first two passes over the
+  # die took 14 minutes each. Held clock nets keep their non-default rule's double spacing through routing
+  # blockages (scripts/hold_nets.py). Where a marker stays between a listed net and a held one, the held net
+  # joins the list and the route runs again, at most ECO_ROUTE_ATTEMPTS times.
+  set dir $build/eco1_route
+  file mkdir $dir
+  set ::env(ECO1_ROUTE_DIR) $dir
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  write_def $dir/edited.def
+  set in [open $build/eco1_touched.txt]
+  set listed [split [string trim [read $in]] \n]
+  close $in
+  set touched [llength $listed]
   for {set attempt 1} {1} {incr attempt} {
+    set list [open $dir/nets.txt w]
+    puts $list [join $listed \n]
+    close $list
+    write_net_guides [lmap name $listed {$block findNet $name}] $dir/guides.txt
+    note [exec $python scripts/hold_nets.py hold $dir/edited.def $dir/nets.txt $dir/held.def]
+    set ::env(ECO1_ROUTE_END_ITERATION) [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? \
+      $::env(ECO1_ROUTE_PASSES) : $::env(DRT_END_ITERATION)}]
     set log $build/eco1_route_$attempt.log
-    if {![catch {
-      tee -file $log [list detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
-        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::build/eco1_violations.rpt -verbose 1]
-    } message]} break
+    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco1_route.tcl > $log 2>@1}]} {
+      error "the route session failed in attempt $attempt (log in $log)"
+    }
+    lassign [held_nets_in_markers $dir/violations.rpt $listed] markers freed
     set in [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $in]]
-    close $in
-    if {![llength $pins] || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} {
-      error "detailed route of the ECO failed in attempt $attempt: $message"
+    set peak 0
+    foreach {match megabytes} [regexp -all -inline {peak = ([0-9.]+) \(MB\)} [read $in]] {
+      set peak [expr {max($peak, $megabytes)}]
     }
-    set blocked {}
-    foreach {match pin} $pins {
-      lappend blocked [[$block findITerm $pin] getNet]
-    }
-    note "route attempt $attempt stopped on [llength [lsort -unique $blocked]] nets without pin access"
-    destroy_wires [lsort -unique $blocked]
-  }
-  set markers 0
-  if {[file exists $build/eco1_violations.rpt]} {
-    set in [open $build/eco1_violations.rpt]
-    set markers [regexp -all {violation type:} [read $in]]
     close $in
+    note "route attempt $attempt: [llength $listed] nets, $markers markers left,\
+      [llength $freed] held nets in them[expr {[llength $freed] ? " ([join $freed {, }])" : ""}],\
+      router peak memory [format %.1f [expr {$peak / 1024.0}]] GB"
+    if {!$markers || ![llength $freed] || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
+    lappend listed {*}$freed
   }
-  note "$markers DRC markers after the route, in $attempt attempts"
+
+  # Copy the routed nets' wires into the database, and check the copy against the two DEF files
+  note [exec $python scripts/hold_nets.py pick $dir/routed.def $dir/nets.txt $dir/picked.def]
+  set in [open $dir/picked.def]
+  set text [read $in]
+  close $in
+  set copied 0
+  foreach entry [regexp -all -inline {\-\s+\S+[^;]*;} [lindex [regexp -inline {NETS \d+ ;\n(.*)END NETS} $text] 1]] {
+    regexp {^\-\s+(\S+)} $entry -> name
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL" || ![regexp {\+ ROUTED(.*);} $entry -> wiring]} {
+      error "cannot copy the wires of $name"
+    }
+    encode_wiring $net "ROUTED$wiring"
+    incr copied
+  }
+  write_def $dir/spliced.def
+  note [exec $python scripts/hold_nets.py check $dir/edited.def $dir/routed.def $dir/spliced.def $dir/nets.txt]
+  note "route: $copied nets routed ($touched touched by the edit, [expr {$copied - $touched}] held nets\
+    freed), $markers DRC markers left, in $attempt attempts"
   write_db $build/eco.odb
   finish_eco1_step
 }
