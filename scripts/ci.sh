@@ -24,6 +24,11 @@ else
   failed=1
 fi
 
+# The ECO route's DEF work: held shapes, rule spacing, picked nets, and the splice check failing on bad input
+echo "ci: ECO route DEF script"
+python3 tests/hold_nets/test_hold_nets.py | tail -1
+[ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+
 # Run the flow through placement, which fails on unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies. It runs at 8 threads, since the function checks take cores beside it.
 echo "ci: flow through placement"

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+"""Tests of scripts/hold_nets.py on a small DEF written here: the shapes of a held net, the spacing blockages of
+a net with a non-default rule, the nets picked, and the splice check, which must fail on a moved point and on a
+lost net."""
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+SCRIPT = os.path.join(os.path.dirname(__file__), "..", "..", "scripts", "hold_nets.py")
+
+DEF = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN small ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 10000 10000 ) ;
+NONDEFAULTRULES 1 ;
+    - WIDE
+      + LAYER M2 WIDTH 18 SPACING 36
+      + LAYER M3 WIDTH 18 SPACING 36
+      + LAYER M4 WIDTH 24 SPACING 48
+    ;
+END NONDEFAULTRULES
+COMPONENTS 0 ;
+END COMPONENTS
+BLOCKAGES 1 ;
+    - PLACEMENT + SOFT RECT ( 0 0 ) ( 100 100 ) ;
+END BLOCKAGES
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M7 544 + SHAPE STRIPE ( 500 0 ) ( 500 10000 ) ;
+END SPECIALNETS
+NETS 3 ;
+    - a\\[0\\] ( u1 Y ) ( u2 A ) + USE SIGNAL
+      + ROUTED M2 ( 1000 2000 ) ( 3000 * )
+      NEW M3 ( 3000 2000 ) ( * 2500 0 )
+      NEW M2 ( 1000 2000 ) VIA23
+      NEW M2 ( 3000 2000 ) RECT ( -23 -9 0 9 ) ;
+    - clk ( u3 Y ) ( u4 CLK ) + USE CLOCK + NONDEFAULTRULE WIDE
+      + ROUTED M4 ( 4000 4000 ) ( 6000 * )
+      NEW M2 TAPER ( 6000 4000 ) ( 6100 * ) ;
+    - b ( u5 Y ) ( u6 A ) + USE SIGNAL ;
+END NETS
+END DESIGN
+"""
+
+failures = []
+
+
+def expect(condition, what):
+    print(("ok    " if condition else "FAIL  ") + what)
+    if not condition:
+        failures.append(what)
+
+
+def run(*args):
+    return subprocess.run([sys.executable, SCRIPT, *args], capture_output=True, text=True)
+
+
+with tempfile.TemporaryDirectory() as tmp:
+    path = lambda name: os.path.join(tmp, name)
+    open(path("edited.def"), "w").write(DEF)
+    open(path("list.txt"), "w").write("b\n")
+
+    result = run("hold", path("edited.def"), path("list.txt"), path("held.def"))
+    expect(result.returncode == 0, "hold runs: " + (result.stdout + result.stderr).strip())
+    held = open(path("held.def")).read()
+    nets = re.search(r"\nNETS (\d+) ;\n(.*?)END NETS", held, re.S)
+    expect(nets.group(1) == "1" and "- b " in nets.group(2) and "a\\[0\\]" not in nets.group(2),
+           "only the listed net stays in NETS")
+    expect("SPECIALNETS 3 ;" in held, "the two held nets join SPECIALNETS")
+    # a[0]: M2 from x 1000 to 3000 with the default extension of 9 on each end, M3 up to 2500 with none,
+    # the via at its point, the patch as a path of its height
+    for line in ["+ ROUTED M2 18 ( 991 2000 ) ( 3009 2000 )", "NEW M3 18 ( 3000 1991 ) ( 3000 2500 )",
+                 "NEW M2 0 ( 1000 2000 ) VIA23", "NEW M2 18 ( 2977 2000 ) ( 3000 2000 )"]:
+        expect(line in held, "held shape: " + line)
+    # clk: its M4 segment, 24 wide, gets a blockage 24 wider on each side (48 - 24); its taper gets none
+    expect("BLOCKAGES 2 ;" in held, "one blockage for the rule's spacing")
+    expect("- LAYER M4 + DESIGNRULEWIDTH 24 RECT ( 3964 3964 ) ( 6036 4036 ) ;" in held,
+           "blockage over the M4 segment of the clock net")
+    expect("NONDEFAULTRULE" not in held.split("END NONDEFAULTRULES")[1], "held nets lose their rule reference")
+
+    # pick and check: a routed copy in which b got wires
+    routed = DEF.replace("- b ( u5 Y ) ( u6 A ) + USE SIGNAL ;",
+                         "- b ( u5 Y ) ( u6 A ) + USE SIGNAL\n      + ROUTED M2 ( 7000 7000 ) ( 8000 * ) ;")
+    open(path("routed.def"), "w").write(routed)
+    result = run("pick", path("routed.def"), path("list.txt"), path("picked.def"))
+    picked = open(path("picked.def")).read()
+    expect(result.returncode == 0 and "NETS 1 ;" in picked and "( 7000 7000 ) ( 8000 * )" in picked,
+           "pick writes the listed net with its wires")
+    open(path("spliced.def"), "w").write(routed)
+    result = run("check", path("edited.def"), path("routed.def"), path("spliced.def"), path("list.txt"))
+    expect(result.returncode == 0, "check passes on a right splice: " + result.stdout.strip())
+
+    # the check must fail on a moved point of a listed net, of a held net, and on a lost net
+    for what, bad in [("a moved point of the listed net", routed.replace("( 8000 * )", "( 8001 * )")),
+                      ("a moved point of a held net", routed.replace("( 3000 * )", "( 3001 * )")),
+                      ("a lost net", re.sub(r"    - clk .*?;\n", "", routed, flags=re.S))]:
+        open(path("bad.def"), "w").write(bad)
+        result = run("check", path("edited.def"), path("routed.def"), path("bad.def"), path("list.txt"))
+        expect(result.returncode != 0, "check fails on " + what + ": " + (result.stdout + result.stderr).strip())
+
+    # hold stops on wiring it does not handle
+    open(path("masked.def"), "w").write(DEF.replace("NEW M3 ( 3000 2000 )", "NEW M3 MASK 1 ( 3000 2000 )"))
+    result = run("hold", path("masked.def"), path("list.txt"), path("held2.def"))
+    expect(result.returncode != 0, "hold stops on a MASK: " + result.stderr.strip())
+
+print("HOLD NETS TEST " + ("PASS" if not failures else f"FAIL ({len(failures)})"))
+sys.exit(1 if failures else 0)
