@@ -8,6 +8,9 @@ export ECO1_DIR = build/eco1
 export ECO1_SLEW_MARGIN_PCT = 5
 export ECO1_CAP_MARGIN_PCT = 10
 
-# Router passes of each route attempt but the last, which gets the release's DRT_END_ITERATION. In eco1-3 the
-# markers that the held wires leave settled within eight passes.
+# Router passes of each route attempt. In eco1-3 the markers that the held wires leave settled within eight
+# passes.
 export ECO1_ROUTE_PASSES = 10
+
+# Route attempts of the ECO stage: each frees the held nets in the markers of the one before
+export ECO1_ROUTE_ATTEMPTS = 5

@@ -713,69 +713,80 @@ proc encode_wiring {net wiring} {
   $encoder end
 }
 
-# Nets named in the route's remaining markers that the route held
-proc held_nets_in_markers {report listed} {
-  set nets {}
+# The markers of a router report, each as its type, layer, box and sources
+proc read_markers {report} {
+  set markers {}
   if {![file exists $report]} {
-    return [list 0 {}]
+    return $markers
   }
   set in [open $report]
   set text [read $in]
   close $in
-  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-    if {$name ni $listed && $name ni {VDD VSS}} {
-      lappend nets $name
-    }
+  foreach {match type srcs box layer} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*) on Layer (\S+)} $text] {
+    lappend markers [list $type $layer $box [lsort $srcs]]
   }
-  list [regexp -all {violation type:} $text] [lsort -unique $nets]
+  if {[llength $markers] != [regexp -all {violation type:} $text]} {
+    error "cannot read every marker of $report"
+  }
+  return $markers
 }
 
-if {$step eq "route"} {
-  load_stage eco1_edited slow
-  set block [ord::get_db_block]
-
-  # Route the touched nets with every other net held as fixed shapes, in a session of its own
-  # (flow/eco1_route.tcl). The stock route of the whole database rerouted about a hundred untouched
-  # neighbours, a third of them clock nets, to clear its markers (eco1-2), and its first two passes over the
-  # die took 14 minutes each. Held clock nets keep their non-default rule's double spacing through routing
-  # blockages (scripts/hold_nets.py). Where a marker stays between a listed net and a held one, the held net
-  # joins the list and the route runs again, at most ECO_ROUTE_ATTEMPTS times.
-  set dir $build/eco1_route
-  file mkdir $dir
-  set ::env(ECO1_ROUTE_DIR) $dir
-  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
-  write_def $dir/edited.def
-  set in [open $build/eco1_touched.txt]
-  set listed [split [string trim [read $in]] \n]
-  close $in
-  set touched [llength $listed]
-  for {set attempt 1} {1} {incr attempt} {
-    set list [open $dir/nets.txt w]
-    puts $list [join $listed \n]
-    close $list
-    write_net_guides [lmap name $listed {$block findNet $name}] $dir/guides.txt
-    note [exec $python scripts/hold_nets.py hold $dir/edited.def $dir/nets.txt $dir/held.def]
-    set ::env(ECO1_ROUTE_END_ITERATION) [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? \
-      $::env(ECO1_ROUTE_PASSES) : $::env(DRT_END_ITERATION)}]
-    set log $build/eco1_route_$attempt.log
-    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco1_route.tcl > $log 2>@1}]} {
-      error "the route session failed in attempt $attempt (log in $log)"
+# Held nets named in a list of markers
+proc held_nets_in {markers listed} {
+  set nets {}
+  foreach marker $markers {
+    foreach source [lindex $marker 3] {
+      if {[regexp {^net:(\S+)$} $source -> name] && $name ni $listed && $name ni {VDD VSS}} {
+        lappend nets $name
+      }
     }
-    lassign [held_nets_in_markers $dir/violations.rpt $listed] markers freed
-    set in [open $log]
-    set peak 0
-    foreach {match megabytes} [regexp -all -inline {peak = ([0-9.]+) \(MB\)} [read $in]] {
-      set peak [expr {max($peak, $megabytes)}]
-    }
-    close $in
-    note "route attempt $attempt: [llength $listed] nets, $markers markers left,\
-      [llength $freed] held nets in them[expr {[llength $freed] ? " ([join $freed {, }])" : ""}],\
-      router peak memory [format %.1f [expr {$peak / 1024.0}]] GB"
-    if {!$markers || ![llength $freed] || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
-    lappend listed {*}$freed
   }
+  lsort -unique $nets
+}
 
-  # Copy the routed nets' wires into the database, and check the copy against the two DEF files
+# The router's design rule check of a database inside a box, in a session of its own
+proc check_markers {database box report} {
+  set ::env(ECO1_CHECK_DB) $database
+  set ::env(ECO1_CHECK_BOX) $box
+  set ::env(ECO1_CHECK_REPORT) $report
+  file delete $report
+  set log [file rootname $report].log
+  set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco1_route.tcl > $log 2>@1}]
+  unset ::env(ECO1_CHECK_DB) ::env(ECO1_CHECK_BOX) ::env(ECO1_CHECK_REPORT)
+  if {$failed || ![file exists $report]} {
+    error "the design rule check of $database failed (log in $log)"
+  }
+  read_markers $report
+}
+
+# Box around the listed nets' guides and the new cells, 5 um wider on each side, in database units
+proc route_box {nets cells} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [list [$die xMax] [$die yMax] [$die xMin] [$die yMin]]
+  set grow {{box x1 y1 x2 y2} {
+    list [expr {min([lindex $box 0], $x1)}] [expr {min([lindex $box 1], $y1)}] \
+      [expr {max([lindex $box 2], $x2)}] [expr {max([lindex $box 3], $y2)}]
+  }}
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set b [$guide getBox]
+      set box [apply $grow $box [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    }
+  }
+  foreach inst $cells {
+    set b [$inst getBBox]
+    set box [apply $grow $box [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+  }
+  set margin [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  list [expr {max([$die xMin], [lindex $box 0] - $margin)}] [expr {max([$die yMin], [lindex $box 1] - $margin)}] \
+    [expr {min([$die xMax], [lindex $box 2] + $margin)}] [expr {min([$die yMax], [lindex $box 3] + $margin)}]
+}
+
+# Copy the wires of the listed nets from the route's DEF into the database, and check the copy against the
+# route's and the edited database's DEF files
+proc copy_routed {dir python} {
+  set block [ord::get_db_block]
   note [exec $python scripts/hold_nets.py pick $dir/routed.def $dir/nets.txt $dir/picked.def]
   set in [open $dir/picked.def]
   set text [read $in]
@@ -792,8 +803,74 @@ if {$step eq "route"} {
   }
   write_def $dir/spliced.def
   note [exec $python scripts/hold_nets.py check $dir/edited.def $dir/routed.def $dir/spliced.def $dir/nets.txt]
-  note "route: $copied nets routed ($touched touched by the edit, [expr {$copied - $touched}] held nets\
-    freed), $markers DRC markers left, in $attempt attempts"
+  return $copied
+}
+
+if {$step eq "route"} {
+  load_stage eco1_edited slow
+  set block [ord::get_db_block]
+
+  # Route the touched nets with every other net held as fixed shapes, in a session of its own
+  # (flow/eco1_route.tcl). The stock route of the whole database rerouted about a hundred untouched
+  # neighbours, a third of them clock nets, to clear its markers (eco1-2), and its first two passes over the
+  # die took 14 minutes each. Held clock nets keep their non-default rule's double spacing through routing
+  # blockages (scripts/hold_nets.py). The router neither sees a held wire over a new cell's pins or
+  # obstructions, both fixed, nor the corner spacing to a special wire (eco1-3), so each result is copied into
+  # the database and checked there with every net regular, inside a box around the route, against the same
+  # check of 1.0's routed database. A held net named in a marker of the route or of that check which 1.0 does
+  # not have joins the list, and the route runs again, at most ECO1_ROUTE_ATTEMPTS times.
+  set dir $build/eco1_route
+  file mkdir $dir
+  set ::env(ECO1_ROUTE_DIR) $dir
+  set ::env(ECO1_ROUTE_END_ITERATION) $::env(ECO1_ROUTE_PASSES)
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  write_def $dir/edited.def
+  set in [open $build/eco1_touched.txt]
+  set listed [split [string trim [read $in]] \n]
+  close $in
+  set touched [llength $listed]
+  set in [open $build/eco1_new_cells.txt]
+  set new_cells [lmap name [split [string trim [read $in]] \n] {$block findInst $name}]
+  close $in
+  set box [route_box [lmap name $listed {$block findNet $name}] $new_cells]
+  set baseline [check_markers $start_dir/eco.odb $box $dir/markers_start.rpt]
+  note "route: design rule check inside ([join $box {, }]): [llength $baseline] markers in 1.0's routed database"
+  for {set attempt 1} {1} {incr attempt} {
+    set list [open $dir/nets.txt w]
+    puts $list [join $listed \n]
+    close $list
+    write_net_guides [lmap name $listed {$block findNet $name}] $dir/guides.txt
+    note [exec $python scripts/hold_nets.py hold $dir/edited.def $dir/nets.txt $dir/held.def]
+    set log $build/eco1_route_$attempt.log
+    if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco1_route.tcl > $log 2>@1}]} {
+      error "the route session failed in attempt $attempt (log in $log)"
+    }
+    set route_markers [read_markers $dir/violations.rpt]
+    set copied [copy_routed $dir $python]
+    write_db $dir/attempt.odb
+    set new_markers {}
+    foreach marker [check_markers $dir/attempt.odb $box $dir/markers_$attempt.rpt] {
+      if {$marker ni $baseline} {
+        lappend new_markers $marker
+      }
+    }
+    set freed [held_nets_in [concat $route_markers $new_markers] $listed]
+    set in [open $log]
+    set peak 0
+    foreach {match megabytes} [regexp -all -inline {peak = ([0-9.]+) \(MB\)} [read $in]] {
+      set peak [expr {max($peak, $megabytes)}]
+    }
+    close $in
+    note "route attempt $attempt: [llength $listed] nets, [llength $route_markers] markers left by the router,\
+      [llength $new_markers] more than 1.0 in the check, [llength $freed] held nets in them\
+      [expr {[llength $freed] ? "([join $freed {, }])" : ""}], router peak memory [format %.1f [expr {$peak / 1024.0}]] GB"
+    if {![llength $freed] || $attempt == $::env(ECO1_ROUTE_ATTEMPTS)} break
+    lappend listed {*}$freed
+  }
+  file delete $dir/attempt.odb
+  note "route: $copied nets routed ($touched touched by the edit, [expr {$copied - $touched}] held nets freed),\
+    [llength $route_markers] router markers and [llength $new_markers] check markers more than 1.0's left,\
+    in $attempt attempts"
   write_db $build/eco.odb
   finish_eco1_step
 }

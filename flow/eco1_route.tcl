@@ -4,10 +4,21 @@
 # routes the listed nets alone around fixed shapes, and its passes over the die find nothing else to do. Its
 # guides are those that the edit step's incremental global route left in the database. A session that read
 # the database itself would carry the held nets' regular wires as well, so it starts from the LEF files.
+#
+# With ECO1_CHECK_DB set, the session instead runs the router's design rule check on that database inside
+# ECO1_CHECK_BOX and writes its markers to ECO1_CHECK_REPORT. Held against held shapes, the router neither
+# reports nor mends a rule between two fixed shapes, nor the corner spacing to a special wire, so the route step
+# checks each result with every net regular again.
 set dir $::env(ECO1_ROUTE_DIR)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
+}
+if {[info exists ::env(ECO1_CHECK_DB)]} {
+  read_db $::env(ECO1_CHECK_DB)
+  set_thread_count $::env(THREADS)
+  drt::check_drc -box $::env(ECO1_CHECK_BOX) -output_file $::env(ECO1_CHECK_REPORT)
+  exit
 }
 read_def $dir/held.def
 read_guides $dir/guides.txt
