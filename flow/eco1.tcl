@@ -806,10 +806,45 @@ proc copy_routed {dir python} {
   return $copied
 }
 
-if {$step eq "route"} {
-  load_stage eco1_edited slow
-  set block [ord::get_db_block]
+# The stock route: the router on the whole database, with the nets that lost their wires to route. Its first two
+# passes cover the whole die whatever the change (about 14 minutes each at 12 threads), and it reroutes the
+# untouched neighbours that it needs to clear its markers (eco1-2: 113 nets). The router can stop on a pin
+# without an access point (DRT-1231) on a net that the edit did not touch; those nets lose their wires too, and
+# the route runs again.
+proc route_stock {} {
+  global build block
+  set_routing_layers -signal M2-$::env(MAX_SIGNAL_LAYER) -clock M4-$::env(MAX_SIGNAL_LAYER)
+  for {set attempt 1} {1} {incr attempt} {
+    set log $build/eco1_route_$attempt.log
+    if {![catch {
+      tee -file $log [list detailed_route -via_in_pin_bottom_layer M2 -via_in_pin_top_layer $::env(MAX_SIGNAL_LAYER) \
+        -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $::build/eco1_violations.rpt -verbose 1]
+    } message]} break
+    set in [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $in]]
+    close $in
+    if {![llength $pins] || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} {
+      error "detailed route of the ECO failed in attempt $attempt: $message"
+    }
+    set blocked {}
+    foreach {match pin} $pins {
+      lappend blocked [[$block findITerm $pin] getNet]
+    }
+    note "route attempt $attempt stopped on [llength [lsort -unique $blocked]] nets without pin access"
+    destroy_wires [lsort -unique $blocked]
+  }
+  set markers 0
+  if {[file exists $build/eco1_violations.rpt]} {
+    set in [open $build/eco1_violations.rpt]
+    set markers [regexp -all {violation type:} [read $in]]
+    close $in
+  }
+  note "$markers DRC markers after the route, in $attempt attempts"
+}
 
+# The held route (eco1-3): the touched nets alone, with every other net held as fixed shapes
+proc route_held {} {
+  global build block start_dir
   # Route the touched nets with every other net held as fixed shapes, in a session of its own
   # (flow/eco1_route.tcl). The stock route of the whole database rerouted about a hundred untouched
   # neighbours, a third of them clock nets, to clear its markers (eco1-2), and its first two passes over the
@@ -871,6 +906,16 @@ if {$step eq "route"} {
   note "route: $copied nets routed ($touched touched by the edit, [expr {$copied - $touched}] held nets freed),\
     [llength $route_markers] router markers and [llength $new_markers] check markers more than 1.0's left,\
     in $attempt attempts"
+}
+
+if {$step eq "route"} {
+  load_stage eco1_edited slow
+  set block [ord::get_db_block]
+  switch -- $::env(ECO1_ROUTE) {
+    stock {route_stock}
+    held {route_held}
+    default {error "ECO1_ROUTE is $::env(ECO1_ROUTE), not stock or held"}
+  }
   write_db $build/eco.odb
   finish_eco1_step
 }
