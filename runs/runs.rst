@@ -573,6 +573,18 @@ the thread count the record gives; a dash means the record does not give it.
      - 55 min ECO stage, 29 min fill to views beside the sign-off
      - 34.9 GB
      - eco1-2.rst
+   * - eco1-3
+     - 4fc7820 and eco/eco1.patch
+     - ECO 1 on signoff-6's routed database with the neighbours held as fixed shapes; make signoff-eco1 on the first result: SIGNOFF FAIL on routing, DRC and LVS (held wires over new flops' pins, corner spacings), goals passed at 247 nets; with a check after each attempt 334 nets and 14 markers after five attempts, not signed off
+     - 10.7
+     - 0
+     - 3.6 (FF)
+     -
+     - 30 (sign-off DRC)
+     - 10,517
+     - 37.5 min ECO stage (route 944 s); the checked route 57 min
+     - 9.7 GB (router)
+     - eco1-3.rst
    * - views-3
      - 4fc7820
      - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port

@@ -24,7 +24,7 @@ corners, the template memories at the south centre and the edge memories at the 
 | Release | What it is | Commit | Sign-off |
 |---|---|---|---|
 | 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6 (SIGNOFF PASS, MAKE SIGNOFF PASS) |
-| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | 9924ea1 for the ECO run eco1-2 | **not signed off**: 29 checks and every own check pass, the ECO's goal `nets_rerouted` is missed (341 against 320), and the one clean `make signoff` of both is still to run |
+| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | 9924ea1 for the ECO run eco1-2; c555e0c keeps its route as the default | **not signed off**: in eco1-2, 29 checks and every own check pass and the ECO's goal `nets_rerouted` is missed (341 against 320); a second attempt, eco1-3, missed it too; the one clean `make signoff` of both is still to run |
 
 Release 1.0 is the release. The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh
 clone of 42ce15e (RTL 4fc7820) with an empty build folder, so every stage from synthesis to the hand-off views
@@ -112,7 +112,9 @@ case generator and bench changes are a patch, `eco/eco1.patch`, which `make eco1
    of their input cones, reloads result bits 55:52 like bits 63:56, stitches each new register into the scan
    chain after its template and onto the nearest leaf of its unit's gated clock, legalizes the new cells alone,
    and drops the wires of the nets whose pins changed;
-3. route: routes those nets;
+3. route: routes those nets, by default with the router's stock schedule on the whole database
+   (`ECO1_ROUTE = stock`); `ECO1_ROUTE = held` routes them alone with every other net held as fixed shapes and
+   checks each result (`runs/eco1-3.rst`);
 4. report: extracts the result and times it in the nine scenes;
 5. swap: moves the cells of any path that misses setup to a faster flavour, which keeps their wires.
 
@@ -122,7 +124,9 @@ and `build/eco1/views`, with timing models taken from the block's own timing wit
 1.0, the function checks on the patched copy (release 1.0's bench and cases run on it as a second bench), a
 `[frozen]` table against 1.0's routed database (ports, pins, pin order, outline and placement, with the 16 removed
 gates of the old result load logic listed) and the ECO's own goals. `make signoff` builds and signs off both
-releases, and `make signoff-release` rebuilds and signs off 1.0 alone.
+releases: 1.0 alone up to its routed database, then the ECO stage, both sets of views and both sign-offs three
+jobs at a time, each sign-off as soon as its final layout is there (`make eco1-final` builds the ECO's). `make
+signoff-release` rebuilds and signs off 1.0 alone.
 
 The ECO run so far, eco1-2, ran the stage on signoff-6's build, which a clean build of this commit reproduces
 (signoff-6 rebuilt it from an empty folder). Its figures, with 1.0's beside them:
@@ -152,6 +156,16 @@ The route sets the stage's time: the router makes two passes over the whole die 
 minutes each (`runs/eco1-1.rst`). The stage runs no repair round after the route, so it does not meet 1.0's
 second-round stop (RSZ-0074). The goal `nets_rerouted` was set before the first run from the nets that the edit
 touches and left out the neighbours that the router reroutes while it clears its markers.
+
+The second attempt at that goal, eco1-3 (`runs/eco1-3.rst`), routed the touched nets alone with every other net
+held as fixed shapes, in a session of its own. The route took 16 minutes instead of 37, and the sign-off command
+counted 247 nets rerouted, but its routing, DRC and LVS checks failed on 91 places where a held wire ran over a
+new scan flop's M2 pin or obstruction, or within the 20 nm corner spacing of a new wire: the router neither
+reports a rule between two fixed shapes nor keeps the corner spacing to a special wire. With the router's own
+rule check after each attempt and the held nets it named routed again, the route reached 334 nets with 14
+markers left after five attempts and 57 minutes, so that result was not signed off. The stock route stays the
+default. What moves neighbours in both attempts is that the new cells sit under existing wires, and a third
+attempt has to place them where no wire lies over their shapes.
 
 A rebuild on another machine routes differently. A clean `make signoff` of f63a117 on another machine with 15
 cores and 48 GB passed with 23,490 markers after the first detailed-route pass (23,861 here), setup 13.5 ps,
@@ -233,19 +247,25 @@ limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
 | `eco/` | ECO 1: the patch of RTL, model, case generator and bench, its design file and settings |
 | `formal/` | the equivalence proof of the surviving mutant |
 | `tests/review/` | the search engine review bench |
+| `tests/hold_nets/` | test of the ECO route's DEF script (`scripts/hold_nets.py`), run by CI |
 | `runs/` | run table and the records of the runs that decided something |
 
 ## Open items
 
 Release 1.0: nothing that the `signoff` command judges is open. Release 1.1:
 
-- The ECO's goal `nets_rerouted` is missed in eco1-2: 341 nets against 320. The edit touched 228 nets, and the
-  router rerouted 113 untouched neighbours while it cleared its 731 markers (`signoff/pending`, first attempt).
-- One clean `make signoff` that builds 1.0, applies the ECO and signs off both has not run yet. Its time is
-  estimated from signoff-6 and eco1-2 at about 5 hours: 2 h 30 min to 1.0's routed database, 55 minutes of ECO
-  stage, then the two sign-off runs side by side (about 80 minutes each when alone).
-- The ECO stage took 55 minutes, above its aim with fill and views added (about 15 more), because the router's two
-  passes over the whole die take 28 minutes for any change (`runs/eco1-1.rst`).
+- The ECO's goal `nets_rerouted` is missed in two attempts: 341 nets against 320 with the stock route (eco1-2,
+  signed off but for this goal), and with the neighbours held (eco1-3) either 247 nets with routing, DRC and
+  LVS failures or 334 nets with markers left after five checked attempts (`signoff/pending`). The edit touches
+  228 nets, and 50 untouched neighbours come within 25 nm of the new cells' M1 and M2 shapes. A third attempt,
+  placing the new cells where no wire lies over their shapes, has not been tried.
+- One clean `make signoff` that builds 1.0, applies the ECO and signs off both has not run yet. From signoff-6
+  and eco1-2 its time is about 4 h 30 min: 2 h 31 min to 1.0's routed database, then the ECO stage (55 min) and
+  its sign-off (about 80 min) in a row beside 1.0's views and sign-off; the ECO chain sets the time.
+- The ECO stage took 55 minutes with the stock route, above its aim once fill and views are added (about 15
+  more), because the router's two passes over the whole die take 28 minutes for any change
+  (`runs/eco1-1.rst`). The held route of eco1-3 took 16 minutes for its first result, which the sign-off
+  failed.
 - The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`) and passed the read-back of every
   port in every mode and corner, with no model figure better than the block's, and the LEF's outline and all
   496 pins equal to 1.0's (`make eco1-views-check`, run by its two commands on the eco1-2 views).
