@@ -87,9 +87,13 @@ Cause and what follows
 
 The touched nets are 228 of the 320, and the rest of the goal is what the route may move around them. Two
 things move neighbours whichever router schedule is used: new cells whose M1 and M2 shapes sit under existing
-wires (50 held nets come within 25 nm of the 112 new cells' pin and obstruction shapes, by a scan of the edited
-DEF), and the corner and end-of-line spacings of the wires that reach the new pins. Holding the neighbours only
-hid both from the router. A third attempt has to place the new cells where no wire lies over their shapes, so
-that the edit itself leaves fewer conflicts; that was not tried.
+wires (50 untouched nets come within 25 nm of the 112 new cells' pin and obstruction shapes, by a scan of the
+edited DEF with a script in a scratch folder, not kept), and the corner and end-of-line spacings of the wires
+that reach the new pins. Holding the neighbours only hid both from the router.
 
-The stage keeps the stock route as its default, which gave a clean result at 341 nets in eco1-2.
+The stage keeps the stock route as its default (``ECO1_ROUTE = stock``). The route step, now a procedure of the
+same commands, ran once more with it on the same edit (``ECO_STEP=route`` at c555e0c, 12 threads, beside CI):
+the markers of its passes were 731, 150, 126, 17 and 0, as in eco1-2, in 3,285 s (34.6 GB). A comparison of its
+DEF with the edited one found 99 untouched nets with changed wires, 39 of them clock nets, as in eco1-2, and 32
+of the 99 are among the 50 nets near the new cells. A third attempt has to place the new cells where no wire
+lies over their shapes, so that the edit itself leaves fewer conflicts; that was not tried.

@@ -194,11 +194,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of aa7c8c9 with an empty home folder, `.ci/run` ended in CI PASS in 20 minutes 39 seconds on
-this 15-core machine with nothing else running (d7680d1 took 17 minutes 4 seconds, and c3bd72c, without the
-ECO's checks, 15 minutes 48 seconds); the commit after it changes the README only. It starts `signoff run
+From a clean clone of a97fa2f with an empty home folder, `.ci/run` ended in CI PASS in 24 minutes 4 seconds on
+this 15-core machine, beside a detailed route at 12 threads; aa7c8c9 took 20 minutes 39 seconds with nothing
+else running (d7680d1 17 minutes 4 seconds, and c3bd72c, without the ECO's checks, 15 minutes 48 seconds). The
+commits after a97fa2f change documents and records only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
-`signoff/agartala_tmr_eco1.toml` on the patched copy, builds the flow through placement (`make
+`signoff/agartala_tmr_eco1.toml` on the patched copy, runs the test of the ECO route's DEF script
+(`tests/hold_nets/test_hold_nets.py`), builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
 `signoff run --early` on the placed database, and runs the four-state reset check in Icarus
@@ -257,8 +259,9 @@ Release 1.0: nothing that the `signoff` command judges is open. Release 1.1:
 - The ECO's goal `nets_rerouted` is missed in two attempts: 341 nets against 320 with the stock route (eco1-2,
   signed off but for this goal), and with the neighbours held (eco1-3) either 247 nets with routing, DRC and
   LVS failures or 334 nets with markers left after five checked attempts (`signoff/pending`). The edit touches
-  228 nets, and 50 untouched neighbours come within 25 nm of the new cells' M1 and M2 shapes. A third attempt,
-  placing the new cells where no wire lies over their shapes, has not been tried.
+  228 nets, and 50 untouched neighbours come within 25 nm of the new cells' M1 and M2 shapes; 32 of the 99
+  untouched nets that the stock route changes are among them (`runs/eco1-3.rst`). A third attempt, placing the
+  new cells where no wire lies over their shapes, has not been tried.
 - One clean `make signoff` that builds 1.0, applies the ECO and signs off both has not run yet. From signoff-6
   and eco1-2 its time is about 4 h 30 min: 2 h 31 min to 1.0's routed database, then the ECO stage (55 min) and
   its sign-off (about 80 min) in a row beside 1.0's views and sign-off; the ECO chain sets the time.
