@@ -8,6 +8,13 @@ export ECO1_DIR = build/eco1
 export ECO1_SLEW_MARGIN_PCT = 5
 export ECO1_CAP_MARGIN_PCT = 10
 
+# Free sites for the new cells: after legalization each new cell moves to the nearest free site within the
+# window (nm, in x and in y; 0 keeps the legalizer's places as in eco1-2 and eco1-3) where no M1 or M2 wire or
+# via of a net outside the touched list comes within the margin (nm) of its outline. In eco1-2 the router
+# moved 32 such nets near the new cells to reach their pins.
+export ECO1_SITE_WINDOW = 5000
+export ECO1_SITE_MARGIN = 25
+
 # Router passes of each route attempt. In eco1-3 the markers that the held wires leave settled within eight
 # passes.
 export ECO1_ROUTE_PASSES = 10

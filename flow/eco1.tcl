@@ -367,6 +367,49 @@ proc legalize_changed {before} {
   check_placement
 }
 
+# Move each new cell to the nearest free site, within the window, where no wire of a net that keeps its route
+# lies over it or next to it (scripts/eco_sites.py). In eco1-2 and eco1-3 the cells stayed where the legalizer
+# put them, under the wires of 50 such nets, and the router moved 32 of them to reach the new pins.
+proc clear_sites {touched before} {
+  set dir $::build/eco1_sites
+  file mkdir $dir
+  set list [open $dir/touched.txt w]
+  foreach net $touched {
+    puts $list [$net getName]
+  }
+  close $list
+  set list [open $dir/new_cells.txt w]
+  foreach inst [$::block getInsts] {
+    if {![dict exists [lindex $before 0] [$inst getName]]} {
+      puts $list [$inst getName]
+    }
+  }
+  close $list
+  write_def $dir/placed.def
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  set halo [expr {round($::env(MACRO_HALO) * 1000)}]
+  exec $python scripts/eco_sites.py $dir/placed.def $dir/new_cells.txt $dir/touched.txt $::env(ECO1_SITE_MARGIN) \
+    $::env(ECO1_SITE_WINDOW) $halo $::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS) > $dir/sites.txt
+  set in [open $dir/sites.txt]
+  set moved 0
+  foreach line [split [string trim [read $in]] \n] {
+    if {[string match "#*" $line]} {
+      note "sites: [string range $line 2 end]"
+      continue
+    }
+    lassign $line name x y orient before after distance
+    set inst [inst_named $name]
+    if {$distance > 0} {
+      $inst setOrient [dict get {N R0 S R180 FN MY FS MX} $orient]
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  close $in
+  check_placement
+  note "sites: $moved new cells moved to clear sites, placement checked"
+}
+
 # Rows of placed cells, to find room for a larger cell in place
 proc row_map {} {
   set rows {}
@@ -623,6 +666,9 @@ if {$step eq "edit"} {
     }
   }
   close $in
+  if {$::env(ECO1_SITE_WINDOW) > 0} {
+    clear_sites $touched $before
+  }
   set dropped [destroy_wires $touched]
   global_route -end_incremental
   note "[llength $touched] nets touched, $dropped wires dropped and routed again globally"

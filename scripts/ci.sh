@@ -29,6 +29,11 @@ echo "ci: ECO route DEF script"
 python3 tests/hold_nets/test_hold_nets.py | tail -1
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
 
+# The ECO's site search for new cells: clear sites, halo and blockages kept, and failing on input it cannot read
+echo "ci: ECO site script"
+python3 tests/eco_sites/test_eco_sites.py | tail -1
+[ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+
 # Run the flow through placement, which fails on unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies. It runs at 8 threads, since the function checks take cores beside it.
 echo "ci: flow through placement"
