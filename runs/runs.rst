@@ -585,6 +585,18 @@ the thread count the record gives; a dash means the record does not give it.
      - 37.5 min ECO stage (route 944 s); the checked route 57 min
      - 9.7 GB (router)
      - eco1-3.rst
+   * - eco1-4
+     - 4fc7820 and eco/eco1.patch
+     - ECO 1 on signoff-6's routed database with the new cells moved to sites clear of untouched wires, stock route; make signoff-eco1: SIGNOFF PASS, 306 nets rerouted against the goal of 320
+     - 9.9
+     - 0
+     - 3.6 (FF)
+     -
+     - 0
+     - 10,517
+     - 69 min ECO stage (route 2,678 s)
+     - 35.7 GB
+     - eco1-4.rst
    * - views-3
      - 4fc7820
      - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port
