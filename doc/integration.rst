@@ -25,15 +25,15 @@ Release 1.1 is release 1.0 with ECO 1, which widens the block tag from 8 to 12 b
   in beat 1. Their port paths are timed under the ``cmd_`` and ``res_`` budgets like their neighbours.
 
 Slack of the tag fields' port paths in the ECO's final layout, from its netlist and extracted parasitics with the
-standalone functional constraints (eco1-2, ``make eco1-port-paths``):
+standalone functional constraints (eco1-4, ``make eco1-port-paths``):
 
 ===================  =========  ========  =========  ========
 Port bits            Setup SS   Hold SS   Setup FF   Hold FF
 ===================  =========  ========  =========  ========
-cmd_data[51:48]      184.5 ps   69.8 ps   293.1 ps   39.2 ps
-cmd_data[59:52]      178.0 ps   76.4 ps   288.8 ps   43.4 ps
-res_data[55:52]      185.2 ps   161.2 ps  311.5 ps   76.5 ps
-res_data[63:56]      180.2 ps   166.2 ps  308.3 ps   79.5 ps
+cmd_data[51:48]      184.3 ps   69.8 ps   293.2 ps   39.5 ps
+cmd_data[59:52]      178.2 ps   76.5 ps   288.9 ps   43.6 ps
+res_data[55:52]      184.3 ps   164.5 ps  310.7 ps   78.1 ps
+res_data[63:56]      179.9 ps   166.5 ps  307.5 ps   79.7 ps
 ===================  =========  ========  =========  ========
 
 Release 1.1's timing models are written from the block's own timing with the constraints' drivers (the views
@@ -49,7 +49,7 @@ eco1-2's models compared every port in every mode and corner, and no model figur
 by more than 0.001 ps.
 
 The other figures of this document are release 1.0's. Release 1.1's own, where they differ, are in the README
-and in the eco1-2 record.
+and in the eco1-4 record.
 
 Neighbours
 ----------

@@ -597,6 +597,18 @@ the thread count the record gives; a dash means the record does not give it.
      - 69 min ECO stage (route 2,678 s)
      - 35.7 GB
      - eco1-4.rst
+   * - signoff-7
+     - 4fc7820 and eco/eco1.patch
+     - clean make signoff of both releases at 577ecac, stopped in 1.0's detailed route (second pass) for lack of session time; the cts stage's mirroring came out apart from signoff-6's on the same inputs
+     -
+     -
+     -
+     -
+     - 3,825 (second pass)
+     -
+     - 2 h 33 min to the stop, beside other runs
+     - 36.5 GB
+     - signoff-7.rst
    * - views-3
      - 4fc7820
      - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port
