@@ -88,6 +88,29 @@ bits whose load logic the edit copied; in eco1-2 it was 1.0's ``pair_across_phas
 scan shift through all 16 chains, the clock tree, the SLVT share (9.7% of 79,682 cells) and the four-state reset
 check; idle power is in the README with the clean run's figures.
 
+The worst-paths report of the ECO's database (``scripts/worst_paths.tcl``, func mode at SS, which make writes
+on the way to the ECO's final database) names the same start points as 1.0's, with the result bits second::
+
+   Start point                                      Endpoints Slack (ps) Levels  Worst endpoint
+   pair_across_phase[3]_reg                                 1       10.3     15  u_sad.across_sum[0][146]_reg/D
+   res_ready                                                5       11.3      7  res_data[55]_reg/D
+   u_front_end1.g_beat_copy[12].beat_copy_reg               4       13.7     14  u_sad.across_sum[1][244]_reg/D
+   u_front_end1.g_beat_copy[13].beat_copy_reg               1       13.9     14  u_sad.across_sum[1][152]_reg/D
+   u_front_end1.g_beat_copy[24].beat_copy_reg               3       15.8     13  u_sad.across_sum[1][226]_reg/D
+
+The sign-off command's timing of the final layout puts ``res_ready`` to ``res_data[55]_reg/D`` first at 9.9 ps.
+
 The goal is met with 14 nets to spare. The 306 are the 228 touched nets and 78 more by the sign-off command's
 count (66 by the DEF comparison above; the command counted 16 more than that comparison in eco1-3 and 14 more in
 eco1-2, which were not traced). The route still sets the stage's time: 45 of its 69 minutes.
+
+Views, picture and port paths
+-----------------------------
+
+``make eco1-views eco1-picture eco1-port-paths eco1-views-check`` on the same build afterwards (1.0's views were
+rebuilt by make on the way, as their settings had changed in the cache): the read-back compared every port in
+every mode at SS and FF with the sign-off's figures and the abstract and models at a top, with no model figure
+better than the block's (VIEWS READBACK PASS), and ``scripts/lef_compare.py`` found the LEF's outline and all
+496 pins equal to 1.0's (LEF COMPARE PASS). The tag fields' port path slacks are in the integration notes, and
+``doc/layout_eco1.png`` shows the new cells on their clear sites, circled, west of the SAD array between the
+sequencer, the command unit and the result unit.

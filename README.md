@@ -24,9 +24,9 @@ corners, the template memories at the south centre and the edge memories at the 
 | Release | What it is | Commit | Sign-off |
 |---|---|---|---|
 | 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6 (SIGNOFF PASS, MAKE SIGNOFF PASS) |
-| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | 9924ea1 for the ECO run eco1-2; c555e0c keeps its route as the default | **not signed off**: in eco1-2, 29 checks and every own check pass and the ECO's goal `nets_rerouted` is missed (341 against 320); a second attempt, eco1-3, missed it too; the one clean `make signoff` of both is still to run |
+| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | 577ecac (ECO stage of a66359f, run eco1-4) | **not signed off**: eco1-4 gave SIGNOFF PASS for `agartala_tmr_eco1` and every own check passed on signoff-6's build (306 nets rerouted against the goal of 320), but the one clean `make signoff` that builds and signs off both has not completed (see Open items) |
 
-Release 1.0 is the release. The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh
+Release 1.0 is the release until the clean run of both signs 1.1 off. The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh
 clone of 42ce15e (RTL 4fc7820) with an empty build folder, so every stage from synthesis to the hand-off views
 was built in the run. It ended in SIGNOFF PASS with 29 of the `signoff` command's checks passed and five not
 applicable, and every check of the project's own passed as well (MAKE SIGNOFF PASS). No pending row is left.
@@ -61,7 +61,8 @@ hand-off views, the project's checks, and these documents: the specification, th
 integration notes (`doc/integration.rst`, with the port timing, clock, reset, scan and supply figures of this
 run), the power and drop report (`doc/power.rst`) and the design review. `make signoff` and `make views` rebuild
 the GDS, the netlists, the LEF abstract, the Liberty models at SS and FF, the SPEF and the standalone SDC of each
-mode from these files. The commits after 42ce15e change documents and run records, and the thread counts of
+mode from these files. Its RTL, constraints and stage scripts are unchanged at every later commit, so `make
+signoff-release` (or `make views`) at any later commit rebuilds and signs off release 1.0 alone. The commits after 42ce15e change documents and run records, and the thread counts of
 the flow's stages (b0ec25c).
 
 Figures from signoff-6 unless the Run column says otherwise:
@@ -111,7 +112,9 @@ case generator and bench changes are a patch, `eco/eco1.patch`, which `make eco1
 2. edit: finds the registers that carry tag bits 7:0, adds the 24 registers for bits 11:8 beside them with copies
    of their input cones, reloads result bits 55:52 like bits 63:56, stitches each new register into the scan
    chain after its template and onto the nearest leaf of its unit's gated clock, legalizes the new cells alone,
-   and drops the wires of the nets whose pins changed;
+   moves each new cell to the nearest free site within 5 um that no M1 or M2 wire of an untouched net comes
+   within 25 nm of (`scripts/eco_sites.py`; `ECO1_SITE_WINDOW`, `ECO1_SITE_MARGIN`), and drops the wires of the
+   nets whose pins changed;
 3. route: routes those nets, by default with the router's stock schedule on the whole database
    (`ECO1_ROUTE = stock`); `ECO1_ROUTE = held` routes them alone with every other net held as fixed shapes and
    checks each result (`runs/eco1-3.rst`);
@@ -128,17 +131,32 @@ releases: 1.0 alone up to its routed database, then the ECO stage, both sets of 
 jobs at a time, each sign-off as soon as its final layout is there (`make eco1-final` builds the ECO's). `make
 signoff-release` rebuilds and signs off 1.0 alone.
 
-The ECO run so far, eco1-2, ran the stage on signoff-6's build, which a clean build of this commit reproduces
-(signoff-6 rebuilt it from an empty folder). Its figures, with 1.0's beside them:
+The ECO's runs, each on signoff-6's build, are recorded in `runs/eco1-2.rst` to `runs/eco1-4.rst`:
 
-| Target | Limit or goal | 1.0 (signoff-6) | 1.1 (eco1-2) |
+- eco1-2: the new cells where the legalizer put them and the router's stock schedule. Every check passed but
+  the goal `nets_rerouted`: 341 nets against 320, 228 touched by the edit and 113 that the router moved while it
+  cleared its markers.
+- eco1-3: the touched nets routed alone with every other net held as fixed shapes. The sign-off counted 247
+  nets but failed routing, DRC and LVS where held wires ran over new scan flops' M2 shapes or within the 20 nm
+  corner spacing of new wires; with the router's rule check after each attempt, 334 nets and 14 markers after
+  five attempts. `ECO1_ROUTE = held` keeps this route; the stock route stays the default.
+- eco1-4: the cause that both found, new cells under existing wires (50 untouched nets within 25 nm of them),
+  removed in the edit step: each new cell moves to the nearest free site within 5 um that no M1 or M2 wire of an
+  untouched net comes within 25 nm of (`scripts/eco_sites.py`, `ECO1_SITE_WINDOW`, `ECO1_SITE_MARGIN`). 96 of
+  the 112 cells moved, 2.4 um on average; the neighbours near new cells fell from 50 to 8 nets, the stock route
+  changed 66 untouched nets instead of 99, and `make signoff-eco1` gave SIGNOFF PASS with 306 nets rerouted.
+
+eco1-4's figures, with 1.0's beside them (both on signoff-6's build):
+
+| Target | Limit or goal | 1.0 (signoff-6) | 1.1 (eco1-4) |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS | FAIL on one goal: 29 passed, `goals` failed |
+| Sign-off command | SIGNOFF PASS | PASS | PASS, 31 passed, 3 not applicable |
 | Cells added, removed, moved | 160, -, 0 (goals) | - | 112, 16, 0 |
-| Nets rerouted | 320 (goal) | - | 341, missed: 228 touched by the edit, 113 rerouted by the router (pending) |
-| Setup at SS | 0 ps | 10.7 ps | 10.3 ps |
+| Cells resized (faster flavour) | - | - | 25 start cells for the slew margin; 3 new cells for setup |
+| Nets rerouted | 320 (goal) | - | 306: 228 touched by the edit, 78 more that the router moved |
+| Setup at SS | 0 ps | 10.7 ps | 9.9 ps (`res_ready` to `res_data[55]_reg`) |
 | Hold, every mode and corner | 0 ps | 3.6 ps (FF) | 3.6 ps (FF) |
-| Worst slew at SS | 320 ps (5% margin 304 ps) | 319.1 ps | 303.2 ps |
+| Worst slew at SS | 320 ps (5% margin 304 ps) | 319.1 ps | 303.1 ps |
 | Worst load | Liberty | 15.8 of 23.04 fF | 15.8 of 23.04 fF |
 | Port skew | 42.1 ps | 39.6 ps | 39.6 ps |
 | Static IR drop, worst rail | 2.4% | 1.93% | 1.93% |
@@ -148,29 +166,23 @@ The ECO run so far, eco1-2, ran the stage on signoff-6's build, which a clean bu
 | Bench, gate simulation, coverage, mutants | bars | pass | pass (lines and branches 100%, mutants 100% and 95%) |
 | Clock skew between registers at SS, TT, FF; insertion at SS | 120 ps; 550 ps | 98.0, 83.3, 75.7; 424.5 ps | 97.8, 83.1, 75.6; 424.4 ps |
 | Scan shift through every chain, reset check, SLVT share | own checks; 35% | pass; 9.7% | pass; 9.7% |
-| Idle power against full load | 15% | 5.8% (1.9471 of 33.7711 mW) | 5.8% (1.9483 of 33.7974 mW) |
-| Hand-off views read back at every port, model no better than the block; LEF against 1.0 | match | models up to 5.3 ps better at outputs (and more at `rst_n`, `scan_out`) | pass, no port better; LEF equal |
-| ECO stage time | under an hour (aim) | - | 55 min, 37 of them in the route |
+| Idle power against full load | 15% | 5.8% (1.9471 of 33.7711 mW) | 5.8% (1.9485 of 33.7984 mW) |
+| Hand-off views read back at every port, model no better than the block; LEF against 1.0 | match | models up to 5.3 ps better at outputs (and more at `rst_n`, `scan_out`) | VIEWS READBACK PASS, no port better by more than 0.00 ps; LEF outline and 496 pins equal |
+| ECO stage time | under an hour (aim) | - | 69 min, 45 of them in the route |
 
-The route sets the stage's time: the router makes two passes over the whole die whatever the change, about 14
-minutes each (`runs/eco1-1.rst`). The stage runs no repair round after the route, so it does not meet 1.0's
-second-round stop (RSZ-0074). The goal `nets_rerouted` was set before the first run from the nets that the edit
-touches and left out the neighbours that the router reroutes while it clears its markers.
+The route sets the stage's time: the router makes two passes over the whole die whatever the change, 15 to 16
+minutes each in eco1-4 (`runs/eco1-1.rst`). The stage runs no repair round after the route, so it does not meet
+1.0's second-round stop (RSZ-0074).
 
-The second attempt at that goal, eco1-3 (`runs/eco1-3.rst`), routed the touched nets alone with every other net
-held as fixed shapes, in a session of its own. The route took 16 minutes instead of 37, and the sign-off command
-counted 247 nets rerouted, but its routing, DRC and LVS checks failed on 91 places where a held wire ran over a
-new scan flop's M2 pin or obstruction, or within the 20 nm corner spacing of a new wire: the router neither
-reports a rule between two fixed shapes nor keeps the corner spacing to a special wire. With the router's own
-rule check after each attempt and the held nets it named routed again, the route reached 334 nets with 14
-markers left after five attempts and 57 minutes, so that result was not signed off. The stock route stays the
-default. What moves neighbours in both attempts is that the new cells sit under existing wires, and a third
-attempt has to place them where no wire lies over their shapes.
-
-A rebuild on another machine routes differently. A clean `make signoff` of f63a117 on another machine with 15
-cores and 48 GB passed with 23,490 markers after the first detailed-route pass (23,861 here), setup 13.5 ps,
-hold 6.7 ps and a worst slew of 319.8 ps (limit 320 ps) at `_084039_/A2`. Results repeat exactly only on one
-machine at a fixed thread count, which is why the ECO repairs slew and capacitance to a margin.
+A rebuild can route differently from signoff-6. A clean `make signoff` of f63a117 on another machine with 15
+cores and 48 GB passed with 23,490 markers after the first detailed-route pass (23,861 in signoff-6), setup
+13.5 ps, hold 6.7 ps and a worst slew of 319.8 ps (limit 320 ps) at `_084039_/A2`. The clean run started here
+at 577ecac (signoff-7, not completed) shows that this machine does not repeat signoff-6 either: its database
+equals signoff-6's through the clock tree stage, but the cell mirroring at the end of the cts stage
+(`optimize_mirroring`) came out 0.2 um of wire length apart on the same inputs and thread count, six bytes of
+the database differ, and its detailed route began with 23,490 markers, as on the other machine. That is why
+the ECO repairs slew and capacitance to a margin, and why 1.1's figures must come from one run that builds both
+releases.
 
 ## RTL freeze
 
@@ -194,13 +206,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of a97fa2f with an empty home folder, `.ci/run` ended in CI PASS in 24 minutes 4 seconds on
-this 15-core machine, beside a detailed route at 12 threads; aa7c8c9 took 20 minutes 39 seconds with nothing
-else running (d7680d1 17 minutes 4 seconds, and c3bd72c, without the ECO's checks, 15 minutes 48 seconds). The
-commits after a97fa2f change documents and records only. It starts `signoff run
+From a clean clone of 30e1ab2 with an empty home folder, `.ci/run` ended in CI PASS in 32 minutes 0 seconds on
+this 15-core machine, beside the views of eco1-4 and, for its first 20 minutes, a detailed route at 14 threads;
+a97fa2f took 24 minutes 4 seconds beside a detailed route at 12 threads, and aa7c8c9 20 minutes 39 seconds with
+nothing else running. The commits after 30e1ab2 change documents and records only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
-`signoff/agartala_tmr_eco1.toml` on the patched copy, runs the test of the ECO route's DEF script
-(`tests/hold_nets/test_hold_nets.py`), builds the flow through placement (`make
+`signoff/agartala_tmr_eco1.toml` on the patched copy, runs the tests of the ECO route's DEF script
+(`tests/hold_nets/test_hold_nets.py`) and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds the flow through placement (`make
 place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
 `signoff run --early` on the placed database, and runs the four-state reset check in Icarus
@@ -245,33 +257,36 @@ limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
 | `constraints/` | SDC of the modes `func`, `shift` and `capture` |
 | `flow/` | one script per stage from synthesis to GDS and views, settings, bump placement |
 | `scripts/` | CI, sign-off driver and the project's own checks |
-| `signoff/` | sign-off configurations of 1.0 and of ECO 1, the specification's locked limits, pending rows |
+| `signoff/` | sign-off configurations of 1.0 and of ECO 1, the specification's locked limits |
 | `eco/` | ECO 1: the patch of RTL, model, case generator and bench, its design file and settings |
 | `formal/` | the equivalence proof of the surviving mutant |
 | `tests/review/` | the search engine review bench |
 | `tests/hold_nets/` | test of the ECO route's DEF script (`scripts/hold_nets.py`), run by CI |
+| `tests/eco_sites/` | test of the ECO's site search for new cells (`scripts/eco_sites.py`), run by CI |
 | `runs/` | run table and the records of the runs that decided something |
 
 ## Open items
 
 Release 1.0: nothing that the `signoff` command judges is open. Release 1.1:
 
-- The ECO's goal `nets_rerouted` is missed in two attempts: 341 nets against 320 with the stock route (eco1-2,
-  signed off but for this goal), and with the neighbours held (eco1-3) either 247 nets with routing, DRC and
-  LVS failures or 334 nets with markers left after five checked attempts (`signoff/pending`). The edit touches
-  228 nets, and 50 untouched neighbours come within 25 nm of the new cells' M1 and M2 shapes; 32 of the 99
-  untouched nets that the stock route changes are among them (`runs/eco1-3.rst`). A third attempt, placing the
-  new cells where no wire lies over their shapes, has not been tried.
-- One clean `make signoff` that builds 1.0, applies the ECO and signs off both has not run yet. From signoff-6
-  and eco1-2 its time is about 4 h 30 min: 2 h 31 min to 1.0's routed database, then the ECO stage (55 min) and
-  its sign-off (about 80 min) in a row beside 1.0's views and sign-off; the ECO chain sets the time.
-- The ECO stage took 55 minutes with the stock route, above its aim once fill and views are added (about 15
-  more), because the router's two passes over the whole die take 28 minutes for any change
-  (`runs/eco1-1.rst`). The held route of eco1-3 took 16 minutes for its first result, which the sign-off
-  failed.
-- The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`) and passed the read-back of every
-  port in every mode and corner, with no model figure better than the block's, and the LEF's outline and all
-  496 pins equal to 1.0's (`make eco1-views-check`, run by its two commands on the eco1-2 views).
+- The one clean `make signoff` that builds 1.0, applies the ECO and signs off both has not completed, so 1.1 is
+  not signed off. eco1-4's SIGNOFF PASS was on signoff-6's build, which a rebuild does not repeat (see above).
+  The run at 577ecac (signoff-7) was started in a fresh clone with an empty build folder and stopped before its
+  end, in the second pass of 1.0's detailed route, as it could not finish within the working session
+  (`runs/signoff-7.rst`). What it showed: the rebuild departs from signoff-6 at the cts stage's cell mirroring
+  and then follows the rebuild on the other machine (23,490 markers after the first pass).
+- Time of that run: about 4 h 25 min on an idle machine from signoff-6's and eco1-4's stage times (2 h 31 min to
+  1.0's routed database, the ECO stage 69 min, fill and the final database 5 min, the ECO's sign-off 80 min,
+  with 1.0's views and sign-off beside the ECO chain), under six hours; the ECO chain after 1.0's
+  route sets the time. It needs a working session of its own from its start, on a machine with nothing else on
+  it: signoff-7 shared the machine and its route passes took up to twice as long.
+- The ECO stage took 69 minutes in eco1-4, above its aim of an hour, 45 of them in the route, because the
+  router's two passes over the whole die take 15 to 16 minutes each for any change (`runs/eco1-1.rst`). The
+  held route of eco1-3 was faster (16 minutes) but did not end clean.
+- The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`). eco1-2's passed the read-back of
+  every port in every mode and corner, with no model figure better than the block's, and the LEF's outline and
+  all 496 pins equal to 1.0's. eco1-4's views passed the same (`make eco1-views-check`:
+  VIEWS READBACK PASS, LEF COMPARE PASS).
 
 Both releases:
 
