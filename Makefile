@@ -177,11 +177,13 @@ views-check: views
 	scripts/views_readback.sh
 
 # Sign-off of both layouts: the sign-off command and the project's own checks. Release 1.0 is built alone up to
-# its routed database, whose detailed route and ECO take 35 GB each. The rest runs three jobs at a time: the ECO
-# stage (about 7 GB since it routes the touched nets alone), both sets of views and both sign-offs, each
-# sign-off as soon as its final layout is there. The ECO stage and its sign-off set the time.
+# its routed database, whose detailed route and ECO take 36 GB each. The ECO stage's stock route takes 36 GB at
+# 14 threads as well, so it runs beside 1.0's fill, GDS and views (3 GB) only: with 1.0's sign-off beside it, the
+# 48 GB machine ran out of memory and the route was killed (signoff-8). Then both sign-offs and the ECO's views
+# run together. The ECO stage and its sign-off set the time.
 signoff:
 	@$(MAKE) --no-print-directory $(BUILD_DIR)/eco.odb
+	@$(MAKE) --no-print-directory -j2 eco1-final views
 	@$(MAKE) --no-print-directory -j3 signoff-eco1 signoff-release eco1-views
 	@echo "MAKE SIGNOFF PASS"
 
