@@ -75,7 +75,7 @@ setup WNS at SS                    10.7 ps          10.3 ps         9.9 ps      
 hold WNS (FF)                      3.6 ps           3.6 ps          3.6 ps          0
 worst slew at SS                   319.1 ps         303.2 ps        303.1 ps        320 ps (margin 304)
 worst load                         15.8 of 23.0 fF  15.8 of 23.0    15.8 of 23.0    Liberty
-port skew                          39.6 ps          39.6 ps         39.6 ps         42.1 ps
+port skew, func / shift            26.2 / 39.6 ps   - / 39.6 ps     26.3 / 39.6 ps  42.1 / 250 ps
 IR drop, worst rail                1.93%            1.93%           1.93%           2.4%
 power at SS                        108.4 mW         108.5 mW        108.5 mW        -
 cell area                          10,502 um2       10,517 um2      10,517 um2      -

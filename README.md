@@ -158,7 +158,7 @@ eco1-4's figures, with 1.0's beside them (both on signoff-6's build):
 | Hold, every mode and corner | 0 ps | 3.6 ps (FF) | 3.6 ps (FF) |
 | Worst slew at SS | 320 ps (5% margin 304 ps) | 319.1 ps | 303.1 ps |
 | Worst load | Liberty | 15.8 of 23.04 fF | 15.8 of 23.04 fF |
-| Port skew | 42.1 ps | 39.6 ps | 39.6 ps |
+| Port skew in func (shift) mode | 42.1 ps (250 ps) | 26.2 ps (39.6 ps) | 26.3 ps (39.6 ps) |
 | Static IR drop, worst rail | 2.4% | 1.93% | 1.93% |
 | Power at SS, peak workload | none set | 108.4 mW | 108.5 mW |
 | DRC, LVS, routing | clean | pass | pass |
