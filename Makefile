@@ -179,12 +179,14 @@ views-check: views
 # Sign-off of both layouts: the sign-off command and the project's own checks. Release 1.0 is built alone up to
 # its routed database, whose detailed route and ECO take 36 GB each. The ECO stage's stock route takes 36 GB at
 # 14 threads as well, so it runs beside 1.0's fill, GDS and views (3 GB) only: with 1.0's sign-off beside it, the
-# 48 GB machine ran out of memory and the route was killed (signoff-8). Then both sign-offs and the ECO's views
-# run together. The ECO stage and its sign-off set the time.
+# 48 GB machine ran out of memory and the route was killed (signoff-8). The sign-offs run one after the other,
+# the ECO's with its views beside it: the two side by side reached 48 GB in the same run. The ECO stage and the
+# two sign-offs set the time.
 signoff:
 	@$(MAKE) --no-print-directory $(BUILD_DIR)/eco.odb
 	@$(MAKE) --no-print-directory -j2 eco1-final views
-	@$(MAKE) --no-print-directory -j3 signoff-eco1 signoff-release eco1-views
+	@$(MAKE) --no-print-directory -j2 signoff-eco1 eco1-views
+	@$(MAKE) --no-print-directory signoff-release
 	@echo "MAKE SIGNOFF PASS"
 
 signoff-release: $(BUILD_DIR)/final.gds views

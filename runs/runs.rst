@@ -609,6 +609,18 @@ the thread count the record gives; a dash means the record does not give it.
      - 2 h 33 min to the stop, beside other runs
      - 36.5 GB
      - signoff-7.rst
+   * - signoff-8
+     - 4fc7820 and eco/eco1.patch
+     - clean make signoff of both releases at d10a972, resumed at 4e23fc3 after the ECO's route ran out of memory; 1.0 SIGNOFF PASS; the ECO stage in 50 min; the ECO's sign-off command killed for memory beside 1.0's and run again alone
+     - 13.5 (1.0), 11.4 (ECO report)
+     - 0
+     - 6.7 (1.0), 5.9 (ECO report)
+     -
+     - 0
+     - 10,502 (1.0)
+     - 2 h 39 min to 1.0's routed database, ECO stage 50 min
+     - 35.6 GB
+     - signoff-8.rst
    * - views-3
      - 4fc7820
      - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port

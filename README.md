@@ -127,8 +127,8 @@ and `build/eco1/views`, with timing models taken from the block's own timing wit
 1.0, the function checks on the patched copy (release 1.0's bench and cases run on it as a second bench), a
 `[frozen]` table against 1.0's routed database (ports, pins, pin order, outline and placement, with the 16 removed
 gates of the old result load logic listed) and the ECO's own goals. `make signoff` builds and signs off both
-releases: 1.0 alone up to its routed database, then the ECO stage, both sets of views and both sign-offs three
-jobs at a time, each sign-off as soon as its final layout is there (`make eco1-final` builds the ECO's). `make
+releases: 1.0 alone up to its routed database, then the ECO stage to its GDS beside 1.0's fill, GDS and views,
+then the ECO's sign-off beside its views, and 1.0's sign-off last (`make eco1-final` builds the ECO's GDS). `make
 signoff-release` rebuilds and signs off 1.0 alone.
 
 The ECO's runs, each on signoff-6's build, are recorded in `runs/eco1-2.rst` to `runs/eco1-4.rst`:
@@ -223,9 +223,9 @@ unconnected supply), holds the placed design to the floorplan and scan targets (
 every chain, the clock tree measurement at SS, TT and FF in every mode, the SLVT share, the idle power check
 (78 minutes of gate-level simulation and power analysis in signoff-6, beside the command's checks) and the
 four-state reset check. It fails where any of them fails, and only SIGNOFF PASS from the command counts as
-signed off. Release 1.0's sign-off waits for the ECO's route, so that the router's 35 GB and a sign-off run do not
-share the memory; the two sign-offs then run side by side. `make signoff-release` and `make signoff-eco1` run one
-of them.
+signed off. The sign-offs wait for the ECO stage and run one after the other, because the router's 36 GB and a
+sign-off run, or two sign-off runs side by side, filled the machine's 48 GB in signoff-8 (`runs/signoff-8.rst`).
+`make signoff-release` and `make signoff-eco1` run one of them.
 
 Other checks of the project, run by hand:
 
