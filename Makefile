@@ -1,9 +1,10 @@
 # Agartala-TMR build
 
-variables_before := $(.VARIABLES)
 include flow/settings.mk
 include eco/settings.mk
-flow_variables := $(filter-out $(variables_before) variables_before,$(.VARIABLES))
+# Names of the settings, read from the files: a sub-make gets them from its environment, where they were
+# exported, so a difference of .VARIABLES before and after the includes would leave them out of its keys
+flow_variables := $(shell sed -n -E 's/^(export +)?([A-Za-z_][A-Za-z0-9_]*) *[:?+]?=.*/\2/p' flow/settings.mk eco/settings.mk)
 
 export BUILD_DIR ?= build/flow
 export VIEWS_DIR ?= build/views

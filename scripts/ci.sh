@@ -34,6 +34,11 @@ echo "ci: ECO site script"
 python3 tests/eco_sites/test_eco_sites.py | tail -1
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
 
+# Stage keys that do not depend on how make was called (make signoff builds every stage from a sub-make)
+echo "ci: stage keys"
+tests/keys/test_keys.sh | tail -1
+[ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+
 # Run the flow through placement, which fails on unconstrained endpoints, unmatched constraints,
 # illegal macros and unconnected supplies. It runs at 8 threads, since the function checks take cores beside it.
 echo "ci: flow through placement"
