@@ -25,15 +25,15 @@ Release 1.1 is release 1.0 with ECO 1, which widens the block tag from 8 to 12 b
   in beat 1. Their port paths are timed under the ``cmd_`` and ``res_`` budgets like their neighbours.
 
 Slack of the tag fields' port paths in the ECO's final layout, from its netlist and extracted parasitics with the
-standalone functional constraints (eco1-4, ``make eco1-port-paths``):
+standalone functional constraints (signoff-8, the ECO on the rebuilt 1.0 database, ``make eco1-port-paths``):
 
 ===================  =========  ========  =========  ========
 Port bits            Setup SS   Hold SS   Setup FF   Hold FF
 ===================  =========  ========  =========  ========
-cmd_data[51:48]      184.3 ps   69.8 ps   293.2 ps   39.5 ps
-cmd_data[59:52]      178.2 ps   76.5 ps   288.9 ps   43.6 ps
-res_data[55:52]      184.3 ps   164.5 ps  310.7 ps   78.1 ps
-res_data[63:56]      179.9 ps   166.5 ps  307.5 ps   79.7 ps
+cmd_data[51:48]      183.2 ps   69.1 ps   292.2 ps   38.0 ps
+cmd_data[59:52]      177.2 ps   78.0 ps   288.4 ps   44.4 ps
+res_data[55:52]      191.7 ps   167.5 ps  314.3 ps   79.8 ps
+res_data[63:56]      185.6 ps   164.3 ps  310.4 ps   78.9 ps
 ===================  =========  ========  =========  ========
 
 Release 1.1's timing models are written from the block's own timing with the constraints' drivers (the views

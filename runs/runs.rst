@@ -611,10 +611,10 @@ the thread count the record gives; a dash means the record does not give it.
      - signoff-7.rst
    * - signoff-8
      - 4fc7820 and eco/eco1.patch
-     - clean make signoff of both releases at d10a972, resumed at 4e23fc3 after the ECO's route ran out of memory; 1.0 SIGNOFF PASS; the ECO stage in 50 min; the ECO's sign-off command killed for memory beside 1.0's and run again alone
-     - 13.5 (1.0), 11.4 (ECO report)
+     - clean make signoff of both releases at d10a972, resumed at 4e23fc3 after the ECO's route ran out of memory; 1.0 SIGNOFF PASS; the ECO stage in 50 min; the ECO's sign-off command, killed for memory beside 1.0's, run again alone: SIGNOFF PASS, 320 nets rerouted (goal 320)
+     - 13.5 (1.0), 12.2 (1.1)
      - 0
-     - 6.7 (1.0), 5.9 (ECO report)
+     - 6.7 (1.0), 6.7 (1.1)
      -
      - 0
      - 10,502 (1.0)

@@ -80,14 +80,75 @@ are the figures of the release check on the other machine (setup 13.5 ps, hold 6
 same pin), so the rebuild now repeats on both machines, and signoff-6's build is the one that differs.
 
 The ECO's sign-off command was started again alone at 18:06 at 4e23fc3 (``signoff run
-signoff/agartala_tmr_eco1.toml -j 8 --record``) on the same final layout, beside the two idle power
-simulations.
+signoff/agartala_tmr_eco1.toml -j 8 --record``, what ``scripts/signoff.sh`` runs) on the same final layout,
+beside the two idle power simulations, and ended at 18:45::
+
+   SIGNOFF PASS agartala_tmr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+   figures: ... synth_cells=71695 ... cell_area_um2=10518 wire_length_um=8.1895e+05 power_mw=108.47
+   period_ns=0.842 setup_slack_ns=0.012192 hold_slack_ns=0.006704 timed_endpoints=62959 ...
+
+Its own checks had passed in the run that the memory stopped: scan shift through every chain, the clock tree,
+SLVT share, the reset check and the idle power check (``MAKE SIGNOFF FAIL agartala_tmr_eco1: signoff
+signoff-verdict`` there named only the killed command).
+
+Results
+-------
+
+===============================  ==================  ==================  ==================  =============
+Figure                           1.0 (signoff-6)     1.0 rebuilt         1.1 on the rebuild  Limit or goal
+===============================  ==================  ==================  ==================  =============
+sign-off command, checks passed  PASS, 29            PASS, 29            PASS, 30            SIGNOFF PASS
+cells added / removed / moved    -                   -                   112 / 16 / 0        160 / - / 0
+cells resized (faster flavour)   -                   -                   22 (21 + 1 swap)    -
+nets rerouted                    -                   -                   320                 320 (goal)
+setup at SS                      10.7 ps             13.5 ps             12.2 ps             0
+hold at FF                       3.6 ps              6.7 ps              6.7 ps              0
+worst slew at SS                 319.1 ps            319.8 ps            301.2 ps            320 ps
+worst load                       15.8 fF             17.1 fF             17.1 fF             23.04 fF
+port skew, func / shift          26.2 / 39.6 ps      26.3 / 36.4 ps      26.2 / 36.3 ps      42.1 / 250 ps
+VSS drop                         1.93%               1.93%               1.93%               2.4%
+power at SS                      108.4 mW            108.4 mW            108.5 mW            -
+cell area                        10,502 um2          10,502 um2          10,518 um2          -
+register skew SS / TT / FF       98.0 / 83.3 / 75.7  95.0 / 80.6 / 73.2  95.0 / 80.6 / 73.3  120 ps
+idle against full load power     5.8%                5.8%                5.8%                15%
+SLVT share                       9.7%                9.7%                9.7%                35%
+===============================  ==================  ==================  ==================  =============
+
+The rebuild and the ECO are both signoff-8; register skew in ps. Idle power: 1.9439 of 33.7689 mW for the rebuilt
+1.0, 1.9452 of 33.7970 mW for 1.1.
+
+The ECO's worst setup path is ``res_ready`` to ``res_data[54]_reg/D`` (12.2 ps), one of the new result load
+paths; release 1.0's rebuild has its worst path in the SAD array
+(``u_front_end1.g_beat_copy[26].beat_copy_reg`` to ``u_sad.across_sum[1][92]_reg/D``). The worst hold path of
+both is ``pair_first[42]_reg`` to ``u_sad.history[0][194]_reg/D`` at FF. The slew margin step took the worst
+slew from 1.0's 319.8 ps to 301.2 ps at ``_083737_/B``.
+
+The goal ``nets_rerouted`` is met with nothing to spare: 320 nets against at most 320 (eco1-4 on signoff-6's
+build: 306). The 228 nets that the edit touches are fixed by the change; the rest are nets that the stock route
+moves while it clears its markers, and their number follows the routed database that the ECO starts from. A
+rebuild that routes 1.0 differently again can miss this goal.
+
+The tag fields' port paths (``make eco1-port-paths``, run as its recipe on this build) are in the integration
+notes, and ``doc/layout_eco1.png`` is redrawn from this run's ECO layout (``make eco1-picture``, as its recipe).
+
+A flaw in the stage keys
+------------------------
+
+After the run, a direct ``make eco1-port-paths`` in the same build folder started to rebuild release 1.0 from
+synthesis (placement and tree came out equal to this run's byte for byte before it was stopped). The stage keys
+list the settings that a stage reads, found as the variables that the settings files add; in a sub-make, which
+is how ``make signoff`` builds every stage, the settings were already in the environment, so the keys listed
+none, and a direct call then saw different keys. The Makefile now takes the names from the settings files
+(c8b88e4), and ``tests/keys`` in CI checks that a key is the same from a direct call and from a sub-make; it
+failed on the Makefile before the change. The port paths and the picture were then made by their recipes' own
+commands, and ``runs/signoff.csv`` holds both configurations' figures from this run (``--record``).
 
 What follows
 ------------
 
-The Makefile now runs the ECO's sign-off with its views beside it and release 1.0's sign-off after it, so that
-no two of the large jobs share the memory. An uninterrupted ``make signoff`` from an empty build folder at that
-commit is the run that can sign 1.1 off. From this run's times it takes about 5 h 30 min on an idle machine: 2 h
-39 min to 1.0's routed database, the ECO stage with fill and GDS 50 min, the ECO's sign-off about 80 min and
-1.0's about 80 min.
+The Makefile now runs the ECO stage beside 1.0's fill, GDS and views only, then the ECO's sign-off with its
+views beside it, then release 1.0's sign-off, so that no two of the large jobs share the memory. An
+uninterrupted ``make signoff`` from an empty build folder at that commit is the run that can sign 1.1 off. From
+this run's times it takes about 5 h 30 min on an idle machine: 2 h 39 min to 1.0's routed database, the ECO
+stage with fill and GDS 50 min, the ECO's sign-off with its own checks about 60 min (the idle power check sets
+it) and 1.0's about 60 min. The ECO stage and the two sign-offs after it set the time.

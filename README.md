@@ -24,7 +24,7 @@ corners, the template memories at the south centre and the edge memories at the 
 | Release | What it is | Commit | Sign-off |
 |---|---|---|---|
 | 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6 (SIGNOFF PASS, MAKE SIGNOFF PASS) |
-| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | 577ecac (ECO stage of a66359f, run eco1-4) | **not signed off**: eco1-4 gave SIGNOFF PASS for `agartala_tmr_eco1` and every own check passed on signoff-6's build (306 nets rerouted against the goal of 320), but the one clean `make signoff` that builds and signs off both has not completed (see Open items) |
+| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | d10a972 to 4e23fc3 (run signoff-8); flow of c8b88e4 | **not signed off**: signoff-8 built 1.0 from an empty build folder, applied the ECO and gave SIGNOFF PASS for both configurations with every own check passed, but ran out of memory twice and was resumed, so it is not the one uninterrupted `make signoff` that signs 1.1 off (see Open items) |
 
 Release 1.0 is the release until the clean run of both signs 1.1 off. The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh
 clone of 42ce15e (RTL 4fc7820) with an empty build folder, so every stage from synthesis to the hand-off views
@@ -146,152 +146,73 @@ The ECO's runs, each on signoff-6's build, are recorded in `runs/eco1-2.rst` to 
   the 112 cells moved, 2.4 um on average; the neighbours near new cells fell from 50 to 8 nets, the stock route
   changed 66 untouched nets instead of 99, and `make signoff-eco1` gave SIGNOFF PASS with 306 nets rerouted.
 
-eco1-4's figures, with 1.0's beside them (both on signoff-6's build):
+The clean run signoff-8 (`runs/signoff-8.rst`) built 1.0 from an empty build folder at d10a972 and applied the
+ECO to that database. It ran out of memory twice where the ECO stage and the sign-offs overlapped and was
+resumed in the same build folder at 4e23fc3, with the ECO's sign-off command run again alone; the Makefile now
+keeps those jobs apart (c8b88e4). Its figures, with release 1.0's sign-off beside them:
 
-| Target | Limit or goal | 1.0 (signoff-6) | 1.1 (eco1-4) |
-|---|---|---|---|
-| Sign-off command | SIGNOFF PASS | PASS | PASS, 31 passed, 3 not applicable |
-| Cells added, removed, moved | 160, -, 0 (goals) | - | 112, 16, 0 |
-| Cells resized (faster flavour) | - | - | 25 start cells for the slew margin; 3 new cells for setup |
-| Nets rerouted | 320 (goal) | - | 306: 228 touched by the edit, 78 more that the router moved |
-| Setup at SS | 0 ps | 10.7 ps | 9.9 ps (`res_ready` to `res_data[55]_reg`) |
-| Hold, every mode and corner | 0 ps | 3.6 ps (FF) | 3.6 ps (FF) |
-| Worst slew at SS | 320 ps (5% margin 304 ps) | 319.1 ps | 303.1 ps |
-| Worst load | Liberty | 15.8 of 23.04 fF | 15.8 of 23.04 fF |
-| Port skew in func (shift) mode | 42.1 ps (250 ps) | 26.2 ps (39.6 ps) | 26.3 ps (39.6 ps) |
-| Static IR drop, worst rail | 2.4% | 1.93% | 1.93% |
-| Power at SS, peak workload | none set | 108.4 mW | 108.5 mW |
-| DRC, LVS, routing | clean | pass | pass |
-| Equivalence with the resynthesized RTL, RTL check | proved | pass | pass |
-| Bench, gate simulation, coverage, mutants | bars | pass | pass (lines and branches 100%, mutants 100% and 95%) |
-| Clock skew between registers at SS, TT, FF; insertion at SS | 120 ps; 550 ps | 98.0, 83.3, 75.7; 424.5 ps | 97.8, 83.1, 75.6; 424.4 ps |
-| Scan shift through every chain, reset check, SLVT share | own checks; 35% | pass; 9.7% | pass; 9.7% |
-| Idle power against full load | 15% | 5.8% (1.9471 of 33.7711 mW) | 5.8% (1.9485 of 33.7984 mW) |
-| Hand-off views read back at every port, model no better than the block; LEF against 1.0 | match | models up to 5.3 ps better at outputs (and more at `rst_n`, `scan_out`) | VIEWS READBACK PASS, no port better by more than 0.00 ps; LEF outline and 496 pins equal |
-| ECO stage time | under an hour (aim) | - | 69 min, 45 of them in the route |
+| Target | Limit or goal | 1.0 (signoff-6) | 1.0 rebuilt (signoff-8) | 1.1 (signoff-8) |
+|---|---|---|---|---|
+| Sign-off command | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 30 passed, 4 not applicable |
+| Cells added, removed, moved | 160, -, 0 (goals) | - | - | 112, 16, 0 |
+| Cells resized (faster flavour) | - | - | - | 21 start cells for the slew margin, 1 start cell and 3 new cells for setup |
+| Nets rerouted | 320 (goal) | - | - | 320, met with nothing to spare (eco1-4 on signoff-6's build: 306) |
+| Setup at SS | 0 ps | 10.7 ps | 13.5 ps | 12.2 ps (`res_ready` to `res_data[54]_reg`) |
+| Hold, every mode and corner | 0 ps | 3.6 ps (FF) | 6.7 ps (FF) | 6.7 ps (FF) |
+| Worst slew at SS | 320 ps (5% margin 304 ps) | 319.1 ps | 319.8 ps | 301.2 ps |
+| Worst load | Liberty | 15.8 of 23.04 fF | 17.1 of 23.04 fF | 17.1 of 23.04 fF |
+| Port skew in func (shift) mode | 42.1 ps (250 ps) | 26.2 ps (39.6 ps) | 26.3 ps (36.4 ps) | 26.2 ps (36.3 ps) |
+| Static IR drop, worst rail | 2.4% | 1.93% | 1.93% | 1.93% |
+| Power at SS, peak workload | none set | 108.4 mW | 108.4 mW | 108.5 mW |
+| DRC, LVS, routing | clean | pass | pass | pass |
+| Equivalence with the resynthesized RTL, RTL check | proved | pass | pass | pass |
+| Bench, gate simulation, coverage, mutants | bars | pass | pass | pass (lines and branches 100%, mutants 100% and 95%) |
+| Register skew at SS, TT, FF; insertion at SS | 120 ps; 550 ps | 98.0, 83.3, 75.7; 424.5 ps | 95.0, 80.6, 73.2; 420.5 ps | 95.0, 80.6, 73.3; 420.6 ps |
+| Scan shift through every chain, reset check, SLVT share | own checks; 35% | pass; 9.7% | pass; 9.7% | pass; 9.7% |
+| Idle power against full load | 15% | 5.8% (1.9471 of 33.7711 mW) | 5.8% (1.9439 of 33.7689 mW) | 5.8% (1.9452 of 33.7970 mW) |
+| Hand-off views read back at every port, model no better than the block; LEF against 1.0 | match | models up to 5.3 ps better at outputs (and more at `rst_n`, `scan_out`) | - | eco1-4's views: VIEWS READBACK PASS, LEF outline and 496 pins equal; signoff-8's not read back yet |
+| ECO stage time, 1.0's routed database to the ECO's GDS | under an hour (aim) | - | - | 50 min (route 31 min), on an idle machine |
 
-The route sets the stage's time: the router makes two passes over the whole die whatever the change, 15 to 16
-minutes each in eco1-4 (`runs/eco1-1.rst`). The stage runs no repair round after the route, so it does not meet
-1.0's second-round stop (RSZ-0074).
+The route sets the stage's time: the router makes two passes over the whole die whatever the change (`runs/eco1-1.rst`). In
+eco1-4, beside other runs, the stage took 69 minutes; alone in signoff-8 it took 50. The stage runs no repair round
+after the route, so it does not meet 1.0's second-round stop (RSZ-0074).
 
 A rebuild can route differently from signoff-6. A clean `make signoff` of f63a117 on another machine with 15
 cores and 48 GB passed with 23,490 markers after the first detailed-route pass (23,861 in signoff-6), setup
-13.5 ps, hold 6.7 ps and a worst slew of 319.8 ps (limit 320 ps) at `_084039_/A2`. The clean run started here
-at 577ecac (signoff-7, not completed) shows that this machine does not repeat signoff-6 either: its database
-equals signoff-6's through the clock tree stage, but the cell mirroring at the end of the cts stage
-(`optimize_mirroring`) came out 0.2 um of wire length apart on the same inputs and thread count, six bytes of
-the database differ, and its detailed route began with 23,490 markers, as on the other machine. That is why
-the ECO repairs slew and capacitance to a margin, and why 1.1's figures must come from one run that builds both
-releases.
-
-## RTL freeze
-
-The RTL was frozen at 89ea1a8, and signoff-1 ran on it. Two changes have been made since, each for a reason from
-the timing reports. At 679dc62 the four select registers with hundreds of loads each, where the setup misses of
-grt-4, grt-5 and signoff-1 started, got copies near their loads (`runs/grt-5.rst`, `runs/grt-6.rst`). After
-signoff-3, the paths from the select copies through the read data registers into `pair_first` and
-`pair_second`, and from the template buffer select into `u_sad.difference`, crossed their front end twice in
-one cycle; the front ends and the SAD array now put the lines in order ahead of the read registers, with the
-cycle count unchanged (`runs/grt-10.rst`; the bench, coverage and mutant checks passed on it). A later RTL
-change again needs a reason from a report, a review or a failing test, and is listed in `runs/`.
-
-## Using it
-
-You need the installed tools of this machine: Yosys (with `read_slang`), OpenROAD, KLayout's Python module,
-Verilator, Icarus Verilog 13 (first on the path), Python 3 with NumPy, the ASAP7 platform under
-`$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off. ImageMagick is needed
-only to redraw the README picture.
-
-The test command, which CI runs through `.ci/run`, is
-
-    make ci
-
-From a clean clone of 30e1ab2 with an empty home folder, `.ci/run` ended in CI PASS in 32 minutes 0 seconds on
-this 15-core machine, beside the views of eco1-4 and, for its first 20 minutes, a detailed route at 14 threads;
-a97fa2f took 24 minutes 4 seconds beside a detailed route at 12 threads, and aa7c8c9 20 minutes 39 seconds with
-nothing else running. The commits after 30e1ab2 change documents and records only. It starts `signoff run
-signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
-`signoff/agartala_tmr_eco1.toml` on the patched copy, runs the tests of the ECO route's DEF script
-(`tests/hold_nets/test_hold_nets.py`) and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds the flow through placement (`make
-place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
-`signoff run --early` on the placed database, and runs the four-state reset check in Icarus
-(`scripts/reset_xcheck.sh`) on both RTL copies.
-
-`make signoff` builds release 1.0 to GDS and the hand-off views, applies ECO 1 and builds its views, then runs
-`scripts/signoff.sh` for each: the full `signoff run` of its configuration, the scan shift simulation through
-every chain, the clock tree measurement at SS, TT and FF in every mode, the SLVT share, the idle power check
-(78 minutes of gate-level simulation and power analysis in signoff-6, beside the command's checks) and the
-four-state reset check. It fails where any of them fails, and only SIGNOFF PASS from the command counts as
-signed off. The sign-offs wait for the ECO stage and run one after the other, because the router's 36 GB and a
-sign-off run, or two sign-off runs side by side, filled the machine's 48 GB in signoff-8 (`runs/signoff-8.rst`).
-`make signoff-release` and `make signoff-eco1` run one of them.
-
-Other checks of the project, run by hand:
-
-| Command | What it does |
-|---|---|
-| `make views-check` | reads the hand-off views back in OpenSTA, OpenROAD and KLayout (`doc/integration.rst`) |
-| `make worst-paths` | the 20 worst routed setup paths, grouped by start point |
-| `scripts/mode_hold.sh` | hold in every mode at SS, TT and FF, one corner a session |
-| `formal/mutant90/run.sh` | the proof that the surviving mutant is equivalent at every port (8 minutes) |
-| `tests/review/run_review.sh`, `mutants.sh` | the search engine review bench and its fault copies (`doc/design_review.rst`) |
-| `make picture` | redraws `doc/layout.png` from the final database |
-| `make eco1-picture` | draws `doc/layout_eco1.png`, the ECO's final layout with its new cells circled |
-| `make eco1-views-check` | reads the ECO's views back, and holds its LEF's outline and pins to 1.0's (`scripts/lef_compare.py`) |
-| `make eco1-port-paths` | slack of the tag fields' port paths in the ECO's final layout at SS and FF |
-
-Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, `eco`, `final`, `gds` and
-`views`. Each stage saves its database in `build/flow` and reruns only when the content of its inputs changes.
-The ECO stage repairs the routed database on its extraction, sizes up the drivers of pins still over their slew
-limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `doc/` | specification, interface, integration notes, power and drop report, design review |
-| `rtl/`, `models/` | RTL, one module per file, and the behavioural models of the two macros |
-| `model/` | reference model and the generator of the test cases |
-| `tb/`, `tests/cases/` | top-level testbench, reset check and scan shift benches, generated cases |
-| `constraints/` | SDC of the modes `func`, `shift` and `capture` |
-| `flow/` | one script per stage from synthesis to GDS and views, settings, bump placement |
-| `scripts/` | CI, sign-off driver and the project's own checks |
-| `signoff/` | sign-off configurations of 1.0 and of ECO 1, the specification's locked limits |
-| `eco/` | ECO 1: the patch of RTL, model, case generator and bench, its design file and settings |
-| `formal/` | the equivalence proof of the surviving mutant |
-| `tests/review/` | the search engine review bench |
-| `tests/hold_nets/` | test of the ECO route's DEF script (`scripts/hold_nets.py`), run by CI |
-| `tests/eco_sites/` | test of the ECO's site search for new cells (`scripts/eco_sites.py`), run by CI |
-| `runs/` | run table and the records of the runs that decided something |
+13.5 ps, hold 6.7 ps and a worst slew of 319.8 ps (limit 320 ps) at `_084039_/A2`. signoff-7 and signoff-8 on
+this machine give the same: the cts stage's cell mirroring (`optimize_mirroring`) ends 0.2 um of wire length
+away from signoff-6's on the same inputs, and from there the route starts at 23,490 markers, and signoff-8's
+rebuilt 1.0 signs off with exactly the other machine's setup, hold and slew. signoff-6's build is the one that
+differs. That is why the ECO repairs slew and capacitance to a margin, and why 1.1's figures come from one run
+that builds both releases.
 
 ## Open items
 
 Release 1.0: nothing that the `signoff` command judges is open. Release 1.1:
 
-- The one clean `make signoff` that builds 1.0, applies the ECO and signs off both has not completed, so 1.1 is
-  not signed off. eco1-4's SIGNOFF PASS was on signoff-6's build, which a rebuild does not repeat (see above).
-  The run at 577ecac (signoff-7) was started in a fresh clone with an empty build folder and stopped before its
-  end, in the second pass of 1.0's detailed route, as it could not finish within the working session
-  (`runs/signoff-7.rst`). What it showed: the rebuild departs from signoff-6 at the cts stage's cell mirroring
-  and then follows the rebuild on the other machine (23,490 markers after the first pass).
-- Time of that run: about 4 h 25 min on an idle machine from signoff-6's and eco1-4's stage times (2 h 31 min to
-  1.0's routed database, the ECO stage 69 min, fill and the final database 5 min, the ECO's sign-off 80 min,
-  with 1.0's views and sign-off beside the ECO chain), under six hours; the ECO chain after 1.0's
-  route sets the time. It needs a working session of its own from its start, on a machine with nothing else on
-  it: signoff-7 shared the machine and its route passes took up to twice as long.
-- The ECO stage took 69 minutes in eco1-4, above its aim of an hour, 45 of them in the route, because the
-  router's two passes over the whole die take 15 to 16 minutes each for any change (`runs/eco1-1.rst`). The
-  held route of eco1-3 was faster (16 minutes) but did not end clean.
-- The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`). eco1-2's passed the read-back of
-  every port in every mode and corner, with no model figure better than the block's, and the LEF's outline and
-  all 496 pins equal to 1.0's. eco1-4's views passed the same (`make eco1-views-check`:
-  VIEWS READBACK PASS, LEF COMPARE PASS).
+- The one uninterrupted `make signoff` from an empty build folder that builds 1.0, applies the ECO and signs off
+  both has not been run, so 1.1 is not signed off. signoff-8 did the whole of it on one build from an empty
+  folder and passed both configurations and every own check (`runs/signoff-8.rst`), but it ran out of memory
+  twice (the ECO's route beside 1.0's sign-off, then the two sign-offs side by side) and was resumed at
+  4e23fc3, with the ECO's sign-off command run again alone. The Makefile now keeps the ECO stage and each
+  sign-off apart, and its stage keys no longer depend on how make is called (c8b88e4); neither change touches a
+  stage script or setting. The run at that flow takes about 5 h 30 min on an idle machine by signoff-8's stage
+  times (2 h 39 min to 1.0's routed database, the ECO stage 50 min, each sign-off about an hour); the ECO
+  stage and the two sign-offs after it set the time. It needs a working session of its own from its start.
+- The goal `nets_rerouted` was met in signoff-8 with nothing to spare (320 of 320). The 228 nets that the edit
+  touches are fixed; the rest are neighbours that the stock route moves while it clears its markers, and their
+  number follows 1.0's routed database (78 on signoff-6's build, 92 on the rebuild). A rebuild that routes 1.0
+  differently again can miss the goal.
+- The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`). eco1-2's and eco1-4's passed the
+  read-back of every port in every mode and corner, with no model figure better than the block's, and the LEF's
+  outline and all 496 pins equal to 1.0's (`make eco1-views-check`: VIEWS READBACK PASS, LEF COMPARE PASS).
+  signoff-8's views have not been read back at this commit.
 
 Both releases:
 
 - Margins: setup holds 10.7 ps at SS, on the SAD array's across sums from the across-line phase and the beat
-  copies; hold 3.6 ps at FF; the worst slew 319.1 ps against 320 ps, at a wire buffer (signoff-6). A change near
+  copies; hold 3.6 ps at FF; the worst slew 319.1 ps against 320 ps, at a wire buffer (signoff-6; the rebuild in
+  signoff-8: 13.5 ps, 6.7 ps and 319.8 ps). A change near
   those paths needs the full run again.
 - ECO turnaround: the ECO reroute took 31 minutes for 46 touched nets in signoff-6 (and in eco-7), most of it
   in the router's first two passes over the whole die. A second ECO round, repairing the first round's routed
