@@ -130,6 +130,17 @@ rebuild that routes 1.0 differently again can miss this goal.
 
 The tag fields' port paths (``make eco1-port-paths``, run as its recipe on this build) are in the integration
 notes, and ``doc/layout_eco1.png`` is redrawn from this run's ECO layout (``make eco1-picture``, as its recipe).
+The recipe of ``make eco1-views-check`` read the ECO's views back against this sign-off's report and compared
+the ECO's LEF with the rebuilt 1.0's::
+
+   readback top func FF: abstract and model agree with the block, none of its figures better than the block's
+   readback gds: matches the abstract
+   VIEWS READBACK PASS
+   lef compare: 496 and 496 pins, outline FOREIGN agartala_tmr 0 0 ; CLASS BLOCK ; SIZE 282 BY 188 ;
+   LEF COMPARE PASS
+
+CI (``.ci/run`` from a clean clone of 61ad4ff with an empty HOME, beside that read-back) passed in 13 min 58 s,
+with the new stage key test.
 
 A flaw in the stage keys
 ------------------------

@@ -170,7 +170,7 @@ keeps those jobs apart (c8b88e4). Its figures, with release 1.0's sign-off besid
 | Register skew at SS, TT, FF; insertion at SS | 120 ps; 550 ps | 98.0, 83.3, 75.7; 424.5 ps | 95.0, 80.6, 73.2; 420.5 ps | 95.0, 80.6, 73.3; 420.6 ps |
 | Scan shift through every chain, reset check, SLVT share | own checks; 35% | pass; 9.7% | pass; 9.7% | pass; 9.7% |
 | Idle power against full load | 15% | 5.8% (1.9471 of 33.7711 mW) | 5.8% (1.9439 of 33.7689 mW) | 5.8% (1.9452 of 33.7970 mW) |
-| Hand-off views read back at every port, model no better than the block; LEF against 1.0 | match | models up to 5.3 ps better at outputs (and more at `rst_n`, `scan_out`) | - | eco1-4's views: VIEWS READBACK PASS, LEF outline and 496 pins equal; signoff-8's not read back yet |
+| Hand-off views read back at every port, model no better than the block; LEF against 1.0 | match | models up to 5.3 ps better at outputs (and more at `rst_n`, `scan_out`) | - | VIEWS READBACK PASS, no model figure better than the block's; LEF outline and 496 pins equal to 1.0's |
 | ECO stage time, 1.0's routed database to the ECO's GDS | under an hour (aim) | - | - | 50 min (route 31 min), on an idle machine |
 
 The route sets the stage's time: the router makes two passes over the whole die whatever the change (`runs/eco1-1.rst`). In
@@ -185,6 +185,87 @@ away from signoff-6's on the same inputs, and from there the route starts at 23,
 rebuilt 1.0 signs off with exactly the other machine's setup, hold and slew. signoff-6's build is the one that
 differs. That is why the ECO repairs slew and capacitance to a margin, and why 1.1's figures come from one run
 that builds both releases.
+
+## RTL freeze
+
+The RTL was frozen at 89ea1a8, and signoff-1 ran on it. Two changes have been made since, each for a reason from
+the timing reports. At 679dc62 the four select registers with hundreds of loads each, where the setup misses of
+grt-4, grt-5 and signoff-1 started, got copies near their loads (`runs/grt-5.rst`, `runs/grt-6.rst`). After
+signoff-3, the paths from the select copies through the read data registers into `pair_first` and
+`pair_second`, and from the template buffer select into `u_sad.difference`, crossed their front end twice in
+one cycle; the front ends and the SAD array now put the lines in order ahead of the read registers, with the
+cycle count unchanged (`runs/grt-10.rst`; the bench, coverage and mutant checks passed on it). A later RTL
+change again needs a reason from a report, a review or a failing test, and is listed in `runs/`.
+
+## Using it
+
+You need the installed tools of this machine: Yosys (with `read_slang`), OpenROAD, KLayout's Python module,
+Verilator, Icarus Verilog 13 (first on the path), Python 3 with NumPy, the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`, and the `signoff` command, which is the project's sign-off. ImageMagick is needed
+only to redraw the README picture.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+From a clean clone of 30e1ab2 with an empty home folder, `.ci/run` ended in CI PASS in 32 minutes 0 seconds on
+this 15-core machine, beside the views of eco1-4 and, for its first 20 minutes, a detailed route at 14 threads;
+a97fa2f took 24 minutes 4 seconds beside a detailed route at 12 threads, and aa7c8c9 20 minutes 39 seconds with
+nothing else running. The commits after 30e1ab2 change documents and records only. It starts `signoff run
+signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
+`signoff/agartala_tmr_eco1.toml` on the patched copy, runs the tests of the ECO route's DEF script
+(`tests/hold_nets/test_hold_nets.py`) and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds the flow through placement (`make
+place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
+unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
+`signoff run --early` on the placed database, and runs the four-state reset check in Icarus
+(`scripts/reset_xcheck.sh`) on both RTL copies.
+
+`make signoff` builds release 1.0 to GDS and the hand-off views, applies ECO 1 and builds its views, then runs
+`scripts/signoff.sh` for each: the full `signoff run` of its configuration, the scan shift simulation through
+every chain, the clock tree measurement at SS, TT and FF in every mode, the SLVT share, the idle power check
+(78 minutes of gate-level simulation and power analysis in signoff-6, beside the command's checks) and the
+four-state reset check. It fails where any of them fails, and only SIGNOFF PASS from the command counts as
+signed off. The sign-offs wait for the ECO stage and run one after the other, because the router's 36 GB and a
+sign-off run, or two sign-off runs side by side, filled the machine's 48 GB in signoff-8 (`runs/signoff-8.rst`).
+`make signoff-release` and `make signoff-eco1` run one of them.
+
+Other checks of the project, run by hand:
+
+| Command | What it does |
+|---|---|
+| `make views-check` | reads the hand-off views back in OpenSTA, OpenROAD and KLayout (`doc/integration.rst`) |
+| `make worst-paths` | the 20 worst routed setup paths, grouped by start point |
+| `scripts/mode_hold.sh` | hold in every mode at SS, TT and FF, one corner a session |
+| `formal/mutant90/run.sh` | the proof that the surviving mutant is equivalent at every port (8 minutes) |
+| `tests/review/run_review.sh`, `mutants.sh` | the search engine review bench and its fault copies (`doc/design_review.rst`) |
+| `make picture` | redraws `doc/layout.png` from the final database |
+| `make eco1-picture` | draws `doc/layout_eco1.png`, the ECO's final layout with its new cells circled |
+| `make eco1-views-check` | reads the ECO's views back, and holds its LEF's outline and pins to 1.0's (`scripts/lef_compare.py`) |
+| `make eco1-port-paths` | slack of the tag fields' port paths in the ECO's final layout at SS and FF |
+
+Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, `eco`, `final`, `gds` and
+`views`. Each stage saves its database in `build/flow` and reruns only when the content of its inputs changes.
+The ECO stage repairs the routed database on its extraction, sizes up the drivers of pins still over their slew
+limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, integration notes, power and drop report, design review |
+| `rtl/`, `models/` | RTL, one module per file, and the behavioural models of the two macros |
+| `model/` | reference model and the generator of the test cases |
+| `tb/`, `tests/cases/` | top-level testbench, reset check and scan shift benches, generated cases |
+| `constraints/` | SDC of the modes `func`, `shift` and `capture` |
+| `flow/` | one script per stage from synthesis to GDS and views, settings, bump placement |
+| `scripts/` | CI, sign-off driver and the project's own checks |
+| `signoff/` | sign-off configurations of 1.0 and of ECO 1, the specification's locked limits |
+| `eco/` | ECO 1: the patch of RTL, model, case generator and bench, its design file and settings |
+| `formal/` | the equivalence proof of the surviving mutant |
+| `tests/review/` | the search engine review bench |
+| `tests/hold_nets/` | test of the ECO route's DEF script (`scripts/hold_nets.py`), run by CI |
+| `tests/eco_sites/` | test of the ECO's site search for new cells (`scripts/eco_sites.py`), run by CI |
+| `runs/` | run table and the records of the runs that decided something |
 
 ## Open items
 
@@ -206,7 +287,8 @@ Release 1.0: nothing that the `signoff` command judges is open. Release 1.1:
 - The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`). eco1-2's and eco1-4's passed the
   read-back of every port in every mode and corner, with no model figure better than the block's, and the LEF's
   outline and all 496 pins equal to 1.0's (`make eco1-views-check`: VIEWS READBACK PASS, LEF COMPARE PASS).
-  signoff-8's views have not been read back at this commit.
+  signoff-8's views passed the same (`VIEWS READBACK PASS`, `LEF COMPARE PASS`), by the recipe of
+  `make eco1-views-check` on signoff-8's build.
 
 Both releases:
 
