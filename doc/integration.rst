@@ -25,7 +25,7 @@ Release 1.1 is release 1.0 with ECO 1, which widens the block tag from 8 to 12 b
   in beat 1. Their port paths are timed under the ``cmd_`` and ``res_`` budgets like their neighbours.
 
 Slack of the tag fields' port paths in the ECO's final layout, from its netlist and extracted parasitics with the
-standalone functional constraints (signoff-8, the ECO on the rebuilt 1.0 database, ``make eco1-port-paths``):
+standalone functional constraints (signoff-9, the release 1.1 sign-off run, ``make eco1-port-paths``):
 
 ===================  =========  ========  =========  ========
 Port bits            Setup SS   Hold SS   Setup FF   Hold FF
@@ -45,11 +45,11 @@ as its ``-min`` library, and ``agartala_tmr_FF.lib`` with ``agartala_tmr_FF_late
 or output hold at SS and output setup at FF read up to 192 and 114 ps better than the block. Drive the pins as the
 constraints do: a harder clock driver gives a sharper edge at ``clk``, which the arcs do not follow, and with an
 ideal edge input setup and output hold would read up to 5.8 ps better than the block at SS. The read-back of
-eco1-2's models compared every port in every mode and corner, and no model figure read better than the block's
-by more than 0.001 ps.
+signoff-9's models compared every port in every mode and corner, and no model figure read better than the
+block's (VIEWS READBACK PASS).
 
 The other figures of this document are release 1.0's. Release 1.1's own, where they differ, are in the README
-and in the eco1-4 record.
+and in the signoff-9 record.
 
 Neighbours
 ----------

@@ -621,6 +621,18 @@ the thread count the record gives; a dash means the record does not give it.
      - 2 h 39 min to 1.0's routed database, ECO stage 50 min
      - 35.6 GB
      - signoff-8.rst
+   * - signoff-9
+     - 4fc7820 and eco/eco1.patch
+     - clean make signoff of both releases at c698536 from an empty build folder, uninterrupted: SIGNOFF PASS for agartala_tmr (29) and agartala_tmr_eco1 (30), MAKE SIGNOFF PASS; 320 nets rerouted (goal 320); every figure equal to signoff-8's
+     - 13.5 (1.0), 12.2 (1.1)
+     - 0
+     - 6.7 (1.0), 6.7 (1.1)
+     -
+     - 0
+     - 10,502 (1.0), 10,518 (1.1)
+     - 4 h 22 min 46 s; 2 h 8 min to 1.0's routed ECO database, ECO stage 51 min
+     - 35.66 GB
+     - signoff-9.rst
    * - views-3
      - 4fc7820
      - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port

@@ -23,12 +23,16 @@ corners, the template memories at the south centre and the edge memories at the 
 
 | Release | What it is | Commit | Sign-off |
 |---|---|---|---|
-| 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6 (SIGNOFF PASS, MAKE SIGNOFF PASS) |
-| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | d10a972 to 4e23fc3 (run signoff-8); flow of c8b88e4 | **not signed off**: signoff-8 built 1.0 from an empty build folder, applied the ECO and gave SIGNOFF PASS for both configurations with every own check passed, but ran out of memory twice and was resumed, so it is not the one uninterrupted `make signoff` that signs 1.1 off (see Open items) |
+| 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6; rebuilt and signed off again at c698536 by signoff-9 |
+| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | c698536 (tag `release-1.1`) | **signed off** by signoff-9 (SIGNOFF PASS for both configurations, MAKE SIGNOFF PASS) |
 
-Release 1.0 is the release until the clean run of both signs 1.1 off. The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh
-clone of 42ce15e (RTL 4fc7820) with an empty build folder, so every stage from synthesis to the hand-off views
-was built in the run. It ended in SIGNOFF PASS with 29 of the `signoff` command's checks passed and five not
+Release 1.1 is the release. It was signed off by signoff-9 (`runs/signoff-9.rst`), `SIGNOFF_RECORD=1 make signoff`
+in a fresh clone of c698536 with an empty build folder: the one command built release 1.0 from synthesis to GDS
+and views, applied ECO 1 to 1.0's routed database, and signed off both configurations with every check of the
+project's own, in 4 h 22 min 46 s on this 15-core, 48 GB machine with nothing else running. Its figures are in the
+Release 1.1 section. The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh clone of
+42ce15e (RTL 4fc7820) with an empty build folder, so every stage from synthesis to the hand-off views was built in
+the run. It ended in SIGNOFF PASS with 29 of the `signoff` command's checks passed and five not
 applicable, and every check of the project's own passed as well (MAKE SIGNOFF PASS). No pending row is left.
 The run took 4 hours 2 minutes on this 15-core, 48 GB machine, detailed routing 61 minutes of it:
 
@@ -146,12 +150,10 @@ The ECO's runs, each on signoff-6's build, are recorded in `runs/eco1-2.rst` to 
   the 112 cells moved, 2.4 um on average; the neighbours near new cells fell from 50 to 8 nets, the stock route
   changed 66 untouched nets instead of 99, and `make signoff-eco1` gave SIGNOFF PASS with 306 nets rerouted.
 
-The clean run signoff-8 (`runs/signoff-8.rst`) built 1.0 from an empty build folder at d10a972 and applied the
-ECO to that database. It ran out of memory twice where the ECO stage and the sign-offs overlapped and was
-resumed in the same build folder at 4e23fc3, with the ECO's sign-off command run again alone; the Makefile now
-keeps those jobs apart (c8b88e4). Its figures, with release 1.0's sign-off beside them:
+The clean run signoff-9 (`runs/signoff-9.rst`) built 1.0 from an empty build folder at c698536, applied the
+ECO to that database and signed off both. Its figures, with release 1.0's sign-off beside them:
 
-| Target | Limit or goal | 1.0 (signoff-6) | 1.0 rebuilt (signoff-8) | 1.1 (signoff-8) |
+| Target | Limit or goal | 1.0 (signoff-6) | 1.0 rebuilt (signoff-9) | 1.1 (signoff-9) |
 |---|---|---|---|---|
 | Sign-off command | SIGNOFF PASS | PASS, 29 passed | PASS, 29 passed | PASS, 30 passed, 4 not applicable |
 | Cells added, removed, moved | 160, -, 0 (goals) | - | - | 112, 16, 0 |
@@ -171,20 +173,30 @@ keeps those jobs apart (c8b88e4). Its figures, with release 1.0's sign-off besid
 | Scan shift through every chain, reset check, SLVT share | own checks; 35% | pass; 9.7% | pass; 9.7% | pass; 9.7% |
 | Idle power against full load | 15% | 5.8% (1.9471 of 33.7711 mW) | 5.8% (1.9439 of 33.7689 mW) | 5.8% (1.9452 of 33.7970 mW) |
 | Hand-off views read back at every port, model no better than the block; LEF against 1.0 | match | models up to 5.3 ps better at outputs (and more at `rst_n`, `scan_out`) | - | VIEWS READBACK PASS, no model figure better than the block's; LEF outline and 496 pins equal to 1.0's |
-| ECO stage time, 1.0's routed database to the ECO's GDS | under an hour (aim) | - | - | 50 min (route 31 min), on an idle machine |
+| ECO stage time, 1.0's routed database to the ECO's GDS | under an hour (aim) | - | - | 51 min (route 33 min), beside 1.0's fill, GDS and views |
+| Whole `make signoff`, empty build folder | under 6 h | - | - | 4 h 22 min 46 s |
 
-The route sets the stage's time: the router makes two passes over the whole die whatever the change (`runs/eco1-1.rst`). In
-eco1-4, beside other runs, the stage took 69 minutes; alone in signoff-8 it took 50. The stage runs no repair round
-after the route, so it does not meet 1.0's second-round stop (RSZ-0074).
+signoff-9 gave every figure of signoff-8, the earlier run of the same flow from an empty build folder, which ran
+out of memory twice where the ECO stage and the sign-offs overlapped and was resumed (`runs/signoff-8.rst`); the
+Makefile has kept those jobs apart since. The route sets the ECO stage's time: the router makes two passes over
+the whole die whatever the change (`runs/eco1-1.rst`). In eco1-4, beside other runs, the stage took 69 minutes; in
+signoff-8 and signoff-9 it took 50 and 51. The stage runs no repair round after the route, so it does not meet
+1.0's second-round stop (RSZ-0074).
 
-A rebuild can route differently from signoff-6. A clean `make signoff` of f63a117 on another machine with 15
-cores and 48 GB passed with 23,490 markers after the first detailed-route pass (23,861 in signoff-6), setup
-13.5 ps, hold 6.7 ps and a worst slew of 319.8 ps (limit 320 ps) at `_084039_/A2`. signoff-7 and signoff-8 on
-this machine give the same: the cts stage's cell mirroring (`optimize_mirroring`) ends 0.2 um of wire length
-away from signoff-6's on the same inputs, and from there the route starts at 23,490 markers, and signoff-8's
-rebuilt 1.0 signs off with exactly the other machine's setup, hold and slew. signoff-6's build is the one that
-differs. That is why the ECO repairs slew and capacitance to a margin, and why 1.1's figures come from one run
-that builds both releases.
+![ECO 1 final layout](doc/layout_eco1.png)
+
+The ECO's final layout from signoff-9, drawn by `make eco1-picture` like the picture at the top, with the 112
+new cells circled. They form one cluster on the west side, between the command unit and the sequencer and
+near the `cmd_` and `res_` pins, beside the registers that carry the tag's low bits.
+
+A rebuild can route differently from signoff-6. A clean `make signoff` of f63a117 on another machine with 15 cores
+and 48 GB passed with 23,490 markers after the first detailed-route pass (23,861 in signoff-6), setup 13.5 ps,
+hold 6.7 ps and a worst slew of 319.8 ps (limit 320 ps) at `_084039_/A2`. signoff-7, signoff-8 and signoff-9 on
+this machine give the same: the cts stage's cell mirroring (`optimize_mirroring`) ends 0.2 um of wire length away
+from signoff-6's on the same inputs, and from there the route starts at 23,490 markers, and the rebuilt 1.0 of
+signoff-8 and signoff-9 signs off with exactly the other machine's setup, hold and slew. signoff-6's build is the
+one that differs. That is why the ECO repairs slew and capacitance to a margin, and why 1.1's figures come from
+one run that builds both releases.
 
 ## RTL freeze
 
@@ -269,32 +281,24 @@ limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
 
 ## Open items
 
-Release 1.0: nothing that the `signoff` command judges is open. Release 1.1:
+Nothing that the `signoff` command judges is open in either release. Release 1.1:
 
-- The one uninterrupted `make signoff` from an empty build folder that builds 1.0, applies the ECO and signs off
-  both has not been run, so 1.1 is not signed off. signoff-8 did the whole of it on one build from an empty
-  folder and passed both configurations and every own check (`runs/signoff-8.rst`), but it ran out of memory
-  twice (the ECO's route beside 1.0's sign-off, then the two sign-offs side by side) and was resumed at
-  4e23fc3, with the ECO's sign-off command run again alone. The Makefile now keeps the ECO stage and each
-  sign-off apart, and its stage keys no longer depend on how make is called (c8b88e4); neither change touches a
-  stage script or setting. The run at that flow takes about 5 h 30 min on an idle machine by signoff-8's stage
-  times (2 h 39 min to 1.0's routed database, the ECO stage 50 min, each sign-off about an hour); the ECO
-  stage and the two sign-offs after it set the time. It needs a working session of its own from its start.
-- The goal `nets_rerouted` was met in signoff-8 with nothing to spare (320 of 320). The 228 nets that the edit
-  touches are fixed; the rest are neighbours that the stock route moves while it clears its markers, and their
-  number follows 1.0's routed database (78 on signoff-6's build, 92 on the rebuild). A rebuild that routes 1.0
-  differently again can miss the goal.
-- The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`). eco1-2's and eco1-4's passed the
-  read-back of every port in every mode and corner, with no model figure better than the block's, and the LEF's
-  outline and all 496 pins equal to 1.0's (`make eco1-views-check`: VIEWS READBACK PASS, LEF COMPARE PASS).
-  signoff-8's views passed the same (`VIEWS READBACK PASS`, `LEF COMPARE PASS`), by the recipe of
-  `make eco1-views-check` on signoff-8's build.
+- The goal `nets_rerouted` is met with nothing to spare (320 of 320 in signoff-8 and signoff-9). The 228 nets
+  that the edit touches are fixed by the change; the rest are neighbours that the stock route moves while it
+  clears its markers, and their number follows 1.0's routed database (78 on signoff-6's build, 92 on the
+  rebuild). A rebuild that routes 1.0 differently again can miss the goal.
+- The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`). signoff-9's passed the read-back of
+  every port in every mode and corner, with no model figure better than the block's, and the LEF's outline and
+  all 496 pins equal to 1.0's (VIEWS READBACK PASS, LEF COMPARE PASS), by the recipe of `make eco1-views-check`
+  on signoff-9's build.
+- A whole `make signoff` takes 4 h 23 min (signoff-9), so a change to 1.0's stages, or a second ECO, needs a
+  working session of its own for its sign-off run.
 
 Both releases:
 
 - Margins: setup holds 10.7 ps at SS, on the SAD array's across sums from the across-line phase and the beat
   copies; hold 3.6 ps at FF; the worst slew 319.1 ps against 320 ps, at a wire buffer (signoff-6; the rebuild in
-  signoff-8: 13.5 ps, 6.7 ps and 319.8 ps). A change near
+  signoff-8 and signoff-9: 13.5 ps, 6.7 ps and 319.8 ps). A change near
   those paths needs the full run again.
 - ECO turnaround: the ECO reroute took 31 minutes for 46 touched nets in signoff-6 (and in eco-7), most of it
   in the router's first two passes over the whole die. A second ECO round, repairing the first round's routed
