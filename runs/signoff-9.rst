@@ -35,10 +35,10 @@ The machine's used memory, sampled every 30 s, peaked at 38.2 GB at 21:49, in th
 timing models. Release 1.0's build up to its routed ECO database takes 2 h 8 min, detailed routing 50 minutes of
 it. The ECO stage and the two sign-offs after it take 2 h 15 min and set the rest: the ECO stage's route (33
 minutes), then the ECO's idle power check (gate-level simulation and power analysis, 50 minutes beside the ECO's
-views, against 35 minutes for the sign-off command), then 1.0's sign-off command and idle power check (33
-minutes each, side by side). The run is under the six hours that a working session allows by 1 h 37 min. The
-sign-off rows give the machine's used memory, since each holds the command, its tools and the idle power build
-at once.
+views and, for its last 13 minutes, the views read-back below, against 35 minutes for the sign-off command),
+then 1.0's sign-off command and idle power check (33 minutes each, side by side). The run is under the six hours
+that a working session allows by 1 h 37 min. The sign-off rows give the machine's used memory, since each holds
+the command, its tools and the idle power build at once.
 
 Release 1.0
 -----------
@@ -140,5 +140,6 @@ What was not run
 ``make eco1-views-check`` ran as its recipe's commands, with the Makefile's settings, and not as the make
 target, so that no second make worked in the build folder while the run was signing 1.0 off. ``make
 views-check`` of release 1.0's views was not run on this build: they are written with ideal model arcs, as
-signed off in 1.0, and the stricter read-back fails on them (README, open items). CI was not run for this run;
-the commits that record it change documents and records only.
+signed off in 1.0, and the stricter read-back fails on them (README, open items). CI does not run the flow past
+placement; ``.ci/run`` from a clean clone of 73fb326, the commit that records this run, with an empty home
+folder and nothing else running, passed in 12 min 33 s.

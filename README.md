@@ -29,12 +29,16 @@ corners, the template memories at the south centre and the edge memories at the 
 Release 1.1 is the release. It was signed off by signoff-9 (`runs/signoff-9.rst`), `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of c698536 with an empty build folder: the one command built release 1.0 from synthesis to GDS
 and views, applied ECO 1 to 1.0's routed database, and signed off both configurations with every check of the
-project's own, in 4 h 22 min 46 s on this 15-core, 48 GB machine with nothing else running. Its figures are in the
-Release 1.1 section. The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh clone of
-42ce15e (RTL 4fc7820) with an empty build folder, so every stage from synthesis to the hand-off views was built in
-the run. It ended in SIGNOFF PASS with 29 of the `signoff` command's checks passed and five not
-applicable, and every check of the project's own passed as well (MAKE SIGNOFF PASS). No pending row is left.
-The run took 4 hours 2 minutes on this 15-core, 48 GB machine, detailed routing 61 minutes of it:
+project's own, in 4 h 22 min 46 s on this 15-core, 48 GB machine with nothing else running. Release 1.0's stages
+up to its ECO database took 2 h 8 min of it (detailed routing 50 min), the ECO stage 51 min and the two
+sign-offs one after the other 84 min, where the ECO's idle power check (50 min) sets the time. Its figures are in
+the Release 1.1 section.
+
+The release 1.0 run, signoff-6, was `SIGNOFF_RECORD=1 make -j2 signoff` in a fresh clone of 42ce15e (RTL 4fc7820)
+with an empty build folder, so every stage from synthesis to the hand-off views was built in the run. It ended in
+SIGNOFF PASS with 29 of the `signoff` command's checks passed and five not applicable, and every check of the
+project's own passed as well (MAKE SIGNOFF PASS). No pending row is left. The run took 4 hours 2 minutes on this
+15-core, 48 GB machine, detailed routing 61 minutes of it:
 
 | Stage | Time | Peak memory | Threads |
 |---|---|---|---|
@@ -220,17 +224,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of 30e1ab2 with an empty home folder, `.ci/run` ended in CI PASS in 32 minutes 0 seconds on
-this 15-core machine, beside the views of eco1-4 and, for its first 20 minutes, a detailed route at 14 threads;
-a97fa2f took 24 minutes 4 seconds beside a detailed route at 12 threads, and aa7c8c9 20 minutes 39 seconds with
-nothing else running. The commits after 30e1ab2 change documents and records only. It starts `signoff run
+From a clean clone of 73fb326 with an empty home folder, `.ci/run` ended in CI PASS in 12 minutes 33 seconds on
+this 15-core machine with nothing else running (aa7c8c9 took 20 minutes 39 seconds, and 30e1ab2 32 minutes beside
+a detailed route). The commits after 73fb326 change documents only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
 `signoff/agartala_tmr_eco1.toml` on the patched copy, runs the tests of the ECO route's DEF script
-(`tests/hold_nets/test_hold_nets.py`) and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds the flow through placement (`make
-place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
-unconnected supply), holds the placed design to the floorplan and scan targets (`make check-floorplan`), runs
-`signoff run --early` on the placed database, and runs the four-state reset check in Icarus
-(`scripts/reset_xcheck.sh`) on both RTL copies.
+(`tests/hold_nets/test_hold_nets.py`) and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds
+the flow through placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), holds the placed design to the floorplan and scan targets
+(`make check-floorplan`), runs `signoff run --early` on the placed database, and runs the four-state reset check
+in Icarus (`scripts/reset_xcheck.sh`) on both RTL copies.
 
 `make signoff` builds release 1.0 to GDS and the hand-off views, applies ECO 1 and builds its views, then runs
 `scripts/signoff.sh` for each: the full `signoff run` of its configuration, the scan shift simulation through
