@@ -63,15 +63,18 @@ views, rebuilt at 14 threads on signoff-6's ECO database, came out equal to sign
 
 ## Release 1.0
 
-Release 1.0 is the block at commit 42ce15e (tag `release-1.0`) as signed off by signoff-6. It contains the RTL (frozen, with the two
-changes listed under RTL freeze), the constraints of the three modes, the flow from synthesis to GDS and the
-hand-off views, the project's checks, and these documents: the specification, the interface document, the
-integration notes (`doc/integration.rst`, with the port timing, clock, reset, scan and supply figures of this
-run), the power and drop report (`doc/power.rst`) and the design review. `make signoff` and `make views` rebuild
-the GDS, the netlists, the LEF abstract, the Liberty models at SS and FF, the SPEF and the standalone SDC of each
-mode from these files. Its RTL, constraints and stage scripts are unchanged at every later commit, so `make
-signoff-release` (or `make views`) at any later commit rebuilds and signs off release 1.0 alone. The commits after 42ce15e change documents and run records, and the thread counts of
-the flow's stages (b0ec25c).
+Release 1.0 is the block at commit 42ce15e (tag `release-1.0`) as signed off by signoff-6. It contains the RTL
+(frozen, with the two changes listed under RTL freeze), the constraints of the three modes, the flow from
+synthesis to GDS and the hand-off views, the project's checks, and these documents: the specification, the
+interface document, the integration notes (`doc/integration.rst`, with the port timing, clock, reset, scan and
+supply figures of this run), the power and drop report (`doc/power.rst`) and the design review. `make signoff` and
+`make views` rebuild the GDS, the netlists, the LEF abstract, the Liberty models at SS and FF, the SPEF and the
+standalone SDC of each mode from these files. Its RTL, constraints and stage scripts are unchanged at every later
+commit, so `make signoff-release` (or `make views`) at any later commit rebuilds and signs off release 1.0 alone.
+The commits after 42ce15e add ECO 1 and change documents, run records, the thread counts of the flow's stages
+(b0ec25c), the order of the jobs in `make signoff` and the stage keys, none of which touches a stage script or
+setting of 1.0. A rebuild on this machine routes a little differently from signoff-6 all the same, and signs off
+with the figures of signoff-9 (see Release 1.1).
 
 Figures from signoff-6 unless the Run column says otherwise:
 
