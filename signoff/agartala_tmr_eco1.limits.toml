@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this bar is twice that estimate
-cells = 100000
+# Planned size, the requirement's figure of about 50,000 cells
+cells = 50000
 
 # 3% of each rail at 1.25 times peak power; static drop scales with the
 # current, so the drop at the peak workload's own power must stay under 2.4%
