@@ -115,10 +115,11 @@ in reset, and the gated edge that then clears the unit.
 
 While a port's logic is in reset, its ready is low, and ``res_valid`` is low. No beat is taken in the cycle in
 which the reset reaches the logic, and everything taken and not yet answered is discarded. The ports take beats
-again at most 4 cycles after ``rst_n`` rises. After that, wait for ready as at any other time. A reset returns the
-configuration registers to their reset values (weight 4, rounds 2, finest 2) and empties every queue, buffer and
-memory pointer, but the memories keep their contents, so send the edges of a template again before its template
-point.
+again at most 4 cycles after ``rst_n`` rises, and a beat offered earlier is taken once its ready is high. A reset
+returns the configuration registers to their reset values (weight 4, rounds 2, finest 2) and empties every queue,
+buffer and memory pointer. It leaves the above and left memories as they are, so a template point after a reset
+reads the words written before it. Of an edge packet that the reset cuts short, the data beat taken in the last
+cycle before the reset reaches the logic is dropped and every earlier beat is written. Send such a packet again.
 
 In the functional mode ``rst_n`` has no hold requirement, and its path to the synchronizer is bounded to one
 period (842 ps) without clock latency. In both test modes the synchronizer is bypassed and ``rst_n`` drives the

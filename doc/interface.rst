@@ -5,7 +5,8 @@ Agartala-TMR takes block commands on its command port, the reference band of eac
 and the reconstructed picture edges on the edge port, and returns one result for every block command on the
 result port. Every port is a valid/ready channel on the rising edge of ``clk``. A beat is transferred in a cycle
 in which both valid and ready are high. Once you raise a valid, you must hold it and the data until the beat is
-taken. The unit never makes a ready depend combinationally on a valid.
+taken. The unit never makes a ready depend combinationally on a valid. Raise valid without waiting for ready,
+because an idle command or edge port raises its ready only in the cycle after it sees valid.
 
 All vectors are two's complement in quarter samples. Samples are 8-bit luma. Sample ``i`` of a multi-sample
 word sits in bits ``8i+7`` to ``8i``.
@@ -104,8 +105,9 @@ Bits     Field        Reset  Meaning
 The other bits are reserved. A configuration packet applies to every block command taken after it. A block that
 was taken before it keeps the values that were in force when its header was taken.
 
-The unit queues up to four block commands. ``cmd_ready`` is low while the queue is full, and a command never
-waits for the reference or edge stream.
+A block command is taken with its second beat. The unit queues up to four block commands. ``cmd_ready`` is low
+while the queue is full, and a command never waits for the reference or edge stream. Up to six block commands can
+be taken and not yet answered: four in the queue, one in the sequencer and one at the result port.
 
 Search
 ------
@@ -268,11 +270,13 @@ Requests                                     Outcome
 an edge write and a template read of the     They never meet. The edge port stops at the template point until
 same word                                    the read is done, so the read sees every packet ahead of the point
                                              and none behind it.
-a template point and a command that          The edge port stops at the point, with ``rec_ready`` low, until the
-arrives late                                 next searched command is taken and its template is read.
+a template point and a command that          The point itself is taken. The edge port then stops, with
+arrives late                                 ``rec_ready`` low, until the next searched command is taken and its
+                                             template is read.
 a command that arrives early                 It waits in the command queue until its point arrives.
 a band write and a search of the same list   The band goes to the list's other buffer. With both buffers full,
-                                             ``ref_ready`` stays low until the older search ends.
+                                             ``ref_ready`` stays low until the older search ends. A band with a
+                                             length error frees its buffer when its block reaches the search.
 a configuration packet and a block in        The block keeps the values in force when its header was taken.
 flight
 result back-pressure and a finished search   The result is held. The next block is still searched, and the
@@ -292,10 +296,11 @@ reset, and the gated edge that then clears it. Every pipeline and handshake clea
 
 While the logic behind a port is in reset, its ready is low and ``res_valid`` is low. Each ready is the AND of
 its register and the synchronized reset, so no beat is taken on the edge at which a reset begins. The ports
-take beats again at most 4 cycles after ``rst_n`` rises, and a sender must wait for ready as at any other time. A
-reset returns the configuration registers to their reset values and empties every queue, buffer and memory
-pointer. The memories keep their contents, so after a reset send the edges of a template again before its
-template point.
+take beats again at most 4 cycles after ``rst_n`` rises, and a beat that you offer earlier is taken once its ready
+is high. A reset returns the configuration registers to their reset values and empties every queue, buffer and
+memory pointer. It leaves the above and left memories as they are, so a template point after a reset reads the
+words written before it. Of an edge packet that the reset cuts short, the data beat taken in the last cycle
+before the reset reaches the logic is dropped and every earlier beat is written. Send such a packet again.
 
 In ``scan_mode`` the synchronizer is bypassed and ``rst_n`` drives the reset directly.
 
@@ -322,4 +327,6 @@ With back-to-back bi-predicted 16x16 blocks, both template parts available, the 
 both streams kept ahead, the unit returns one result every 300 cycles or fewer. A block's latency is counted
 from the edge at which the last data beat ahead of its template point is taken to the first cycle in which
 beat 0 of its result is offered. Without contention, with its bands and command already in the unit and
-``res_ready`` high, it is at most 260 cycles.
+``res_ready`` high, a block of up to 16 by 16 samples takes at most 260 cycles. Blocks with a side of 32 samples
+have no latency bound. Lone bi-predicted blocks took up to 363 cycles for 32x8 and 32x16, 376 for 8x32 and 16x32,
+and 482 for 32x32 (latency-1).

@@ -63,7 +63,8 @@ these views are estimates.
 
 Each list has two band buffers and the template has two buffers. A buffer is written while the other one is
 searched. The writer owns the buffer status of the bands and the template builder that of the templates. Each
-sets a buffer full when it has written it, and the sequencer releases it when the block's search ends.
+sets a buffer full when it has written it, and the sequencer releases it when the block's search ends. A band
+with a length error is released earlier, when its block reaches the search.
 
 Clocks and clock gating
 -----------------------
@@ -209,6 +210,12 @@ among the functional mode's.
 Search engine
 -------------
 
+No published video coding standard contains template-matching merge refinement. It is found only in the JVET's
+exploration software beyond H.266/VVC, and the unit has not been compared with that software. The search
+pattern, the cost, the interpolation filter and its rounding are therefore the ones given in the interface
+document (Search, Interpolation), and bit-exact means equal, for every block, to the reference model that
+implements them.
+
 The two front ends and the SAD array form one pipeline. A front end issues two line reads in a cycle, one in each
 bank of the list's current buffer, puts the two lines in order as it registers them and cuts the 19-sample window
 that the candidate's integer offset selects. The filters sit in ``u_sad`` and are shared by both lists, because
@@ -250,22 +257,28 @@ Cycle budget
 ------------
 
 The latency bound is 260 cycles from a bi-predicted 16x16 block's last template sample to its result, without
-contention. The worst search visits 9, 5, 4, 4 and 4 positions per list, with the quarter cross fractional on
-both axes.
+contention. The longest path measured takes 254 cycles (latency-1). Both lists visit 26 positions (1, 8, 5, 4, 4
+and 4 per round). In one list the half cross moves the centre vertically to a half-sample position, so two
+quarter-cross positions are fractional on both axes, and in the other list the quarter cross is centred on a
+whole sample. The same block can take 248 cycles instead, because the sequencer's tie-break between lists in
+the same round is the list that started the last segment, which a block inherits from the block before it. With
+both quarter crosses fractional on both axes a block takes 250 cycles, and with both centred on whole samples
+252.
 
 ==============================================  ==========
 Part                                            Cycles
 ==============================================  ==========
 last data beat to the template point            1
 template point to template ready                13
-template ready to the block's last compare      233
+template ready to the block's last compare      237
 result register and beat 0 at the port          3
-Total                                           250
+Total                                           254
 ==============================================  ==========
 
 The template builder reads the above and left memories in parallel, eight words each for a 16x16 block. The
-bench's latency run measures 250 cycles on blocks that take the worst path on both lists, and the reference
-model's schedule estimate for the same blocks is 257 to 259 cycles. Each cycle added to the loop costs about five
+search part is the measured total less the fixed parts. The bench's latency run measures 250 cycles on blocks
+whose quarter crosses are both fractional on both axes, and the reference model's schedule estimate for the same
+blocks is 257 to 259 cycles. Each cycle added to the loop costs about five
 cycles of latency, since a list waits for its loop four times and the other list covers only part of each wait.
 
 The sustained rate is set by the search alone, because the next block's bands and template are written into

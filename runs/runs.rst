@@ -645,3 +645,7 @@ the thread count the record gives; a dash means the record does not give it.
      - 25 min for both corners, 1 thread a session
      - 2.7 GB
      - views-3.rst
+
+Records of runs that are not runs of the flow: idle-clock-1.rst (idle power with the clock tree's activity),
+port-registers-1.rst (the registers that the port skew count leaves out) and latency-1.rst (latency of lone blocks
+of every size by search path, on the top-level bench).

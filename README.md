@@ -97,7 +97,7 @@ Figures from signoff-6 unless the Run column says otherwise:
 | Scan shift through all 16 chains | every bit | passed | `scripts/scan_shift.sh`, signoff-6 |
 | No unknown control output after reset (Icarus, four-state) | none | passed | `scripts/reset_xcheck.sh`, signoff-6 |
 | Sustained rate, bi-predicted 16x16 blocks | 300 cycles per block | 233.4 | bench `workload`, signoff-6 |
-| Latency from the last template sample | 260 cycles | 250 | bench `latency`, signoff-6 |
+| Latency from the last template sample, 16x16 | 260 cycles | 254 on the longest path (one quarter cross fractional on both axes after a vertical half step, the other on a whole sample); the bench's `latency` run, on another path, 250 | `tests/review/latency_survey.py` (`runs/latency-1.rst`); bench `latency`, signoff-6 |
 | RTL line and branch coverage | 90% | 100% lines (908), 100% branches (351) | signoff-6 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor is proved equivalent at every port (`formal/mutant90/run.sh`) | signoff-6 |
 | Outline, starting utilization | 282 x 188 um (locked), 52% | 282 x 188 um, 53.4% | signoff-6 |
@@ -260,6 +260,7 @@ Other checks of the project, run by hand:
 | `make eco1-picture` | draws `doc/layout_eco1.png`, the ECO's final layout with its new cells circled |
 | `make eco1-views-check` | reads the ECO's views back, and holds its LEF's outline and pins to 1.0's (`scripts/lef_compare.py`) |
 | `make eco1-port-paths` | slack of the tag fields' port paths in the ECO's final layout at SS and FF |
+| `tests/review/latency_survey.py` | latency of lone bi-predicted blocks of every size by search path, on the top-level bench (7 minutes, `runs/latency-1.rst`) |
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, `eco`, `final`, `gds` and
 `views`. Each stage saves its database in `build/flow` and reruns only when the content of its inputs changes.
