@@ -44,7 +44,7 @@ drt_variables = $(filter DRT_% MAX_SIGNAL_LAYER $(view_variables),$(flow_variabl
 eco_variables = $(filter ECO_% DRT_% $(repair_variables) $(view_variables),$(flow_variables))
 final_variables = $(filter FILL_CELLS $(view_variables),$(flow_variables))
 
-.PHONY: eco1 eco1-source eco1-synth eco1-final eco1-views eco1-views-check eco1-picture eco1-port-paths signoff-release signoff-eco1
+.PHONY: macro-checks eco1 eco1-source eco1-synth eco1-final eco1-views eco1-views-check eco1-picture eco1-port-paths signoff-release signoff-eco1
 .PHONY: all ci picture synth floorplan pdn place tree cts grt drt eco worst-paths final gds views views-check signoff check-floorplan bumps bumps-current clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -287,6 +287,21 @@ eco1-port-paths: eco1-views
 	@for corner in SS FF; do \
 	  CORNER=$$corner FLOW=$(eco1_flow) VIEWS=$(ECO1_DIR)/views sta -no_init -no_splash -exit scripts/port_paths.tcl 2>&1 \
 	    | grep "^port paths\|rror"; \
+	done
+
+# Worst setup and hold slack at the memories' inputs of both releases' final layouts, in every mode at SS and FF.
+# MACRO_CHECK_DERATE=1.0 times the memories' checks without the constraints' derate.
+macro-checks: views eco1-views
+	@for release in "1.0 $(BUILD_DIR) $(VIEWS_DIR)" "1.1 $(eco1_flow) $(ECO1_DIR)/views"; do \
+	  set -- $$release; \
+	  for corner in SS FF; do for mode in func shift capture; do \
+	    CORNER=$$corner MODE=$$mode FLOW=$$2 SPEF=$$3/$(DESIGN_NAME)_$$corner.spef \
+	      $(if $(MACRO_CHECK_DERATE),CHECK_DERATE=$(MACRO_CHECK_DERATE)) \
+	      sta -no_init -no_splash -exit scripts/macro_checks.tcl > build/macro_checks.log 2>&1 \
+	      || { cat build/macro_checks.log; exit 1; }; \
+	    grep "^memory inputs" build/macro_checks.log | sed "s/^/$$1 /" \
+	      || { cat build/macro_checks.log; exit 1; }; \
+	  done; done; \
 	done
 
 # Read the ECO's views back, and hold its abstract's outline and pins to release 1.0's
