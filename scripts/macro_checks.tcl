@@ -1,5 +1,6 @@
 # Worst setup and hold slack at the memories' inputs of a final layout, in one mode at one corner.
-# FLOW: folder with final.v; SPEF: parasitics of that corner; CORNER: SS or FF; MODE: func, shift or capture.
+# FLOW: folder with final.v; SPEF: parasitics of that corner; CORNER: SS or FF; MODE: func or capture. In shift
+# OpenSTA finds no path into the memories' inputs, so that mode is not timed here.
 # CHECK_DERATE=1.0 times the memories' checks without the constraints' 10% derate, to show what it takes.
 set corner $::env(CORNER)
 set libs [expr {$corner eq "SS" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
@@ -13,6 +14,7 @@ read_spef $::env(SPEF)
 set label [expr {[info exists ::env(CHECK_DERATE)] ? "check derate $::env(CHECK_DERATE)" : "constraints"}]
 set mode $::env(MODE)
 read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
 if {[info exists ::env(CHECK_DERATE)]} {
   foreach memory {fakeram7_64x256 fakeregfile_128x64} {
     set_timing_derate -early -cell_check $::env(CHECK_DERATE) [get_lib_cells */$memory]
