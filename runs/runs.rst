@@ -633,6 +633,18 @@ the thread count the record gives; a dash means the record does not give it.
      - 4 h 22 min 46 s; 2 h 8 min to 1.0's routed ECO database, ECO stage 51 min
      - 35.66 GB
      - signoff-9.rst
+   * - signoff-10
+     - 4fc7820 and eco/eco1.patch
+     - make signoff at 960da3d (memory checks derated) from an empty build folder: both releases built, ECO 1 SIGNOFF FAIL on one clock pin slew at TT (62.8 ps against 60 ps), every other check passed; 317 nets rerouted (goal 320)
+     - 12.1 (1.0, ECO report), 3.1 (1.1)
+     - 0
+     - 5.2 (1.0, ECO report), 5.9 (1.1)
+     - 0
+     - 0
+     - 10,521 (1.1)
+     - 3 h 16 min to ECO 1's sign-off verdict
+     - 35.52 GB
+     - signoff-10.rst
    * - views-3
      - 4fc7820
      - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port

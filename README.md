@@ -7,7 +7,10 @@ refined vector of least cost (SAD plus a vector-distance term). It runs at 1.188
 12 SRAM macros and about 71,000 synthesized cells, and is implemented flat as the level `agartala_tmr`.
 
 Release 1.0 carries an 8-bit block tag. Release 1.1 widens the tag to 12 bits (command bits 51:48, result bits
-55:52) as a functional ECO on 1.0's routed database, with the same ports, pins, outline and budgets.
+55:52) as a functional ECO on 1.0's routed database, with the same ports, pins, outline and budgets. Both were
+signed off with the memories' setup and hold checks at the library's 50 ps. The constraints now derate those checks
+by 10% as the specification states (960da3d), and the layout built with them (signoff-10) meets setup and hold
+but misses the clock pin slew on one register, so it is not signed off yet.
 
 ![Routed layout](doc/layout.png)
 
@@ -25,6 +28,25 @@ corners, the template memories at the south centre and the edge memories at the 
 |---|---|---|---|
 | 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6; rebuilt and signed off again at c698536 by signoff-9 |
 | 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | c698536 (tag `release-1.1`) | **signed off** by signoff-9 (SIGNOFF PASS for both configurations, MAKE SIGNOFF PASS) |
+| 1.0 and 1.1 with the memory checks derated | the same design, built again with the constraints of 960da3d | 960da3d | **not signed off**: signoff-10, SIGNOFF FAIL for ECO 1 on one clock pin slew at TT (62.8 ps against 60 ps), listed in `signoff/pending`; 1.0 as below |
+
+signoff-10 (`runs/signoff-10.rst`), `SIGNOFF_RECORD=1 make signoff` in a fresh clone of 960da3d with an empty build
+folder, built both releases with the memories' checks derated. Every check of both configurations passed but the
+clock pin slew at TT, where `pair_first[65]_reg/CLK` hangs directly on a second-level net of the front end 0 tree
+(44 to 51 fF) and reaches 62.8 ps. No flavour of its drivers clears it, so the clock tree stage has to put that
+register under a leaf buffer and the layout has to be built again. The derate itself is met:
+
+| Figure | Limit or goal | 1.0, signoff-10 | 1.1, signoff-10 |
+|---|---|---|---|
+| Worst setup at the memories' inputs, SS, func and capture (`make macro-checks`) | 0 ps | 20.1 ps (25.1 ps without the derate) | 20.1 ps (25.1 ps) |
+| Worst hold at the memories' inputs, FF, func and capture | 0 ps | 13.5 ps (18.5 ps) | 13.4 ps (18.4 ps) |
+| Setup, hold (sign-off command) | 0 ps | 12.1 ps, 5.2 ps (ECO stage report) | 3.1 ps (`res_ready` to `res_data[54]_reg`), 5.9 ps |
+| Clock pin slew at TT | 60 ps | 62.8 ps (the same net) | 62.8 ps, **missed** |
+| Nets rerouted, cells added, removed, moved | 320, 160, -, 0 (goals) | - | 317, 112, 16, 0 |
+| Synthesized cells | 75,000 (1.5 times the planned 50,000) | 71,260 | 71,695 |
+
+The released layouts' hold slack at the memories' inputs was never reported, and their databases are not on this
+machine. Their worst setup there was 16.2 ps without the derate (eco-7).
 
 Release 1.1 is the release. It was signed off by signoff-9 (`runs/signoff-9.rst`), `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of c698536 with an empty build folder: the one command built release 1.0 from synthesis to GDS
@@ -70,11 +92,10 @@ interface document, the integration notes (`doc/integration.rst`, with the port 
 supply figures of this run), the power and drop report (`doc/power.rst`) and the design review. `make signoff` and
 `make views` rebuild the GDS, the netlists, the LEF abstract, the Liberty models at SS and FF, the SPEF and the
 standalone SDC of each mode from these files. Its RTL, constraints and stage scripts are unchanged at every later
-commit, so `make signoff-release` (or `make views`) at any later commit rebuilds and signs off release 1.0 alone.
-The commits after 42ce15e add ECO 1 and change documents, run records, the thread counts of the flow's stages
-(b0ec25c), the order of the jobs in `make signoff` and the stage keys, none of which touches a stage script or
-setting of 1.0. A rebuild on this machine routes a little differently from signoff-6 all the same, and signs off
-with the figures of signoff-9 (see Release 1.1).
+commit up to c698536. The commits after 42ce15e add ECO 1 and change documents, run records, the thread counts of
+the flow's stages (b0ec25c), the order of the jobs in `make signoff` and the stage keys, and 960da3d derates the
+memories' timing checks in the constraints. A rebuild at c698536 routes a little differently from signoff-6 and
+signs off with the figures of signoff-9 (see Release 1.1). A rebuild from 960da3d on is the layout of signoff-10.
 
 Figures from signoff-6 unless the Run column says otherwise:
 
@@ -101,7 +122,7 @@ Figures from signoff-6 unless the Run column says otherwise:
 | RTL line and branch coverage | 90% | 100% lines (908), 100% branches (351) | signoff-6 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95%; the survivor is proved equivalent at every port (`formal/mutant90/run.sh`) | signoff-6 |
 | Outline, starting utilization | 282 x 188 um (locked), 52% | 282 x 188 um, 53.4% | signoff-6 |
-| Cells | about 50,000 planned | 71,260 synthesized, 79,586 in the final layout without fill and taps | signoff-6 |
+| Cells | about 50,000 planned, synthesis bar 1.5 times that | 71,260 synthesized, 79,586 in the final layout without fill and taps | signoff-6 |
 
 ## Release 1.1 (ECO 1)
 
@@ -110,7 +131,7 @@ round again. Command beat 0 carries tag bits 11:8 in bits 51:48, and result beat
 A sender that writes zeros in command bits 51:48 sees release 1.0's behaviour exactly, cycle for cycle. No pin,
 pin order, outline or port budget changes (`doc/interface.rst`, `doc/integration.rst`).
 
-The change is made as an ECO. Release 1.0's RTL, constraints and stage scripts stay as they are, so `make`
+The change is made as an ECO. Release 1.0's RTL and stage scripts stay as they are, so `make`
 rebuilds 1.0's database as before, and `signoff/agartala_tmr.toml` still signs it off. The RTL, reference model,
 case generator and bench changes are a patch, `eco/eco1.patch`, which `make eco1-source` applies to a copy in
 `build/eco1` (and then writes the patched generator's cases there). `make eco1-synth` synthesizes the copy with
@@ -260,6 +281,7 @@ Other checks of the project, run by hand:
 | `make eco1-picture` | draws `doc/layout_eco1.png`, the ECO's final layout with its new cells circled |
 | `make eco1-views-check` | reads the ECO's views back, and holds its LEF's outline and pins to 1.0's (`scripts/lef_compare.py`) |
 | `make eco1-port-paths` | slack of the tag fields' port paths in the ECO's final layout at SS and FF |
+| `make macro-checks` | worst setup and hold slack at the memories' inputs of both final layouts, func and capture at SS and FF (`MACRO_CHECK_DERATE=1.0` without the check derate) |
 | `tests/review/latency_survey.py` | latency of lone bi-predicted blocks of every size by search path, on the top-level bench (7 minutes, `runs/latency-1.rst`) |
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, `eco`, `final`, `gds` and
@@ -288,9 +310,19 @@ limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
 
 ## Open items
 
-Nothing that the `signoff` command judges is open in either release. Release 1.1:
+Memory checks derated (960da3d):
 
-- The goal `nets_rerouted` is met with nothing to spare (320 of 320 in signoff-8 and signoff-9). The 228 nets
+- The layout of signoff-10 misses the clock pin slew at TT on `pair_first[65]_reg/CLK` (62.8 ps against 60 ps),
+  in both configurations, so it is not signed off and `make signoff` fails at that commit and later ones. The
+  register hangs on the second-level net `clknet_2_3__leaf_clk_front_end0`. The fix is in the clock tree stage,
+  and the whole run (about 4.5 hours) has to follow it. `signoff/pending` lists the miss.
+- The released layouts were signed off with 5 ps less hold and setup requirement at every memory input than the
+  specification states. signoff-10 shows the derate costs 5 ps of slack at the memories and is met there.
+- Setup of ECO 1 in signoff-10 is 3.1 ps at SS, on the `res_ready` port path.
+
+Nothing else that the `signoff` command judges is open in either release. Release 1.1:
+
+- The goal `nets_rerouted` is met with little to spare (320 of 320 in signoff-8 and signoff-9, 317 in signoff-10). The 228 nets
   that the edit touches are fixed by the change; the rest are neighbours that the stock route moves while it
   clears its markers, and their number follows 1.0's routed database (78 on signoff-6's build, 92 on the
   rebuild). A rebuild that routes 1.0 differently again can miss the goal.
@@ -319,5 +351,6 @@ Both releases:
 - The specification's clock targets for units with port registers (mean within 10 ps of all registers') are
   missed at TT and FF by the command registers (-15.1 and -18.6 ps) and at FF by the template's (-13.2 ps),
   while the port skew that the sign-off limits is 26.2 ps against 42.1 ps (signoff-6).
-- The cell count is about 71,000 synthesized against the plan's 50,000. The filters of the shared interpolation
+- The cell count is about 71,000 synthesized against the plan's 50,000, within the sign-off's bar of 1.5 times the
+  plan (75,000). The filters of the shared interpolation
   path and the registered read data of the band and template memories are most of it.
