@@ -17,7 +17,8 @@ limits files to 50,000 cells, which puts the synthesis bar at 75,000 (71,260 and
 ``SIGNOFF_RECORD=1 make signoff`` ran in a fresh clone of 960da3d with an empty build folder, from 05:32:47 on
 this 15-core, 48 GB machine. It built release 1.0 with the new constraints, applied ECO 1 to that database and
 ran the ECO's sign-off, which failed on one clock pin, so make stopped at 08:48:53 (3 h 16 min) before 1.0's
-sign-off. 1.0's sign-off then ran on the same build by ``make signoff-release`` (below). Neither configuration is
+sign-off. 1.0's sign-off then ran on the same build by ``make signoff-release`` and failed on the same pin
+(below). Neither configuration is
 signed off by this run, and release 1.1 (signoff-9) stays the release. ``runs/signoff.csv`` keeps signoff-9's
 figures.
 
@@ -96,9 +97,27 @@ the ECO database a faster flavour of the driver gave 60.5 ps, and of its driver 
 swap clears it. The register must move under a leaf buffer, which the clock tree stage has to do before routing.
 The miss has a row in ``signoff/pending`` for each configuration.
 
+Release 1.0's sign-off
+----------------------
+
+``make signoff-release`` on the same build, with ``signoff/pending`` in place, from 09:43 to 10:16 beside the CI
+run of 8f76072 for its first 4 minutes::
+
+   OPEN  clocks       12 of 15 items passed
+        fail slew/func/TT: 62.765 ps (at most 60), pair_first[65]_reg/CLK; 1 of 9120 pins over [open: ...]
+   SIGNOFF OPEN agartala_tmr (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels
+   MAKE SIGNOFF FAIL agartala_tmr: clock_tree signoff-verdict
+
+Setup 12.1 ps at SS (``pair_across_phase[3]_reg`` into the SAD across sums), hold 6.0 ps at FF, worst slew
+315.9 ps, 108.4 mW, IR drop 1.93%. Scan shift, SLVT share, the reset check and idle power (5.8%, 1.9426 of
+33.7413 mW) passed, and the clock tree check failed on the same pin (register skew 78.1, 66.2 and 59.6 ps).
+
+The register was put on that net by the clock tree stage: ``tree.odb``, ``cts.odb`` and ``grt.odb`` all show
+``pair_first[65]_reg/CLK`` on ``clknet_2_3__leaf_clk_front_end0`` beside eleven leaf buffers.
+
 Not run
 -------
 
-- A clock tree change and a new route: the cause was found at 09:00, and the stages after it take more than the
-  session had left.
+- A clock tree change and a new route: the stages after the tree take about four hours, more than the session had
+  left once the cause was found.
 - The views read-back, ``make eco1-port-paths`` and the layout pictures on this build.

@@ -28,20 +28,21 @@ corners, the template memories at the south centre and the edge memories at the 
 |---|---|---|---|
 | 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6; rebuilt and signed off again at c698536 by signoff-9 |
 | 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | c698536 (tag `release-1.1`) | **signed off** by signoff-9 (SIGNOFF PASS for both configurations, MAKE SIGNOFF PASS) |
-| 1.0 and 1.1 with the memory checks derated | the same design, built again with the constraints of 960da3d | 960da3d | **not signed off**: signoff-10, SIGNOFF FAIL for ECO 1 on one clock pin slew at TT (62.8 ps against 60 ps), listed in `signoff/pending`; 1.0 as below |
+| 1.0 and 1.1 with the memory checks derated | the same design, built again with the constraints of 960da3d | 960da3d | **not signed off**: signoff-10, both configurations miss one clock pin slew at TT (62.8 ps against 60 ps), listed in `signoff/pending` (ECO 1 SIGNOFF FAIL before the row, 1.0 SIGNOFF OPEN with it) |
 
 signoff-10 (`runs/signoff-10.rst`), `SIGNOFF_RECORD=1 make signoff` in a fresh clone of 960da3d with an empty build
 folder, built both releases with the memories' checks derated. Every check of both configurations passed but the
 clock pin slew at TT, where `pair_first[65]_reg/CLK` hangs directly on a second-level net of the front end 0 tree
-(44 to 51 fF) and reaches 62.8 ps. No flavour of its drivers clears it, so the clock tree stage has to put that
-register under a leaf buffer and the layout has to be built again. The derate itself is met:
+(44 to 51 fF) and reaches 62.8 ps. The clock tree stage put it there. No flavour of its drivers clears it, so the
+tree stage has to put that register under a leaf buffer and the layout has to be built again. The derate itself is met:
 
 | Figure | Limit or goal | 1.0, signoff-10 | 1.1, signoff-10 |
 |---|---|---|---|
 | Worst setup at the memories' inputs, SS, func and capture (`make macro-checks`) | 0 ps | 20.1 ps (25.1 ps without the derate) | 20.1 ps (25.1 ps) |
 | Worst hold at the memories' inputs, FF, func and capture | 0 ps | 13.5 ps (18.5 ps) | 13.4 ps (18.4 ps) |
-| Setup, hold (sign-off command) | 0 ps | 12.1 ps, 5.2 ps (ECO stage report) | 3.1 ps (`res_ready` to `res_data[54]_reg`), 5.9 ps |
-| Clock pin slew at TT | 60 ps | 62.8 ps (the same net) | 62.8 ps, **missed** |
+| Setup, hold (sign-off command) | 0 ps | 12.1 ps, 6.0 ps | 3.1 ps (`res_ready` to `res_data[54]_reg`), 5.9 ps |
+| Clock pin slew at TT | 60 ps | 62.8 ps, **missed** | 62.8 ps, **missed** |
+| Own checks: scan shift, reset, SLVT, idle power; clock tree | pass | pass, 5.8%; fails on the same pin | pass, 5.8%; fails on the same pin |
 | Nets rerouted, cells added, removed, moved | 320, 160, -, 0 (goals) | - | 317, 112, 16, 0 |
 | Synthesized cells | 75,000 (1.5 times the planned 50,000) | 71,260 | 71,695 |
 
@@ -248,9 +249,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of 73fb326 with an empty home folder, `.ci/run` ended in CI PASS in 12 minutes 33 seconds on
-this 15-core machine with nothing else running (aa7c8c9 took 20 minutes 39 seconds, and 30e1ab2 32 minutes beside
-a detailed route). The commits after 73fb326 change documents only. It starts `signoff run
+From a clean clone of 8f76072 with an empty home folder, `.ci/run` ended in CI PASS in 12 minutes 18 seconds on
+this 15-core machine, with a sign-off run starting beside it for its last 4 minutes (73fb326, alone: 12 minutes 33
+seconds). The commits after 8f76072 change documents, run records and `signoff/pending` only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
 `signoff/agartala_tmr_eco1.toml` on the patched copy, runs the tests of the ECO route's DEF script
 (`tests/hold_nets/test_hold_nets.py`) and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds
