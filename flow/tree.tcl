@@ -30,6 +30,59 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 
+# Hang each register that the builder left on a branch net (one that drives tree buffers) under the nearest buffer
+# of that net. On a branch net a register shares the long, heavily loaded wire that feeds the buffers, and its clock
+# pin sees that wire's slow edge instead of a leaf net's.
+proc register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc move_branch_registers {} {
+  set moved 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst getFirstOutput]
+      if {[string match *BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend buffers $inst
+      } elseif {[register_clock_pin $iterm]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $buffers] < 2} continue
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set nearest ""
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $buffer
+          set nearest_distance $distance
+        }
+      }
+      set leaf [[$nearest getFirstOutput] getNet]
+      $iterm disconnect
+      $iterm connect $leaf
+      puts [format "Clock tree: %s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+        [$net getName] [$leaf getName] [expr {$nearest_distance / double($::dbu)}]]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+set branch_moves 0
+while {[set round_moves [move_branch_registers]] > 0} {
+  incr branch_moves $round_moves
+}
+puts "Clock tree: $branch_moves registers moved off branch nets"
+
 # Drive the port's wire to the root from a strong buffer beside the pin. The port is on the west edge, about
 # 100 um from the root, and its own driver gave the root buffer 150 ps of slew.
 set port_net [[$block findBTerm clk] getNet]
