@@ -129,15 +129,18 @@ The tree is built in this order:
    with BUFx16f throughout, and its clusters hold at most 20 registers within 20 um. The global router keeps only
    the upper nets of the tree on M4 to M7, and a leaf net takes M2 and M3 and goes round any memory in its way,
    so leaf nets must be short.
-3. A BUFx24 beside the ``clk`` pin on the west edge drives the 100 um of wire to the root buffer.
-4. The builder balances at one corner, and the subtrees' wires do not scale with the corner, so each gate is then
+3. A register that the builder leaves on a branch net, one that also drives buffers of the tree, is moved under
+   the nearest of those buffers. On a branch net it shares the long, heavily loaded wire to the buffers, whose
+   edge is slow at its clock pin, and it is clocked early by the delay of one buffer.
+4. A BUFx24 beside the ``clk`` pin on the west edge drives the 100 um of wire to the root buffer.
+5. The builder balances at one corner, and the subtrees' wires do not scale with the corner, so each gate is then
    moved along its delay chain to where its registers come nearest the mean latency of all registers at both SS
    and FF.
-5. Each macro clock pin gets its own buffer beside the pin, and the macros of one unit (``u_front_end0``,
+6. Each macro clock pin gets its own buffer beside the pin, and the macros of one unit (``u_front_end0``,
    ``u_front_end1``, ``u_sad``, ``u_template``) share a group buffer at the centre of their pins. Each group buffer
    is tapped on the ungated tree where the macros are clocked 40 ps after the mean latency of the registers
    that drive their inputs, at SS.
-6. The gates are balanced again as in step 4, twice, because the group buffers' taps hang up to 240 um of wire on
+7. The gates are balanced again as in step 5, twice, because the group buffers' taps hang up to 240 um of wire on
    the delay chain nets above some gates and make their registers late (grt-11).
 
 The tree stage and the setup repair after it estimate every clock wire with the resistance of M5 (19 ohm/um),
