@@ -289,12 +289,12 @@ eco1-port-paths: eco1-views
 	    | grep "^port paths\|rror"; \
 	done
 
-# Worst setup and hold slack at the memories' inputs of both releases' final layouts, in func and capture at SS and FF.
+# Worst setup and hold slack at the memories' inputs of both releases' final layouts, in every mode at SS and FF.
 # MACRO_CHECK_DERATE=1.0 times the memories' checks without the constraints' derate.
 macro-checks: views eco1-views
 	@for release in "1.0 $(BUILD_DIR) $(VIEWS_DIR)" "1.1 $(eco1_flow) $(ECO1_DIR)/views"; do \
 	  set -- $$release; \
-	  for corner in SS FF; do for mode in func capture; do \
+	  for corner in SS FF; do for mode in func capture shift; do \
 	    CORNER=$$corner MODE=$$mode FLOW=$$2 SPEF=$$3/$(DESIGN_NAME)_$$corner.spef \
 	      $(if $(MACRO_CHECK_DERATE),CHECK_DERATE=$(MACRO_CHECK_DERATE)) \
 	      sta -no_init -no_splash -exit scripts/macro_checks.tcl > build/macro_checks.log 2>&1 \

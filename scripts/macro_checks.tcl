@@ -1,6 +1,5 @@
 # Worst setup and hold slack at the memories' inputs of a final layout, in one mode at one corner.
-# FLOW: folder with final.v; SPEF: parasitics of that corner; CORNER: SS or FF; MODE: func or capture. In shift
-# OpenSTA finds no path into the memories' inputs, so that mode is not timed here.
+# FLOW: folder with final.v; SPEF: parasitics of that corner; CORNER: SS or FF; MODE: func, capture or shift.
 # CHECK_DERATE=1.0 times the memories' checks without the constraints' 10% derate, to show what it takes.
 set corner $::env(CORNER)
 set libs [expr {$corner eq "SS" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
@@ -15,6 +14,14 @@ set label [expr {[info exists ::env(CHECK_DERATE)] ? "check derate $::env(CHECK_
 set mode $::env(MODE)
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, and every register that drives a memory
+# input is behind a gate. In shift, hold the scan flops' SE pins at 1 instead of the port, as the flow's mode
+# check does.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ $::env(SCAN_FLOP_PATTERN)"] -filter "lib_pin_name == SE"]
+  set_input_delay 0 -clock clk [get_ports scan_en]
+}
 if {[info exists ::env(CHECK_DERATE)]} {
   foreach memory {fakeram7_64x256 fakeregfile_128x64} {
     set_timing_derate -early -cell_check $::env(CHECK_DERATE) [get_lib_cells */$memory]

@@ -282,7 +282,7 @@ Other checks of the project, run by hand:
 | `make eco1-picture` | draws `doc/layout_eco1.png`, the ECO's final layout with its new cells circled |
 | `make eco1-views-check` | reads the ECO's views back, and holds its LEF's outline and pins to 1.0's (`scripts/lef_compare.py`) |
 | `make eco1-port-paths` | slack of the tag fields' port paths in the ECO's final layout at SS and FF |
-| `make macro-checks` | worst setup and hold slack at the memories' inputs of both final layouts, func and capture at SS and FF (`MACRO_CHECK_DERATE=1.0` without the check derate) |
+| `make macro-checks` | worst setup and hold slack at the memories' inputs of both final layouts, every mode at SS and FF (`MACRO_CHECK_DERATE=1.0` without the check derate) |
 | `tests/review/latency_survey.py` | latency of lone bi-predicted blocks of every size by search path, on the top-level bench (7 minutes, `runs/latency-1.rst`) |
 
 Stages: `make synth`, `floorplan`, `pdn`, `place`, `tree`, `cts`, `grt`, `drt`, `eco`, `final`, `gds` and
