@@ -154,7 +154,7 @@ the memory cluster, and with the macros 40 ps early they missed by 61 ps at glob
 macros 40 ps late the read paths out of the memories keep 110 ps at SS (grt-13, placement parasitics), so the
 macros are clocked late. Their views ask for 50 ps of hold at every input, which becomes 55 ps with the 10%
 derate and 63 ps with the hold uncertainty. At FF the offset is about 20 ps, which every input must cover on top
-of that. Hold repair meets it with 4,464 hold buffers at global route (signoff-10). The late clock costs about
+of that. Hold repair meets it with 4,460 hold buffers at global route (signoff-11). The late clock costs about
 690 of them (grt-12 and grt-13).
 
 The project's own clock check, ``scripts/clock_tree.sh``, measures the tree at SS, TT and FF in every mode. It

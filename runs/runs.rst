@@ -645,6 +645,18 @@ the thread count the record gives; a dash means the record does not give it.
      - 3 h 16 min to ECO 1's sign-off verdict
      - 35.52 GB
      - signoff-10.rst
+   * - signoff-11
+     - 4fc7820 and eco/eco1.patch
+     - make signoff at 92aee57 (memory checks derated, a register on a branch net of the tree moved under a leaf buffer) from an empty build folder: 1.0 SIGNOFF PASS (29), MAKE SIGNOFF PASS, clock pin slew 29.8 ps at TT; ECO 1 SIGNOFF FAIL on 321 nets rerouted (goal 320) and on the stale clock rows of signoff/pending
+     - 16.8 (1.0), 1.7 (1.1)
+     - 0
+     - 4.0 (1.0), 4.0 (1.1)
+     - 0
+     - 0
+     - 10,497 (1.0), 10,512 (1.1)
+     - 3 h 7 min to ECO 1's sign-off verdict, 1.0's sign-off 29 min
+     - 35.78 GB
+     - signoff-11.rst
    * - views-3
      - 4fc7820
      - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port

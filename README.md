@@ -9,13 +9,14 @@ refined vector of least cost (SAD plus a vector-distance term). It runs at 1.188
 Release 1.0 carries an 8-bit block tag. Release 1.1 widens the tag to 12 bits (command bits 51:48, result bits
 55:52) as a functional ECO on 1.0's routed database, with the same ports, pins, outline and budgets. Both were
 signed off with the memories' setup and hold checks at the library's 50 ps. The constraints now derate those checks
-by 10% as the specification states (960da3d), and the layout built with them (signoff-10) meets setup and hold
-but misses the clock pin slew on one register, so it is not signed off yet.
+by 10% as the specification states (960da3d). Release 1.0 built with them is signed off (signoff-11, SIGNOFF PASS).
+ECO 1 on that build meets every check but the goal on rerouted nets (321 of 320), so the derated 1.1 is not signed
+off, and release 1.1 as signed off by signoff-9 stays the release of the 12-bit tag.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final layout of signoff-5 on its 282 x 188 um die, drawn by `make picture` from the routed
-database without the supply grid and routing (signoff-6's database draws the same picture, pixel for pixel). Each standard cell is coloured by its unit, the top-level instance
+The picture shows the final layout of release 1.0 in signoff-11 on its 282 x 188 um die, drawn by `make picture`
+from the routed database without the supply grid and routing. Each standard cell is coloured by its unit, the top-level instance
 that its name starts with. Cells that synthesis renamed take the unit of the nearest cell in the netlist that kept
 its name, and clock tree buffers, repair buffers and top-level cells are grey. The 12 SRAM macros are outlined and
 labelled with short names (FE0 and FE1 for the two front ends, TPL for the template unit), and the ticks outside
@@ -28,26 +29,34 @@ corners, the template memories at the south centre and the edge memories at the 
 |---|---|---|---|
 | 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6; rebuilt and signed off again at c698536 by signoff-9 |
 | 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | c698536 (tag `release-1.1`) | **signed off** by signoff-9 (SIGNOFF PASS for both configurations, MAKE SIGNOFF PASS) |
-| 1.0 and 1.1 with the memory checks derated | the same design, built again with the constraints of 960da3d | 960da3d | **not signed off**: signoff-10, both configurations miss one clock pin slew at TT (62.8 ps against 60 ps), listed in `signoff/pending` (ECO 1 SIGNOFF FAIL before the row, 1.0 SIGNOFF OPEN with it) |
+| 1.0 with the memory checks derated | the same design, built again with the constraints of 960da3d and the tree stage of 92aee57 | 92aee57 (build), 6df5013 (sign-off) | **signed off** by signoff-11 (SIGNOFF PASS, MAKE SIGNOFF PASS) |
+| 1.1 with the memory checks derated | ECO 1 on that build | 92aee57 | **not signed off**: signoff-11, SIGNOFF FAIL on `nets_rerouted` 321 of 320 (goal) and on the stale clock rows that 6df5013 removes; the goal miss is listed in `signoff/pending` |
 
-signoff-10 (`runs/signoff-10.rst`), `SIGNOFF_RECORD=1 make signoff` in a fresh clone of 960da3d with an empty build
-folder, built both releases with the memories' checks derated. Every check of both configurations passed but the
-clock pin slew at TT, where `pair_first[65]_reg/CLK` hangs directly on a second-level net of the front end 0 tree
-(44 to 51 fF) and reaches 62.8 ps. The clock tree stage put it there. No flavour of its drivers clears it, so the
-tree stage has to put that register under a leaf buffer and the layout has to be built again. The derate itself is met:
+signoff-11 (`runs/signoff-11.rst`), `SIGNOFF_RECORD=1 make signoff` in a fresh clone of 92aee57 with an empty build
+folder, built both releases with the memories' checks derated, in 3 h 7 min up to the end of ECO 1's sign-off;
+1.0's sign-off followed on the same build (29 min). The tree stage now moves any register that the tree builder
+leaves on a branch net under the nearest buffer of that net. signoff-10 had failed on the one such register,
+`pair_first[65]_reg`, whose clock pin reached 62.8 ps of slew at TT. With it on a leaf net the worst register clock
+pin has 29.8 ps at TT, and the register skew fell from 78.1 to 45.0 ps at SS (signoff-10 to signoff-11, ECO 1).
 
-| Figure | Limit or goal | 1.0, signoff-10 | 1.1, signoff-10 |
+| Figure | Limit or goal | 1.0, signoff-11 | 1.1, signoff-11 |
 |---|---|---|---|
-| Worst setup at the memories' inputs, SS, func and capture (`make macro-checks`) | 0 ps | 20.1 ps (25.1 ps without the derate) | 20.1 ps (25.1 ps) |
-| Worst hold at the memories' inputs, FF, func and capture | 0 ps | 13.5 ps (18.5 ps) | 13.4 ps (18.4 ps) |
-| Setup, hold (sign-off command) | 0 ps | 12.1 ps, 6.0 ps | 3.1 ps (`res_ready` to `res_data[54]_reg`), 5.9 ps |
-| Clock pin slew at TT | 60 ps | 62.8 ps, **missed** | 62.8 ps, **missed** |
-| Own checks: scan shift, reset, SLVT, idle power; clock tree | pass | pass, 5.8%; fails on the same pin | pass, 5.8%; fails on the same pin |
-| Nets rerouted, cells added, removed, moved | 320, 160, -, 0 (goals) | - | 317, 112, 16, 0 |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, MAKE SIGNOFF PASS | SIGNOFF FAIL: `nets_rerouted`, and the stale clock rows |
+| Setup at SS (sign-off command) | 0 ps | 16.8 ps (`band_write_bank_reg` to a band memory's `addr_in[0]`) | 1.7 ps (`res_ready` to `res_data[53]_reg`) |
+| Hold at FF | 0 ps | 4.0 ps | 4.0 ps |
+| Worst setup at the memories' inputs, SS (`make macro-checks`) | 0 ps | 16.8 ps (21.8 ps without the derate) | 17.2 ps (22.2 ps) |
+| Worst hold at the memories' inputs, FF, every mode | 0 ps | 9.8 ps (14.8 ps) | 9.7 ps (14.7 ps) |
+| Clock pin slew at TT: registers; any pin (`scripts/clock_tree.sh`) | 60 ps | 29.8 ps; 46.8 ps at a memory | 29.8 ps; 46.8 ps |
+| Register skew at SS, TT, FF; insertion delay at SS | 120 ps; 550 ps | 45.0, 47.1, 51.1 ps; 407.2 ps | 45.0, 47.0, 51.0 ps; 407.1 ps |
+| Worst slew at SS | 320 ps | 319.9 ps | 303.6 ps |
+| Own checks: scan shift, reset, SLVT, idle power, clock tree | pass | pass (9.7%, 5.8%) | pass (9.7%, 5.8%) |
+| Nets rerouted, cells added, removed, moved | 320, 160, -, 0 (goals) | - | **321**, 112, 16, 0 |
 | Synthesized cells | 75,000 (1.5 times the planned 50,000) | 71,260 | 71,695 |
+| Power at SS, workload; IR drop | -; 2.4% | 108.4 mW; 1.93% | 108.4 mW; 1.93% |
 
-The released layouts' hold slack at the memories' inputs was never reported, and their databases are not on this
-machine. Their worst setup there was 16.2 ps without the derate (eco-7).
+The derate costs 5 ps of slack at the memories' inputs, setup and hold alike. The released layouts' hold slack at
+the memories' inputs was never reported, and their databases are not on this machine. Their worst setup there was
+16.2 ps without the derate (eco-7).
 
 Release 1.1 is the release. It was signed off by signoff-9 (`runs/signoff-9.rst`), `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of c698536 with an empty build folder: the one command built release 1.0 from synthesis to GDS
@@ -96,7 +105,7 @@ standalone SDC of each mode from these files. Its RTL, constraints and stage scr
 commit up to c698536. The commits after 42ce15e add ECO 1 and change documents, run records, the thread counts of
 the flow's stages (b0ec25c), the order of the jobs in `make signoff` and the stage keys, and 960da3d derates the
 memories' timing checks in the constraints. A rebuild at c698536 routes a little differently from signoff-6 and
-signs off with the figures of signoff-9 (see Release 1.1). A rebuild from 960da3d on is the layout of signoff-10.
+signs off with the figures of signoff-9 (see Release 1.1). 92aee57 changes the tree stage (a register on a branch net moves under a leaf buffer), and a rebuild from there on is the layout of signoff-11.
 
 Figures from signoff-6 unless the Run column says otherwise:
 
@@ -311,22 +320,24 @@ limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
 
 ## Open items
 
-Memory checks derated (960da3d):
+Memory checks derated (960da3d), layout of signoff-11:
 
-- The layout of signoff-10 misses the clock pin slew at TT on `pair_first[65]_reg/CLK` (62.8 ps against 60 ps),
-  in both configurations, so it is not signed off and `make signoff` fails at that commit and later ones. The
-  register hangs on the second-level net `clknet_2_3__leaf_clk_front_end0`. The fix is in the clock tree stage,
-  and the whole run (about 4.5 hours) has to follow it. `signoff/pending` lists the miss.
+- ECO 1 misses the goal `nets_rerouted`: 321 of 320. The 228 nets that the edit touches are fixed by the change;
+  the other 93 are neighbours that the stock route moves while it clears its markers, and their number follows
+  1.0's routed database (signoff-9: 320, signoff-10: 317). So the derated 1.1 is not signed off, `make signoff`
+  fails at ECO 1's sign-off, and `signoff/pending` lists the miss. Release 1.1 of signoff-9 stays the release of
+  the 12-bit tag, signed off with the memories' checks at the library's 50 ps.
+- ECO 1's sign-off was not run again after 6df5013 removed the clock rows that nothing failed under; with the
+  goal miss listed its verdict would be OPEN.
+- Setup of ECO 1 is 1.7 ps at SS on the `res_ready` port path (12.2 ps in signoff-9, 3.1 ps in signoff-10).
 - The released layouts were signed off with 5 ps less hold and setup requirement at every memory input than the
-  specification states. signoff-10 shows the derate costs 5 ps of slack at the memories and is met there.
-- Setup of ECO 1 in signoff-10 is 3.1 ps at SS, on the `res_ready` port path.
+  specification states. signoff-10 and signoff-11 show the derate costs 5 ps of slack there, and it is met.
 
 Nothing else that the `signoff` command judges is open in either release. Release 1.1:
 
-- The goal `nets_rerouted` is met with little to spare (320 of 320 in signoff-8 and signoff-9, 317 in signoff-10). The 228 nets
-  that the edit touches are fixed by the change; the rest are neighbours that the stock route moves while it
-  clears its markers, and their number follows 1.0's routed database (78 on signoff-6's build, 92 on the
-  rebuild). A rebuild that routes 1.0 differently again can miss the goal.
+- The goal `nets_rerouted` is met with nothing to spare (320 of 320 in signoff-8 and signoff-9). The neighbours
+  that the route moves follow 1.0's routed database (78 on signoff-6's build, 92 on the rebuild), and the
+  rebuild of signoff-11 misses the goal by one net.
 - The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`). signoff-9's passed the read-back of
   every port in every mode and corner, with no model figure better than the block's, and the LEF's outline and
   all 496 pins equal to 1.0's (VIEWS READBACK PASS, LEF COMPARE PASS), by the recipe of `make eco1-views-check`
@@ -338,7 +349,8 @@ Both releases:
 
 - Margins: setup holds 10.7 ps at SS, on the SAD array's across sums from the across-line phase and the beat
   copies; hold 3.6 ps at FF; the worst slew 319.1 ps against 320 ps, at a wire buffer (signoff-6; the rebuild in
-  signoff-8 and signoff-9: 13.5 ps, 6.7 ps and 319.8 ps). A change near
+  signoff-8 and signoff-9: 13.5 ps, 6.7 ps and 319.8 ps; with the derate in signoff-11: 16.8 ps, 4.0 ps and
+  319.9 ps). A change near
   those paths needs the full run again.
 - ECO turnaround: the ECO reroute took 31 minutes for 46 touched nets in signoff-6 (and in eco-7), most of it
   in the router's first two passes over the whole die. A second ECO round, repairing the first round's routed
