@@ -258,9 +258,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of 8f76072 with an empty home folder, `.ci/run` ended in CI PASS in 12 minutes 18 seconds on
-this 15-core machine, with a sign-off run starting beside it for its last 4 minutes (73fb326, alone: 12 minutes 33
-seconds). The commits after 8f76072 change documents, run records and `signoff/pending` only. It starts `signoff run
+From a clean clone of 6df5013 with an empty home folder, `.ci/run` ended in CI PASS in 10 minutes 49 seconds on
+this 15-core machine, with two views read-backs running beside it (73fb326, alone: 12 minutes 33 seconds). The
+commits after 6df5013 change documents and run records only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
 `signoff/agartala_tmr_eco1.toml` on the patched copy, runs the tests of the ECO route's DEF script
 (`tests/hold_nets/test_hold_nets.py`) and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds
@@ -341,7 +341,7 @@ Nothing else that the `signoff` command judges is open in either release. Releas
 - The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`). signoff-9's passed the read-back of
   every port in every mode and corner, with no model figure better than the block's, and the LEF's outline and
   all 496 pins equal to 1.0's (VIEWS READBACK PASS, LEF COMPARE PASS), by the recipe of `make eco1-views-check`
-  on signoff-9's build.
+  on signoff-9's build, and so did signoff-11's.
 - A whole `make signoff` takes 4 h 23 min (signoff-9), so a change to 1.0's stages, or a second ECO, needs a
   working session of its own for its sign-off run.
 
