@@ -223,7 +223,7 @@ signoff-8 and signoff-9 it took 50 and 51. The stage runs no repair round after 
 
 ![ECO 1 final layout](doc/layout_eco1.png)
 
-The ECO's final layout from signoff-9, drawn by `make eco1-picture` like the picture at the top, with the 112
+The ECO's final layout from signoff-11, drawn by `make eco1-picture` like the picture at the top, with the 112
 new cells circled. They form one cluster on the west side, between the command unit and the sequencer and
 near the `cmd_` and `res_` pins, beside the registers that carry the tag's low bits.
 
