@@ -263,7 +263,7 @@ $(eco1_flow)/eco.odb: private THREADS = $(THREADS_DRT)
 $(eco1_flow)/eco.odb: $(eco1_flow)/eco1.key
 	@echo "eco1: log in $(eco1_flow)/eco1.log"
 	@rm -f $(eco1_flow)/eco1.log
-	@for step in margin edit route report swap; do \
+	@for step in margin edit route restore report swap; do \
 	  echo "eco1 $$step" | tee -a $(eco1_flow)/eco1.log; \
 	  BUILD_DIR=$(eco1_flow) ECO1_START_DIR=$(BUILD_DIR) ECO_STEP=$$step openroad -no_init -no_splash -exit \
 	    -threads $(THREADS) flow/eco1.tcl >> $(eco1_flow)/eco1.log 2>&1 || { tail -30 $(eco1_flow)/eco1.log; exit 1; }; \

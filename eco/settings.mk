@@ -22,6 +22,10 @@ export ECO1_ROUTE_PASSES = 10
 # Route attempts of the ECO stage: each frees the held nets in the markers of the one before
 export ECO1_ROUTE_ATTEMPTS = 5
 
+# Check rounds of the restore step: each gives the restored nets in new design rule markers their routed wires.
+# On signoff-11's route the fourth round found no new marker (10, 1, 1 and 0 nets given back).
+export ECO1_RESTORE_ATTEMPTS = 8
+
 # Route of the ECO stage: stock, the router on the whole database (eco1-2), or held, the touched nets alone with
 # every other net held as fixed shapes and checked after each attempt (eco1-3, which missed the goal with more
 # nets than stock and did not end clean)

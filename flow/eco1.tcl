@@ -38,6 +38,13 @@ proc inst_named {name} {
   }
   return $inst
 }
+proc net_named {name} {
+  set net [$::block findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    error "no net $name in the database"
+  }
+  return $net
+}
 proc pin_net {inst pin} {
   [$inst findITerm $pin] getNet
 }
@@ -707,13 +714,15 @@ proc write_net_guides {nets path} {
 }
 
 # Give a net the wires of a NETS entry's regular wiring as OpenROAD's DEF writer prints it: paths of points
-# (with extensions) and vias, and patches; no rule, taper or mask
+# (with extensions) and vias, and patches. A net with a non-default rule (the clock tree's) has its paths in
+# that rule but for those marked TAPER, which have the default width; no taper rule or mask.
 proc encode_wiring {net wiring} {
   set tech [ord::get_db_tech]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  set rule [$net getNonDefaultRule]
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
   set tokens [regexp -all -inline {\(|\)|[^\s()]+} $wiring]
@@ -725,8 +734,19 @@ proc encode_wiring {net wiring} {
       if {$layer eq "NULL"} {
         error "[$net getName]: no layer [lindex $tokens [expr {$i + 1}]]"
       }
-      $encoder newPath $layer ROUTED
       incr i 2
+      if {[lindex $tokens $i] eq "TAPER"} {
+        $encoder newPath $layer ROUTED
+        incr i
+      } elseif {$rule ne "NULL"} {
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+          error "[$net getName]: rule [$rule getName] has nothing on [$layer getName]"
+        }
+        $encoder newPath $layer ROUTED $layer_rule
+      } else {
+        $encoder newPath $layer ROUTED
+      }
     } elseif {$token eq "("} {
       lassign [lrange $tokens [expr {$i + 1}] [expr {$i + 3}]] x y extension
       if {$x eq "*"} {
@@ -791,15 +811,15 @@ proc held_nets_in {markers listed} {
   lsort -unique $nets
 }
 
-# The router's design rule check of a database inside a box, in a session of its own
-proc check_markers {database box report} {
+# The router's design rule check of a database inside each of a list of boxes, in a session of its own
+proc check_markers {database boxes report} {
   set ::env(ECO1_CHECK_DB) $database
-  set ::env(ECO1_CHECK_BOX) $box
+  set ::env(ECO1_CHECK_BOXES) $boxes
   set ::env(ECO1_CHECK_REPORT) $report
   file delete $report
   set log [file rootname $report].log
   set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco1_route.tcl > $log 2>@1}]
-  unset ::env(ECO1_CHECK_DB) ::env(ECO1_CHECK_BOX) ::env(ECO1_CHECK_REPORT)
+  unset ::env(ECO1_CHECK_DB) ::env(ECO1_CHECK_BOXES) ::env(ECO1_CHECK_REPORT)
   if {$failed || ![file exists $report]} {
     error "the design rule check of $database failed (log in $log)"
   }
@@ -905,7 +925,6 @@ proc route_held {} {
   set ::env(ECO1_ROUTE_DIR) $dir
   set ::env(ECO1_ROUTE_END_ITERATION) $::env(ECO1_ROUTE_PASSES)
   set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
-  write_def $dir/edited.def
   set in [open $build/eco1_touched.txt]
   set listed [split [string trim [read $in]] \n]
   close $in
@@ -914,7 +933,7 @@ proc route_held {} {
   set new_cells [lmap name [split [string trim [read $in]] \n] {$block findInst $name}]
   close $in
   set box [route_box [lmap name $listed {$block findNet $name}] $new_cells]
-  set baseline [check_markers $start_dir/eco.odb $box $dir/markers_start.rpt]
+  set baseline [check_markers $start_dir/eco.odb [list $box] $dir/markers_start.rpt]
   note "route: design rule check inside ([join $box {, }]): [llength $baseline] markers in 1.0's routed database"
   for {set attempt 1} {1} {incr attempt} {
     set list [open $dir/nets.txt w]
@@ -930,7 +949,7 @@ proc route_held {} {
     set copied [copy_routed $dir $python]
     write_db $dir/attempt.odb
     set new_markers {}
-    foreach marker [check_markers $dir/attempt.odb $box $dir/markers_$attempt.rpt] {
+    foreach marker [check_markers $dir/attempt.odb [list $box] $dir/markers_$attempt.rpt] {
       if {$marker ni $baseline} {
         lappend new_markers $marker
       }
@@ -957,11 +976,149 @@ proc route_held {} {
 if {$step eq "route"} {
   load_stage eco1_edited slow
   set block [ord::get_db_block]
+  file mkdir $build/eco1_route
+  write_def $build/eco1_route/edited.def
   switch -- $::env(ECO1_ROUTE) {
     stock {route_stock}
     held {route_held}
     default {error "ECO1_ROUTE is $::env(ECO1_ROUTE), not stock or held"}
   }
+  write_db $build/eco.odb
+  finish_eco1_step
+}
+
+# Restore: the router moves untouched nets as well, the clock tree's nets with its non-default rule above all
+# (36 of its 39 in signoff-11, 79 nets in all). Each net that the edit did not touch and whose entry the route
+# changed gets its wires of the edited database (1.0's) back. Such a net can only clash with what changed
+# around it: the touched nets' new wires, the moved nets that keep their routed wires, and the new cells. The
+# router's design rule check runs in the tiles where the restored wires come near those (scripts/hold_nets.py
+# near), on the result and, once for each set of tiles, on the routed database. Each restored net that a
+# marker of the result names which the routed database does not have takes its routed wires again, and the
+# check repeats, at most ECO1_RESTORE_ATTEMPTS times, after which every moved net keeps its routed wires. A
+# comparison of the written DEF with both sources closes the step.
+proc restore_moved {} {
+  global build block
+  set dir $build/eco1_restore
+  file mkdir $dir
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  set edited $build/eco1_route/edited.def
+  write_def $dir/routed.def
+  note [exec $python scripts/hold_nets.py changed $edited $dir/routed.def $build/eco1_touched.txt $dir/moved.txt]
+  set in [open $dir/moved.txt]
+  set moved [split [string trim [read $in]] \n]
+  close $in
+  set in [open $build/eco1_touched.txt]
+  set touched [split [string trim [read $in]] \n]
+  close $in
+  if {![llength $moved]} {
+    note "restore: the route moved no untouched net"
+    return
+  }
+  note [exec $python scripts/hold_nets.py pick $edited $dir/moved.txt $dir/before.def]
+  note [exec $python scripts/hold_nets.py pick $dir/routed.def $dir/moved.txt $dir/after.def]
+  foreach {source key} [list $dir/before.def before $dir/after.def after] {
+    set in [open $source]
+    set text [read $in]
+    close $in
+    foreach entry [regexp -all -inline {\-\s+\S+[^;]*;} [lindex [regexp -inline {NETS \d+ ;\n(.*)END NETS} $text] 1]] {
+      regexp {^\-\s+(\S+)} $entry -> name
+      if {![regexp {\+ ROUTED(.*);} $entry -> wiring]} {
+        error "restore: no wires of $name in $source"
+      }
+      set wires($key,[string map {\\ {}} $name]) "ROUTED$wiring"
+    }
+  }
+  set cells [open $dir/new_cells.txt w]
+  set in [open $build/eco1_new_cells.txt]
+  foreach name [split [string trim [read $in]] \n] {
+    set box [[$block findInst $name] getBBox]
+    puts $cells "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  close $in
+  close $cells
+  set kept {}
+  for {set attempt 1} {1} {incr attempt} {
+    set restored {}
+    foreach name $moved {
+      if {$name ni $kept} {
+        lappend restored $name
+      }
+    }
+    foreach {path names} [list $dir/restored.txt $restored $dir/changed.txt [concat $touched $kept]] {
+      set out [open $path w]
+      puts $out [join $names \n]
+      close $out
+    }
+    note [exec $python scripts/hold_nets.py pick $edited $dir/restored.txt $dir/restored_before.def]
+    note [exec $python scripts/hold_nets.py pick $dir/routed.def $dir/changed.txt $dir/changed_after.def]
+    note [exec $python scripts/hold_nets.py near $dir/restored_before.def $dir/changed_after.def \
+      $dir/new_cells.txt $dir/tiles_$attempt.txt]
+    set in [open $dir/tiles_$attempt.txt]
+    set tiles [split [string trim [read $in]] \n]
+    close $in
+    foreach name $moved {
+      encode_wiring [net_named $name] $wires([expr {$name in $kept ? "after" : "before"}],$name)
+    }
+    set named {}
+    if {[llength $tiles]} {
+      write_db $dir/attempt.odb
+      if {![info exists routed_markers($tiles)]} {
+        set routed_markers($tiles) [check_markers $build/eco.odb $tiles $dir/markers_routed_$attempt.rpt]
+      }
+      set baseline $routed_markers($tiles)
+      set new_markers {}
+      foreach marker [check_markers $dir/attempt.odb $tiles $dir/markers_$attempt.rpt] {
+        if {$marker ni $baseline} {
+          lappend new_markers $marker
+        }
+      }
+      foreach marker $new_markers {
+        set found 0
+        foreach source [lindex $marker 3] {
+          if {[regexp {^net:(\S+)$} $source -> name]} {
+            set name [string map {\\ {}} $name]
+            if {$name in $restored} {
+              lappend named $name
+              set found 1
+            }
+          }
+        }
+        if {!$found} {
+          error "restore: a new marker names no restored net: $marker"
+        }
+      }
+      set named [lsort -unique $named]
+      note "restore attempt $attempt: [llength $restored] nets restored, check in [llength $tiles] tiles:\
+        [llength $baseline] markers in the routed database, [llength $new_markers] new, [llength $named] restored\
+        nets in them[expr {[llength $named] ? " ([join $named {, }])" : ""}]"
+    } else {
+      note "restore attempt $attempt: [llength $restored] nets restored, none comes near a changed shape"
+    }
+    if {![llength $named]} break
+    lappend kept {*}$named
+    if {$attempt == $::env(ECO1_RESTORE_ATTEMPTS)} {
+      set kept $moved
+      foreach name $moved {
+        encode_wiring [net_named $name] $wires(after,$name)
+      }
+      note "restore: markers after $attempt attempts, every moved net keeps its routed wires"
+      break
+    }
+  }
+  file delete $dir/attempt.odb
+  set out [open $dir/routed_nets.txt w]
+  puts $out [join [concat $touched $kept] \n]
+  close $out
+  write_def $dir/restored.def
+  note [exec $python scripts/hold_nets.py check $edited $dir/routed.def $dir/restored.def $dir/routed_nets.txt]
+  note "restore: [expr {[llength $moved] - [llength $kept]}] of [llength $moved] moved nets have 1.0's wires\
+    again, [llength $kept] keep their routed wires"
+}
+
+if {$step eq "restore"} {
+  read_db $build/eco.odb
+  set block [ord::get_db_block]
+  restore_moved
   write_db $build/eco.odb
   finish_eco1_step
 }

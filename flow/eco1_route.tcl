@@ -6,10 +6,10 @@
 # the database itself would carry the held nets' regular wires as well, so it starts from the LEF files.
 #
 # With ECO1_CHECK_DB set, the session instead runs the router's design rule check on that database inside
-# ECO1_CHECK_BOX and writes its markers to ECO1_CHECK_REPORT. Held against held shapes, the router neither
+# each box of ECO1_CHECK_BOXES (a list of x1 y1 x2 y2 in database units) and writes the markers of all of them
+# to ECO1_CHECK_REPORT. Held against held shapes, the router neither
 # reports nor mends a rule between two fixed shapes, nor the corner spacing to a special wire, so the route step
 # checks each result with every net regular again.
-set dir $::env(ECO1_ROUTE_DIR)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -17,9 +17,24 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 if {[info exists ::env(ECO1_CHECK_DB)]} {
   read_db $::env(ECO1_CHECK_DB)
   set_thread_count $::env(THREADS)
-  drt::check_drc -box $::env(ECO1_CHECK_BOX) -output_file $::env(ECO1_CHECK_REPORT)
+  set report [open $::env(ECO1_CHECK_REPORT).part w]
+  set index 0
+  foreach box $::env(ECO1_CHECK_BOXES) {
+    set part $::env(ECO1_CHECK_REPORT).[incr index]
+    file delete $part
+    drt::check_drc -box $box -output_file $part
+    if {[file exists $part]} {
+      set in [open $part]
+      puts -nonewline $report [read $in]
+      close $in
+      file delete $part
+    }
+  }
+  close $report
+  file rename -force $::env(ECO1_CHECK_REPORT).part $::env(ECO1_CHECK_REPORT)
   exit
 }
+set dir $::env(ECO1_ROUTE_DIR)
 read_def $dir/held.def
 read_guides $dir/guides.txt
 set_thread_count $::env(THREADS)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""DEF work for routing a few nets of a routed block with every other net held where it is.
+"""DEF work for routing a few nets of a routed block with every other net held where it is, and for giving
+back their wires to nets that a route moved.
 
   hold_nets.py hold EDITED.def LIST HELD.def
       Writes EDITED.def with every routed net that is not on LIST moved into SPECIALNETS, its wires and vias
@@ -11,6 +12,14 @@
   hold_nets.py check EDITED.def ROUTED.def SPLICED.def LIST
       Fails unless every net of SPLICED.def has the wiring of ROUTED.def if it is on LIST, and of EDITED.def
       if not, and the three name the same nets.
+  hold_nets.py changed EDITED.def ROUTED.def LIST CHANGED
+      Writes to CHANGED the nets that are not on LIST and whose entry (connections and wiring) differs
+      between EDITED.def and ROUTED.def; fails unless the two name the same nets.
+  hold_nets.py near RESTORED.def CHANGED.def CELLS BOXES
+      Writes to BOXES (x1 y1 x2 y2 a line, in database units) the tiles of a fixed grid that hold a place,
+      grown by NEAR, where a wire or via of a net of RESTORED.def comes within NEAR of a wire or via of a
+      net of CHANGED.def or of a cell outline listed in CELLS (the same four numbers a line). A design rule
+      check inside them covers every place where the two sets of shapes can interact.
 
 LIST holds one net name per line, as the database prints it (brackets without DEF's escapes). The DEF files
 are those that OpenROAD's write_def prints: regular wiring as paths of points and vias with optional
@@ -229,8 +238,113 @@ def check(edited_path, routed_path, spliced_path, list_path):
     print(f"check: {len(listed)} nets as routed, {len(spliced) - len(listed)} as before the route")
 
 
+# Reach of a rule between two shapes in database units (1 um, over every spacing rule of the layers in use),
+# and the half size of the square that stands for a via's largest enclosure
+NEAR = 1000
+VIA_HALF = 60
+GRID = 5000
+TILE = 30000
+
+
+def shapes(path):
+    """Boxes of every wire segment, patch and via of the nets of a DEF file, by net."""
+    lines = open(path).read().split("\n")
+    start, end = section(lines, "NETS")
+    found = {}
+    for entry in entries(lines, start, end):
+        name = plain(entry_name(entry))
+        if "+ ROUTED" not in entry:
+            continue
+        tokens = re.findall(r"\(|\)|[^\s()]+", "ROUTED" + entry.split("+ ROUTED", 1)[1])
+        boxes = []
+        i = 0
+        layer = None
+        last = None
+        while i < len(tokens):
+            token = tokens[i]
+            if token in ("ROUTED", "NEW"):
+                layer = tokens[i + 1]
+                if layer not in WIDTH:
+                    sys.exit(f"{name}: unknown layer {layer}")
+                last = None
+                i += 2
+            elif token == "TAPER":
+                i += 1
+            elif token == "(":
+                close = tokens.index(")", i)
+                values = tokens[i + 1:close]
+                i = close + 1
+                x = last[0] if values[0] == "*" else int(values[0])
+                y = last[1] if values[1] == "*" else int(values[1])
+                half = WIDTH[layer] // 2 + (int(values[2]) if len(values) > 2 else WIDTH[layer] // 2)
+                if last is not None:
+                    boxes.append((min(x, last[0]) - half, min(y, last[1]) - half,
+                                  max(x, last[0]) + half, max(y, last[1]) + half))
+                last = (x, y)
+            elif token == "RECT":
+                dx1, dy1, dx2, dy2 = (int(v) for v in tokens[i + 2:i + 6])
+                i += 7
+                boxes.append((last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+            elif token in ("TAPERRULE", "VIRTUAL", "MASK", "STYLE", "+"):
+                sys.exit(f"{name}: {token} in the wiring is not handled")
+            else:
+                if last is None:
+                    sys.exit(f"{name}: via {token} without a point")
+                boxes.append((last[0] - VIA_HALF, last[1] - VIA_HALF, last[0] + VIA_HALF, last[1] + VIA_HALF))
+                i += 1
+        found[name] = boxes
+    return found
+
+
+def grid_cells(box, grow, size):
+    x1, y1, x2, y2 = box
+    return {(gx, gy) for gx in range((x1 - grow) // size, (x2 + grow) // size + 1)
+            for gy in range((y1 - grow) // size, (y2 + grow) // size + 1)}
+
+
+def overlap(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def near(restored_path, changed_path, cells_path, target):
+    restored = [b for boxes in shapes(restored_path).values() for b in boxes]
+    changed = [b for boxes in shapes(changed_path).values() for b in boxes]
+    for line in open(cells_path):
+        if line.strip():
+            changed.append(tuple(int(v) for v in line.split()))
+    index = {}
+    for box in changed:
+        for cell in grid_cells(box, NEAR, GRID):
+            index.setdefault(cell, []).append(box)
+    tiles = set()
+    places = 0
+    for box in restored:
+        grown = (box[0] - NEAR, box[1] - NEAR, box[2] + NEAR, box[3] + NEAR)
+        for cell in grid_cells(box, 0, GRID):
+            for other in index.get(cell, ()):
+                if overlap(grown, other):
+                    places += 1
+                    both = (max(grown[0], other[0]), max(grown[1], other[1]),
+                            min(grown[2], other[2]), min(grown[3], other[3]))
+                    tiles |= grid_cells(both, NEAR, TILE)
+    boxes = sorted((x * TILE, y * TILE, (x + 1) * TILE, (y + 1) * TILE) for x, y in tiles)
+    open(target, "w").write("".join(" ".join(str(v) for v in box) + "\n" for box in boxes))
+    print(f"near: {places} places where the two sets of shapes come within {NEAR} of each other, "
+          f"in {len(boxes)} tiles of {TILE} a side")
+
+
+def changed(edited_path, routed_path, list_path, target):
+    listed = read_list(list_path)
+    edited, routed = nets(edited_path), nets(routed_path)
+    if set(routed) != set(edited):
+        sys.exit(f"changed: {routed_path} and {edited_path} name different nets")
+    moved = sorted(name for name, entry in routed.items() if name not in listed and entry != edited[name])
+    open(target, "w").write("".join(name + "\n" for name in moved))
+    print(f"changed: {len(moved)} nets off the list differ, {len(listed)} listed")
+
+
 if __name__ == "__main__":
-    commands = {"hold": (hold, 3), "pick": (pick, 3), "check": (check, 4)}
+    commands = {"hold": (hold, 3), "pick": (pick, 3), "check": (check, 4), "changed": (changed, 4), "near": (near, 4)}
     if len(sys.argv) < 2 or sys.argv[1] not in commands or len(sys.argv) != commands[sys.argv[1]][1] + 2:
         sys.exit(__doc__)
     commands[sys.argv[1]][0](*sys.argv[2:])
