@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Tests of scripts/hold_nets.py on a small DEF written here: the shapes of a held net, the spacing blockages of
-a net with a non-default rule, the nets picked, and the splice check, which must fail on a moved point and on a
-lost net."""
+a net with a non-default rule, the nets picked, the splice check, which must fail on a moved point and on a
+lost net, the moved nets found after a route, and the tiles where restored and changed shapes come near."""
 import os
 import re
 import subprocess
@@ -101,6 +101,41 @@ with tempfile.TemporaryDirectory() as tmp:
         open(path("bad.def"), "w").write(bad)
         result = run("check", path("edited.def"), path("routed.def"), path("bad.def"), path("list.txt"))
         expect(result.returncode != 0, "check fails on " + what + ": " + (result.stdout + result.stderr).strip())
+
+    # changed: a net off the list whose wires moved is named, a listed one is not; two files that name
+    # different nets stop it
+    moved = routed.replace("( 4000 4000 ) ( 6000 * )", "( 4000 4200 ) ( 6000 * )")
+    open(path("moved.def"), "w").write(moved)
+    result = run("changed", path("edited.def"), path("moved.def"), path("list.txt"), path("changed.txt"))
+    expect(result.returncode == 0 and open(path("changed.txt")).read() == "clk\n",
+           "changed names the moved clock net and not the listed one: " + result.stdout.strip())
+    result = run("changed", path("edited.def"), path("routed.def"), path("list.txt"), path("changed.txt"))
+    expect(result.returncode == 0 and open(path("changed.txt")).read() == "",
+           "changed names nothing when only listed nets moved")
+    open(path("bad.def"), "w").write(re.sub(r"    - clk .*?;\n", "", routed, flags=re.S))
+    result = run("changed", path("edited.def"), path("bad.def"), path("list.txt"), path("changed.txt"))
+    expect(result.returncode != 0, "changed stops on a lost net: " + (result.stdout + result.stderr).strip())
+
+    # near: b's routed M2 wire (y 7000) lies 3 um from clk's M4 wire (y 4000), farther than the reach of 1 um,
+    # so no tile; moved 500 nm above the clock wire it gives the tile around the place; a cell outline
+    # beside the clock wire gives it too
+    open(path("clk.txt"), "w").write("clk\n")
+    run("pick", path("edited.def"), path("clk.txt"), path("restored.def"))
+    run("pick", path("routed.def"), path("list.txt"), path("changed_far.def"))
+    open(path("no_cells.txt"), "w").write("")
+    result = run("near", path("restored.def"), path("changed_far.def"), path("no_cells.txt"), path("tiles.txt"))
+    expect(result.returncode == 0 and open(path("tiles.txt")).read() == "",
+           "near finds no tile for shapes 3 um apart: " + result.stdout.strip())
+    near_routed = routed.replace("( 7000 7000 ) ( 8000 * )", "( 5000 4500 ) ( 8000 * )")
+    open(path("near_routed.def"), "w").write(near_routed)
+    run("pick", path("near_routed.def"), path("list.txt"), path("changed_near.def"))
+    result = run("near", path("restored.def"), path("changed_near.def"), path("no_cells.txt"), path("tiles.txt"))
+    expect(result.returncode == 0 and open(path("tiles.txt")).read() == "0 0 30000 30000\n",
+           "near gives the tile of shapes 500 nm apart: " + result.stdout.strip())
+    open(path("cells.txt"), "w").write("5000 4100 5500 4400\n")
+    result = run("near", path("restored.def"), path("changed_far.def"), path("cells.txt"), path("tiles.txt"))
+    expect(result.returncode == 0 and open(path("tiles.txt")).read() == "0 0 30000 30000\n",
+           "near gives the tile of a cell beside the clock wire: " + result.stdout.strip())
 
     # hold stops on wiring it does not handle
     open(path("masked.def"), "w").write(DEF.replace("NEW M3 ( 3000 2000 )", "NEW M3 MASK 1 ( 3000 2000 )"))
