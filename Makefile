@@ -229,7 +229,7 @@ eco1_make = $(MAKE) --no-print-directory BUILD_DIR=$(eco1_flow) VIEWS_DIR=$(ECO1
   MODEL_ARCS=driven
 eco1_copied = rtl tb model
 eco1_source_inputs = eco/eco1.patch $(RTL_FILES) $(wildcard tb/*.sv) $(wildcard model/*.py)
-eco1_inputs = flow/common.tcl flow/repair.tcl flow/eco.tcl flow/eco1.tcl flow/eco1_route.tcl scripts/hold_nets.py scripts/eco_sites.py $(SDC_FILES) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef
+eco1_inputs = flow/common.tcl flow/repair.tcl flow/eco.tcl flow/eco1.tcl flow/eco1_route.tcl scripts/hold_nets.py scripts/ndr_spacing.py scripts/eco_sites.py $(SDC_FILES) $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.spef
 eco1_variables = $(filter ECO1_% ECO_% MAX_SIGNAL_LAYER FLOW_DONT_USE HOLD_BUFFER_PATTERN $(view_variables),$(flow_variables))
 
 eco1: $(eco1_flow)/eco.odb

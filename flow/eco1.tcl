@@ -992,10 +992,12 @@ if {$step eq "route"} {
 # changed gets its wires of the edited database (1.0's) back. Such a net can only clash with what changed
 # around it: the touched nets' new wires, the moved nets that keep their routed wires, and the new cells. The
 # router's design rule check runs in the tiles where the restored wires come near those (scripts/hold_nets.py
-# near), on the result and, once for each set of tiles, on the routed database. Each restored net that a
-# marker of the result names which the routed database does not have takes its routed wires again, and the
-# check repeats, at most ECO1_RESTORE_ATTEMPTS times, after which every moved net keeps its routed wires. A
-# comparison of the written DEF with both sources closes the step.
+# near), on the result and, once for each set of tiles, on the routed database, and the spacing of the clock
+# tree's non-default rule is checked on the whole result (scripts/ndr_spacing.py). Each restored net that a
+# marker of the result names which the routed database does not have, or that a new pair closer than the
+# rule names, takes its routed wires again, and the checks repeat, at most ECO1_RESTORE_ATTEMPTS times, after
+# which every moved net keeps its routed wires. A comparison of the written DEF with both sources closes the
+# step.
 proc restore_moved {} {
   global build block
   set dir $build/eco1_restore
@@ -1094,6 +1096,34 @@ proc restore_moved {} {
     } else {
       note "restore attempt $attempt: [llength $restored] nets restored, none comes near a changed shape"
     }
+    # The router's check holds every net to the layers' own spacing; the clock tree's non-default rule asks for
+    # twice that, and scripts/ndr_spacing.py holds the rule's nets to it against both sources
+    write_def $dir/attempt.def
+    catch {exec $python scripts/ndr_spacing.py $::env(TECH_LEF) $dir/attempt.def $edited $dir/routed.def} output
+    file delete $dir/attempt.def
+    if {![regexp {NDR SPACING (PASS|FAIL)} $output] || ![regexp -line {^ndr spacing: } $output]} {
+      error "restore: the spacing check of the non-default rule did not run: $output"
+    }
+    set spaced {}
+    foreach line [split $output \n] {
+      if {[regexp {^(\S+) \(.*\) and (\S+) \(} $line -> owner other]} {
+        set found 0
+        foreach name [list $owner $other] {
+          if {$name in $restored} {
+            lappend spaced $name
+            set found 1
+          }
+        }
+        if {!$found} {
+          error "restore: a new pair closer than the non-default rule names no restored net: $line"
+        }
+      }
+    }
+    set spaced [lsort -unique $spaced]
+    regexp -line {^ndr spacing: (.*)$} $output -> counts
+    note "restore attempt $attempt: non-default rule spacing, $counts, [llength $spaced] restored nets in the new\
+      pairs[expr {[llength $spaced] ? " ([join $spaced {, }])" : ""}]"
+    set named [lsort -unique [concat $named $spaced]]
     if {![llength $named]} break
     lappend kept {*}$named
     if {$attempt == $::env(ECO1_RESTORE_ATTEMPTS)} {

@@ -24,9 +24,16 @@ else
   failed=1
 fi
 
-# The ECO route's DEF work: held shapes, rule spacing, picked nets, and the splice check failing on bad input
+# The ECO route's DEF work: held shapes, rule spacing, picked nets, the splice check failing on bad input, moved
+# nets and the tiles near changed shapes
 echo "ci: ECO route DEF script"
 python3 tests/hold_nets/test_hold_nets.py | tail -1
+[ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
+
+# The spacing check of the clock tree's non-default rule that the ECO's restore step runs: passing and failing
+# pairs, pairs of the start layout, tapers, vias, and stopping on input it cannot read
+echo "ci: non-default rule spacing script"
+python3 tests/ndr_spacing/test_ndr_spacing.py | tail -1
 [ "${PIPESTATUS[0]}" -eq 0 ] || failed=1
 
 # The ECO's site search for new cells: clear sites, halo and blockages kept, and failing on input it cannot read
