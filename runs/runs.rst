@@ -657,6 +657,18 @@ the thread count the record gives; a dash means the record does not give it.
      - 3 h 7 min to ECO 1's sign-off verdict, 1.0's sign-off 29 min
      - 35.78 GB
      - signoff-11.rst
+   * - signoff-12
+     - 4fc7820 and eco/eco1.patch
+     - make eco1-final and make signoff-eco1 at 3714ce1 on signoff-11's build (1.0's stages not rerun): the ECO stage's new restore step gives 66 of the 79 untouched nets that the route moved their wires of 1.0 back; ECO 1 SIGNOFF PASS (30), 257 nets rerouted (goal 320); the first restore, without the clock rule's spacing check, left one trunk wire 24 nm from a new wire (rule 48 nm) and was not kept
+     - 1.7 (1.1)
+     - 0
+     - 4.0 (1.1)
+     - 0
+     - 0
+     - 10,512 (1.1)
+     - 42 min ECO stage, 69 min to the sign-off verdict
+     - 35.56 GB
+     - signoff-12.rst
    * - views-3
      - 4fc7820
      - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port

@@ -25,7 +25,7 @@ agartala_tmr_eco1,hold_slack_ns,0.003962
 agartala_tmr_eco1,max_delays_ns,0.842
 agartala_tmr_eco1,period_ns,0.842
 agartala_tmr_eco1,power_mw,108.416
-agartala_tmr_eco1,setup_slack_ns,0.001653
+agartala_tmr_eco1,setup_slack_ns,0.001734
 agartala_tmr_eco1,synth_cells,71695
 agartala_tmr_eco1,timed_endpoints,62959
-agartala_tmr_eco1,wire_length_um,811227
+agartala_tmr_eco1,wire_length_um,811234

@@ -9,9 +9,10 @@ refined vector of least cost (SAD plus a vector-distance term). It runs at 1.188
 Release 1.0 carries an 8-bit block tag. Release 1.1 widens the tag to 12 bits (command bits 51:48, result bits
 55:52) as a functional ECO on 1.0's routed database, with the same ports, pins, outline and budgets. Both were
 signed off with the memories' setup and hold checks at the library's 50 ps. The constraints now derate those checks
-by 10% as the specification states (960da3d). Release 1.0 built with them is signed off (signoff-11, SIGNOFF PASS).
-ECO 1 on that build meets every check but the goal on rerouted nets (321 of 320), so the derated 1.1 is not signed
-off, and release 1.1 as signed off by signoff-9 stays the release of the 12-bit tag.
+by 10% as the specification states (960da3d). Release 1.0 built with them is signed off (signoff-11, SIGNOFF PASS),
+and so is ECO 1 on that build (signoff-12, SIGNOFF PASS, 257 nets rerouted against the goal of 320). That pair is
+release 1.2: the designs of 1.0 and 1.1, with the memories' checks derated. Release 1.2's ECO 1 layout is the
+release of the 12-bit tag.
 
 ![Routed layout](doc/layout.png)
 
@@ -29,8 +30,8 @@ corners, the template memories at the south centre and the edge memories at the 
 |---|---|---|---|
 | 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6; rebuilt and signed off again at c698536 by signoff-9 |
 | 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | c698536 (tag `release-1.1`) | **signed off** by signoff-9 (SIGNOFF PASS for both configurations, MAKE SIGNOFF PASS) |
-| 1.0 with the memory checks derated | the same design, built again with the constraints of 960da3d and the tree stage of 92aee57 | 92aee57 (build), 6df5013 (sign-off) | **signed off** by signoff-11 (SIGNOFF PASS, MAKE SIGNOFF PASS) |
-| 1.1 with the memory checks derated | ECO 1 on that build | 92aee57 | **not signed off**: signoff-11, SIGNOFF FAIL on `nets_rerouted` 321 of 320 (goal) and on the stale clock rows that 6df5013 removes; the goal miss is listed in `signoff/pending` |
+| 1.2, 8-bit tag | 1.0's design, built again with the constraints of 960da3d and the tree stage of 92aee57 | 92aee57 (build), 6df5013 (sign-off) | **signed off** by signoff-11 (SIGNOFF PASS, MAKE SIGNOFF PASS) |
+| 1.2, 12-bit tag | ECO 1 on that build, with the restore step of 3714ce1 | 3714ce1 | **signed off** by signoff-12 (SIGNOFF PASS, MAKE SIGNOFF PASS for its configuration) |
 
 signoff-11 (`runs/signoff-11.rst`), `SIGNOFF_RECORD=1 make signoff` in a fresh clone of 92aee57 with an empty build
 folder, built both releases with the memories' checks derated, in 3 h 7 min up to the end of ECO 1's sign-off;
@@ -38,27 +39,36 @@ folder, built both releases with the memories' checks derated, in 3 h 7 min up t
 leaves on a branch net under the nearest buffer of that net. signoff-10 had failed on the one such register,
 `pair_first[65]_reg`, whose clock pin reached 62.8 ps of slew at TT. With it on a leaf net the worst register clock
 pin has 29.8 ps at TT, and the register skew fell from 78.1 to 45.0 ps at SS (signoff-10 to signoff-11, ECO 1).
+ECO 1 in signoff-11 missed only the goal `nets_rerouted`, 321 of 320: besides the 228 nets that the edit touches,
+the stock route had moved 79 untouched nets, 36 of them the clock tree's nets with its non-default rule.
 
-| Figure | Limit or goal | 1.0, signoff-11 | 1.1, signoff-11 |
+signoff-12 (`runs/signoff-12.rst`) ran the ECO stage again at 3714ce1 on signoff-11's build, whose 1.0 stages it
+left as they were, and signed it off: `make eco1-final`, then `SIGNOFF_RECORD=1 make -j2 signoff-eco1
+eco1-views`, 69 minutes in all. A new step after the route, restore, gives each untouched net that the route
+moved its wires of 1.0 back, and keeps the routed wires of any such net that the router's design rule check or
+the clock rule's spacing check (`scripts/ndr_spacing.py`) then finds in a new violation. 66 of the 79 nets took
+their wires back, among them 35 of the 36 clock nets, and the sign-off counted 257 nets rerouted.
+
+| Figure | Limit or goal | 1.2, 8-bit tag (signoff-11) | 1.2, 12-bit tag (ECO 1, signoff-12) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, MAKE SIGNOFF PASS | SIGNOFF FAIL: `nets_rerouted`, and the stale clock rows |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, MAKE SIGNOFF PASS | **SIGNOFF PASS**, MAKE SIGNOFF PASS |
 | Setup at SS (sign-off command) | 0 ps | 16.8 ps (`band_write_bank_reg` to a band memory's `addr_in[0]`) | 1.7 ps (`res_ready` to `res_data[53]_reg`) |
 | Hold at FF | 0 ps | 4.0 ps | 4.0 ps |
-| Worst setup at the memories' inputs, SS (`make macro-checks`) | 0 ps | 16.8 ps (21.8 ps without the derate) | 17.2 ps (22.2 ps) |
+| Worst setup at the memories' inputs, SS (`make macro-checks`) | 0 ps | 16.8 ps (21.8 ps without the derate) | 17.1 ps (22.1 ps) |
 | Worst hold at the memories' inputs, FF, every mode | 0 ps | 9.8 ps (14.8 ps) | 9.7 ps (14.7 ps) |
 | Clock pin slew at TT: registers; any pin (`scripts/clock_tree.sh`) | 60 ps | 29.8 ps; 46.8 ps at a memory | 29.8 ps; 46.8 ps |
-| Register skew at SS, TT, FF; insertion delay at SS | 120 ps; 550 ps | 45.0, 47.1, 51.1 ps; 407.2 ps | 45.0, 47.0, 51.0 ps; 407.1 ps |
+| Register skew at SS, TT, FF; insertion delay at SS | 120 ps; 550 ps | 45.0, 47.1, 51.1 ps; 407.2 ps | 45.0, 47.2, 51.2 ps; 407.2 ps |
 | Worst slew at SS | 320 ps | 319.9 ps | 303.6 ps |
 | Own checks: scan shift, reset, SLVT, idle power, clock tree | pass | pass (9.7%, 5.8%) | pass (9.7%, 5.8%) |
-| Nets rerouted, cells added, removed, moved | 320, 160, -, 0 (goals) | - | **321**, 112, 16, 0 |
+| Nets rerouted, cells added, removed, moved | 320, 160, -, 0 (goals) | - | 257, 112, 16, 0 |
 | Synthesized cells | 75,000 (1.5 times the planned 50,000) | 71,260 | 71,695 |
 | Power at SS, workload; IR drop | -; 2.4% | 108.4 mW; 1.93% | 108.4 mW; 1.93% |
 
-The derate costs 5 ps of slack at the memories' inputs, setup and hold alike. The released layouts' hold slack at
-the memories' inputs was never reported, and their databases are not on this machine. Their worst setup there was
-16.2 ps without the derate (eco-7).
+The derate costs 5 ps of slack at the memories' inputs, setup and hold alike. The hold slack of releases 1.0 and
+1.1 at the memories' inputs was never reported, and their databases are not on this machine. Their worst setup
+there was 16.2 ps without the derate (eco-7).
 
-Release 1.1 is the release. It was signed off by signoff-9 (`runs/signoff-9.rst`), `SIGNOFF_RECORD=1 make signoff`
+Release 1.1 was the release until release 1.2 (see Status). It was signed off by signoff-9 (`runs/signoff-9.rst`), `SIGNOFF_RECORD=1 make signoff`
 in a fresh clone of c698536 with an empty build folder: the one command built release 1.0 from synthesis to GDS
 and views, applied ECO 1 to 1.0's routed database, and signed off both configurations with every check of the
 project's own, in 4 h 22 min 46 s on this 15-core, 48 GB machine with nothing else running. Release 1.0's stages
@@ -146,7 +156,7 @@ rebuilds 1.0's database as before, and `signoff/agartala_tmr.toml` still signs i
 case generator and bench changes are a patch, `eco/eco1.patch`, which `make eco1-source` applies to a copy in
 `build/eco1` (and then writes the patched generator's cases there). `make eco1-synth` synthesizes the copy with
 1.0's synthesis script, and that netlist is the reference for equivalence. `make eco1` runs the ECO stage
-(`flow/eco1.tcl`) on 1.0's routed database in five sessions:
+(`flow/eco1.tcl`) on 1.0's routed database in six sessions:
 
 1. margin: every pin within 5% of its slew limit or 10% of its capacitance limit, at SS, TT and FF in every mode,
    gets a faster flavour of its driver (or a larger cell where the row has room in place), so that a rebuild
@@ -160,8 +170,13 @@ case generator and bench changes are a patch, `eco/eco1.patch`, which `make eco1
 3. route: routes those nets, by default with the router's stock schedule on the whole database
    (`ECO1_ROUTE = stock`); `ECO1_ROUTE = held` routes them alone with every other net held as fixed shapes and
    checks each result (`runs/eco1-3.rst`);
-4. report: extracts the result and times it in the nine scenes;
-5. swap: moves the cells of any path that misses setup to a faster flavour, which keeps their wires.
+4. restore: gives each net that the edit did not touch but the route moved (the clock tree's nets with their
+   non-default rule above all) its wires of 1.0 back; where the router's design rule check, run in the tiles
+   where restored wires come near changed shapes (`scripts/hold_nets.py near`), or the spacing check of the
+   clock tree's rule (`scripts/ndr_spacing.py`) finds a new violation that names a restored net, that net keeps
+   its routed wires and the checks run again (`ECO1_RESTORE_ATTEMPTS`, `runs/signoff-12.rst`);
+5. report: extracts the result and times it in the nine scenes;
+6. swap: moves the cells of any path that misses setup to a faster flavour, which keeps their wires.
 
 `make eco1-views` then builds fill, the final database, the GDS and the views by 1.0's rules in `build/eco1/flow`
 and `build/eco1/views`, with timing models taken from the block's own timing with its drivers
@@ -223,7 +238,7 @@ signoff-8 and signoff-9 it took 50 and 51. The stage runs no repair round after 
 
 ![ECO 1 final layout](doc/layout_eco1.png)
 
-The ECO's final layout from signoff-11, drawn by `make eco1-picture` like the picture at the top, with the 112
+The ECO's final layout from signoff-12, drawn by `make eco1-picture` like the picture at the top, with the 112
 new cells circled. They form one cluster on the west side, between the command unit and the sequencer and
 near the `cmd_` and `res_` pins, beside the registers that carry the tag's low bits.
 
@@ -258,12 +273,13 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of 6df5013 with an empty home folder, `.ci/run` ended in CI PASS in 10 minutes 49 seconds on
-this 15-core machine, with two views read-backs running beside it (73fb326, alone: 12 minutes 33 seconds). The
-commits after 6df5013 change documents and run records only. It starts `signoff run
+From a clean clone of 3714ce1 with an empty home folder, `.ci/run` ended in CI PASS in 8 minutes 41 seconds on
+this 15-core machine, with ECO 1's views read-back running beside it (73fb326, alone: 12 minutes 33 seconds). The
+commits after 3714ce1 change documents and run records only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
 `signoff/agartala_tmr_eco1.toml` on the patched copy, runs the tests of the ECO route's DEF script
-(`tests/hold_nets/test_hold_nets.py`) and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds
+(`tests/hold_nets/test_hold_nets.py`), of the clock rule's spacing check (`tests/ndr_spacing/test_ndr_spacing.py`)
+and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds
 the flow through placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), holds the placed design to the floorplan and scan targets
 (`make check-floorplan`), runs `signoff run --early` on the placed database, and runs the four-state reset check
@@ -315,37 +331,42 @@ limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
 | `formal/` | the equivalence proof of the surviving mutant |
 | `tests/review/` | the search engine review bench |
 | `tests/hold_nets/` | test of the ECO route's DEF script (`scripts/hold_nets.py`), run by CI |
+| `tests/ndr_spacing/` | test of the clock rule's spacing check (`scripts/ndr_spacing.py`), run by CI |
 | `tests/eco_sites/` | test of the ECO's site search for new cells (`scripts/eco_sites.py`), run by CI |
 | `runs/` | run table and the records of the runs that decided something |
 
 ## Open items
 
-Memory checks derated (960da3d), layout of signoff-11:
+Release 1.2 (memory checks derated, 960da3d; 1.0 of signoff-11, ECO 1 of signoff-12):
 
-- ECO 1 misses the goal `nets_rerouted`: 321 of 320. The 228 nets that the edit touches are fixed by the change;
-  the other 93 are neighbours that the stock route moves while it clears its markers, and their number follows
-  1.0's routed database (signoff-9: 320, signoff-10: 317). So the derated 1.1 is not signed off, `make signoff`
-  fails at ECO 1's sign-off, and `signoff/pending` lists the miss. Release 1.1 of signoff-9 stays the release of
-  the 12-bit tag, signed off with the memories' checks at the library's 50 ps.
-- ECO 1's sign-off was not run again after 6df5013 removed the clock rows that nothing failed under; with the
-  goal miss listed its verdict would be OPEN.
-- Setup of ECO 1 is 1.7 ps at SS on the `res_ready` port path (12.2 ps in signoff-9, 3.1 ps in signoff-10).
-- The released layouts were signed off with 5 ps less hold and setup requirement at every memory input than the
-  specification states. signoff-10 and signoff-11 show the derate costs 5 ps of slack there, and it is met.
+- Setup of ECO 1 is 1.7 ps at SS on the `res_ready` port path into `res_data[53]_reg` (12.2 ps in release 1.1,
+  signoff-9).
+- The worst slew of the 8-bit layout is 319.9 ps against 320 ps (signoff-11).
+- The ECO's route still moves 79 untouched nets, and the restore step gives 66 of them their wires back
+  (`runs/signoff-12.rst`). Its design rule check is the router's, run only in the 30 um tiles where restored
+  wires come within 1 um of changed shapes (the rest of each restored net lies among 1.0's own shapes), and the
+  clock rule's spacing is held by the project's `scripts/ndr_spacing.py`, which reads regular wiring only, not
+  cell pins. The sign-off's DRC, LVS and routing checks passed on the result.
+- A whole `make signoff` from an empty build folder was not run at 3714ce1. signoff-11 (92aee57, the same 1.0
+  stages) took 3 h 7 min to ECO 1's verdict and 29 min more for 1.0's sign-off; signoff-12's ECO stage took
+  42 min, with 7 of them in the restore step.
+- `make views-check` on 1.0's views fails, as below; 1.0's views of signoff-11 were not rebuilt with
+  `MODEL_ARCS=driven`.
 
-Nothing else that the `signoff` command judges is open in either release. Release 1.1:
+Releases 1.0 and 1.1 (signoff-6, signoff-9) were signed off with 5 ps less hold and setup requirement at every
+memory input than the specification states; release 1.2 meets the derated checks. Nothing else that the
+`signoff` command judges is open in any release. Release 1.1:
 
-- The goal `nets_rerouted` is met with nothing to spare (320 of 320 in signoff-8 and signoff-9). The neighbours
-  that the route moves follow 1.0's routed database (78 on signoff-6's build, 92 on the rebuild), and the
-  rebuild of signoff-11 misses the goal by one net.
+- The goal `nets_rerouted` was met with nothing to spare (320 of 320 in signoff-8 and signoff-9): its ECO stage
+  had no restore step, and the neighbours that the route moves follow 1.0's routed database.
 - The ECO's views are written with `MODEL_ARCS=driven` (`runs/views-3.rst`). signoff-9's passed the read-back of
   every port in every mode and corner, with no model figure better than the block's, and the LEF's outline and
   all 496 pins equal to 1.0's (VIEWS READBACK PASS, LEF COMPARE PASS), by the recipe of `make eco1-views-check`
-  on signoff-9's build, and so did signoff-11's.
+  on signoff-9's build, and so did signoff-11's and signoff-12's.
 - A whole `make signoff` takes 4 h 23 min (signoff-9), so a change to 1.0's stages, or a second ECO, needs a
   working session of its own for its sign-off run.
 
-Both releases:
+All releases:
 
 - Margins: setup holds 10.7 ps at SS, on the SAD array's across sums from the across-line phase and the beat
   copies; hold 3.6 ps at FF; the worst slew 319.1 ps against 320 ps, at a wire buffer (signoff-6; the rebuild in
