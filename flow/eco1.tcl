@@ -27,23 +27,33 @@ proc finish_eco1_step {} {
   close $runtimes
 }
 
-# Instances, nets and pins by name. The database keeps the brackets of bus bits in names escaped.
+# Instances, nets and pins by name. The database keeps the brackets in the names of cells and inner nets
+# escaped (res_data\[0\]_reg) but not in those of port nets (cmd_data[0]); the timer and a DEF file's names
+# with their escapes dropped give every bracket plain. A name is looked up as given, then with its brackets
+# escaped, then plain.
 proc db_name {name} {
   string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
 }
+proc name_forms {name} {
+  list $name [db_name $name] [string map {\\[ [ \\] ]} $name]
+}
 proc inst_named {name} {
-  set inst [$::block findInst [db_name $name]]
-  if {$inst eq "NULL"} {
-    error "no instance $name in the database"
+  foreach form [name_forms $name] {
+    set inst [$::block findInst $form]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
   }
-  return $inst
+  error "no instance $name in the database"
 }
 proc net_named {name} {
-  set net [$::block findNet [db_name $name]]
-  if {$net eq "NULL"} {
-    error "no net $name in the database"
+  foreach form [name_forms $name] {
+    set net [$::block findNet $form]
+    if {$net ne "NULL"} {
+      return $net
+    }
   }
-  return $net
+  error "no net $name in the database"
 }
 proc pin_net {inst pin} {
   [$inst findITerm $pin] getNet
@@ -442,6 +452,25 @@ proc fits_in_place {rows inst master} {
   return 1
 }
 
+# The drivers of the pins within a margin of their slew or capacitance limit, by the timer's names (bus
+# brackets unescaped, as get_cells takes them)
+proc margin_drivers {slew_margin cap_margin} {
+  set drivers {}
+  foreach {check margin} [list -max_slew $slew_margin -max_capacitance $cap_margin] {
+    tee -quiet -variable report [list report_check_types $check -max_count 20000 -no_line_splits]
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} continue
+      if {$limit <= 0 || $value < $limit * (1.0 - $margin / 100.0)} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  dict keys $drivers
+}
+
 # Drive every pin within a margin of its slew or capacitance limit harder: a faster flavour of the driver,
 # which keeps its footprint and wires, or a larger cell where the row has room for it in place
 proc repair_to_margin {slew_margin cap_margin} {
@@ -450,23 +479,11 @@ proc repair_to_margin {slew_margin cap_margin} {
   set sized 0
   set stuck {}
   for {set pass 1} {$pass <= 6} {incr pass} {
-    set drivers {}
-    foreach {check margin} [list -max_slew $slew_margin -max_capacitance $cap_margin] {
-      tee -quiet -variable report [list report_check_types $check -max_count 20000 -no_line_splits]
-      foreach line [split $report \n] {
-        if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> name limit value slack]} continue
-        if {$limit <= 0 || $value < $limit * (1.0 - $margin / 100.0)} continue
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-        }
-      }
-    }
+    set drivers [margin_drivers $slew_margin $cap_margin]
     set changed 0
-    foreach name [dict keys $drivers] {
+    foreach name $drivers {
       if {[dict exists $stuck $name]} continue
-      set inst [$::block findInst $name]
+      set inst [inst_named $name]
       set master [[$inst getMaster] getName]
       regexp {^(.*)_([^_]+)$} $master -> base flavour
       set faster [lindex {R L SL} [expr {[lsearch {R L SL} $flavour] + 1}]]
@@ -486,7 +503,7 @@ proc repair_to_margin {slew_margin cap_margin} {
       }
       dict set stuck $name 1
     }
-    note "margin pass $pass: [dict size $drivers] drivers within ${slew_margin}% of a slew or ${cap_margin}% of a\
+    note "margin pass $pass: [llength $drivers] drivers within ${slew_margin}% of a slew or ${cap_margin}% of a\
       capacitance limit, $changed changed"
     if {!$changed} break
   }
@@ -852,6 +869,7 @@ proc route_box {nets cells} {
 # Copy the wires of the listed nets from the route's DEF into the database, and check the copy against the
 # route's and the edited database's DEF files
 proc copy_routed {dir python} {
+  global block
   set block [ord::get_db_block]
   note [exec $python scripts/hold_nets.py pick $dir/routed.def $dir/nets.txt $dir/picked.def]
   set in [open $dir/picked.def]
@@ -860,8 +878,7 @@ proc copy_routed {dir python} {
   set copied 0
   foreach entry [regexp -all -inline {\-\s+\S+[^;]*;} [lindex [regexp -inline {NETS \d+ ;\n(.*)END NETS} $text] 1]] {
     regexp {^\-\s+(\S+)} $entry -> name
-    set net [$block findNet [string map {\\ {}} $name]]
-    if {$net eq "NULL" || ![regexp {\+ ROUTED(.*);} $entry -> wiring]} {
+    if {[catch {net_named [string map {\\ {}} $name]} net] || ![regexp {\+ ROUTED(.*);} $entry -> wiring]} {
       error "cannot copy the wires of $name"
     }
     encode_wiring $net "ROUTED$wiring"
