@@ -44,7 +44,7 @@ drt_variables = $(filter DRT_% MAX_SIGNAL_LAYER $(view_variables),$(flow_variabl
 eco_variables = $(filter ECO_% DRT_% $(repair_variables) $(view_variables),$(flow_variables))
 final_variables = $(filter FILL_CELLS $(view_variables),$(flow_variables))
 
-.PHONY: macro-checks eco1 eco1-source eco1-synth eco1-final eco1-views eco1-views-check eco1-picture eco1-port-paths signoff-release signoff-eco1
+.PHONY: macro-checks eco1-margin-test eco1 eco1-source eco1-synth eco1-final eco1-views eco1-views-check eco1-picture eco1-port-paths signoff-release signoff-eco1
 .PHONY: all ci picture synth floorplan pdn place tree cts grt drt eco worst-paths final gds views views-check signoff check-floorplan bumps bumps-current clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -281,6 +281,16 @@ eco1-picture: eco1-views
 	DATABASE=$(eco1_flow)/final.odb GEOMETRY=$(eco1_flow)/layout_picture.txt MARK_CELLS=$(eco1_flow)/eco1_new_cells.txt \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(eco1_flow)/picture.log 2>&1
 	$(PYTHON) scripts/layout_picture.py $(eco1_flow)/layout_picture.txt $(eco1_flow)/layout_picture doc/layout_eco1.png
+
+# The margin repair of the ECO's first step on names with bus brackets, on the placed database. It names no
+# stage, so that it can run beside another make of this folder once make place has run.
+eco1-margin-test:
+	@[ -f $(BUILD_DIR)/place.checked ] || { echo "eco1-margin-test: no placed database, run make place first"; exit 1; }
+	@mkdir -p build/ci/margin_test
+	@BUILD_DIR=build/ci/margin_test ECO1_START_DIR=$(BUILD_DIR) PLACE_DB=$(BUILD_DIR)/place.odb \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) tests/eco_names/test_margin_repair.tcl \
+	  > build/ci/margin_test/test.log 2>&1; status=$$?; grep "^MARGIN TEST\|^margin drivers\|^repaired\|^found" build/ci/margin_test/test.log; \
+	  [ $$status -eq 0 ] && grep -q "^MARGIN TEST PASS" build/ci/margin_test/test.log || { tail -20 build/ci/margin_test/test.log; exit 1; }
 
 # Slack of the tag fields' port paths in the ECO's final layout, at SS and FF
 eco1-port-paths: eco1-views

@@ -481,6 +481,7 @@ proc repair_to_margin {slew_margin cap_margin} {
   for {set pass 1} {$pass <= 6} {incr pass} {
     set drivers [margin_drivers $slew_margin $cap_margin]
     set changed 0
+    set names {}
     foreach name $drivers {
       if {[dict exists $stuck $name]} continue
       set inst [inst_named $name]
@@ -491,6 +492,7 @@ proc repair_to_margin {slew_margin cap_margin} {
         replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_$faster] 0]
         incr swapped
         incr changed
+        lappend names $name
         continue
       }
       set larger [lindex [larger_equivalents $master] 0]
@@ -499,12 +501,13 @@ proc repair_to_margin {slew_margin cap_margin} {
         set rows [row_map]
         incr sized
         incr changed
+        lappend names $name
         continue
       }
       dict set stuck $name 1
     }
     note "margin pass $pass: [llength $drivers] drivers within ${slew_margin}% of a slew or ${cap_margin}% of a\
-      capacitance limit, $changed changed"
+      capacitance limit, $changed changed ([join $names {, }])"
     if {!$changed} break
   }
   note "margin repair: $swapped drivers to a faster flavour, $sized sized up in place, [dict size $stuck] left\

@@ -54,6 +54,15 @@ if ! make place THREADS=8; then
   failed=1
 fi
 
+# The ECO's margin repair and name lookups on the placed database, in the background: one thread, about six
+# minutes, most of it in the timer's report of every pin's slew and capacitance
+margin_pid=
+if [ $failed -eq 0 ]; then
+  echo "ci: ECO margin repair and names on the placed database in the background (log build/ci/margin_test/test.log)"
+  make --no-print-directory eco1-margin-test THREADS=1 > "$out/margin_test.log" 2>&1 &
+  margin_pid=$!
+fi
+
 # Hold the placed design to the floorplan and scan targets
 if [ $failed -eq 0 ]; then
   echo "ci: floorplan and scan check"
@@ -87,6 +96,14 @@ if [ -n "$eco1_pid" ]; then
   eco1_status=$?
   tail -12 "$out/function_eco1.log"
   [ $eco1_status -eq 0 ] || failed=1
+fi
+
+if [ -n "$margin_pid" ]; then
+  echo "ci: waiting for the ECO margin test"
+  wait $margin_pid
+  margin_status=$?
+  cat "$out/margin_test.log"
+  [ $margin_status -eq 0 ] || failed=1
 fi
 
 if [ $failed -eq 0 ]; then
