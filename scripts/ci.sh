@@ -54,8 +54,8 @@ if ! make place THREADS=8; then
   failed=1
 fi
 
-# The ECO's margin repair and name lookups on the placed database, in the background: one thread, about six
-# minutes, most of it in the timer's report of every pin's slew and capacitance
+# The ECO's margin repair and name lookups on the placed database, in the background: one thread, most of its
+# time in the timer's report of every pin's slew and capacitance
 margin_pid=
 if [ $failed -eq 0 ]; then
   echo "ci: ECO margin repair and names on the placed database in the background (log build/ci/margin_test/test.log)"
