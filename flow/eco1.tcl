@@ -688,7 +688,7 @@ if {$step eq "edit"} {
   }
   set in [open $build/eco1_margin_nets.txt]
   foreach name [split [string trim [read $in]] \n] {
-    if {$name ne "" && [set net [$block findNet $name]] ne "NULL" && $net ni $touched} {
+    if {$name ne "" && [set net [net_named $name]] ni $touched} {
       lappend touched $net
     }
   }
@@ -950,16 +950,16 @@ proc route_held {} {
   close $in
   set touched [llength $listed]
   set in [open $build/eco1_new_cells.txt]
-  set new_cells [lmap name [split [string trim [read $in]] \n] {$block findInst $name}]
+  set new_cells [lmap name [split [string trim [read $in]] \n] {inst_named $name}]
   close $in
-  set box [route_box [lmap name $listed {$block findNet $name}] $new_cells]
+  set box [route_box [lmap name $listed {net_named $name}] $new_cells]
   set baseline [check_markers $start_dir/eco.odb [list $box] $dir/markers_start.rpt]
   note "route: design rule check inside ([join $box {, }]): [llength $baseline] markers in 1.0's routed database"
   for {set attempt 1} {1} {incr attempt} {
     set list [open $dir/nets.txt w]
     puts $list [join $listed \n]
     close $list
-    write_net_guides [lmap name $listed {$block findNet $name}] $dir/guides.txt
+    write_net_guides [lmap name $listed {net_named $name}] $dir/guides.txt
     note [exec $python scripts/hold_nets.py hold $dir/edited.def $dir/nets.txt $dir/held.def]
     set log $build/eco1_route_$attempt.log
     if {[catch {exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/eco1_route.tcl > $log 2>@1}]} {
@@ -1053,7 +1053,7 @@ proc restore_moved {} {
   set cells [open $dir/new_cells.txt w]
   set in [open $build/eco1_new_cells.txt]
   foreach name [split [string trim [read $in]] \n] {
-    set box [[$block findInst $name] getBBox]
+    set box [[inst_named $name] getBBox]
     puts $cells "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
   close $in
