@@ -669,6 +669,18 @@ the thread count the record gives; a dash means the record does not give it.
      - 42 min ECO stage, 69 min to the sign-off verdict
      - 35.56 GB
      - signoff-12.rst
+   * - signoff-13
+     - 4fc7820 and eco/eco1.patch
+     - make -j2 signoff from an empty build folder with the files of b6c8e7b (the margin step's name lookup fixed): a 1.0 that routes differently from signoff-11's on this machine (23,055 first markers), whose margin drivers include a bracketed name; 1.0 SIGNOFF PASS (29), ECO 1 SIGNOFF PASS (30), 254 nets rerouted (goal 320), MAKE SIGNOFF PASS
+     - 17.0 (1.0), 2.5 (1.1)
+     - 0
+     - 4.5 (1.0), 4.5 (1.1)
+     - 0
+     - 0
+     - 10,497 (1.0), 10,512 (1.1)
+     - 6 h 4 min 46 s, each stage 1.4 to 2 times as long as in signoff-11
+     - 35.90 GB
+     - signoff-13.rst
    * - views-3
      - 4fc7820
      - hand-off models of signoff-6 from the block's own timing with its drivers (MODEL_ARCS=driven), read back at every port

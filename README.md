@@ -28,10 +28,26 @@ corners, the template memories at the south centre and the edge memories at the 
 
 | Release | What it is | Commit | Sign-off |
 |---|---|---|---|
-| 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e (tag `release-1.0`) | **signed off** by signoff-6; rebuilt and signed off again at c698536 by signoff-9 |
-| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | c698536 (tag `release-1.1`) | **signed off** by signoff-9 (SIGNOFF PASS for both configurations, MAKE SIGNOFF PASS) |
+| 1.0 | 8-bit tag, RTL 4fc7820, built from synthesis to GDS | 42ce15e | **signed off** by signoff-6; rebuilt and signed off again at c698536 by signoff-9 |
+| 1.1 | 1.0 with ECO 1, the 12-bit tag, on 1.0's routed database | c698536 | **signed off** by signoff-9 (SIGNOFF PASS for both configurations, MAKE SIGNOFF PASS) |
 | 1.2, 8-bit tag | 1.0's design, built again with the constraints of 960da3d and the tree stage of 92aee57 | 92aee57 (build), 6df5013 (sign-off) | **signed off** by signoff-11 (SIGNOFF PASS, MAKE SIGNOFF PASS) |
 | 1.2, 12-bit tag | ECO 1 on that build, with the restore step of 3714ce1 | 3714ce1 | **signed off** by signoff-12 (SIGNOFF PASS, MAKE SIGNOFF PASS for its configuration) |
+| 1.2, both tags, rebuilt | the same designs built with `make -j2 signoff` from an empty build folder, with ECO 1's name lookups fixed | b6c8e7b | **signed off** by signoff-13 (SIGNOFF PASS for both configurations, MAKE SIGNOFF PASS) |
+
+`make -j2 signoff` of 3714ce1 and later commits up to cd27ad5 can stop in ECO 1's first step. On two other
+machines it ended there with `invalid command name "NULL"`: the margin step looked up the timer's names of the
+drivers near a limit in the database, which escapes the bus brackets in cell names, and a driver with such a
+name gave no cell. The 1.0 that signoff-11 built has no bracketed name among those drivers, so signoff-12's
+margin step passed. 53c079f looks each name up by the database's rules, b6c8e7b does so for every name that the
+ECO stage reads back from its own files, and CI runs the margin repair and the lookups on the placed database
+(`make eco1-margin-test`). signoff-13 (`runs/signoff-13.rst`), `SIGNOFF_RECORD=1 make -j2 signoff` from an empty
+build folder with the files of b6c8e7b, built a 1.0 on this machine that routes differently from signoff-11's,
+and its margin step moved `pair_second[9]_reg`, one such name, to a faster flavour and went on. Both
+configurations signed off and make printed MAKE SIGNOFF PASS: ECO 1 SIGNOFF PASS (30 passed), 254 nets rerouted
+against the goal of 320, setup 2.5 ps at SS, hold 4.5 ps at FF, worst slew 299.2 ps; 1.0 SIGNOFF PASS (29
+passed), setup 17.0 ps, hold 4.5 ps, worst slew 319.1 ps. The machine ran each stage 1.4 to 2 times as long as
+in signoff-11 that day, and the whole command took 6 h 4 min 46 s.
+`runs/signoff.csv` holds signoff-13's figures of both configurations.
 
 signoff-11 (`runs/signoff-11.rst`), `SIGNOFF_RECORD=1 make signoff` in a fresh clone of 92aee57 with an empty build
 folder, built both releases with the memories' checks derated, in 3 h 7 min up to the end of ECO 1's sign-off;
@@ -105,7 +121,7 @@ views, rebuilt at 14 threads on signoff-6's ECO database, came out equal to sign
 
 ## Release 1.0
 
-Release 1.0 is the block at commit 42ce15e (tag `release-1.0`) as signed off by signoff-6. It contains the RTL
+Release 1.0 is the block at commit 42ce15e as signed off by signoff-6. It contains the RTL
 (frozen, with the two changes listed under RTL freeze), the constraints of the three modes, the flow from
 synthesis to GDS and the hand-off views, the project's checks, and these documents: the specification, the
 interface document, the integration notes (`doc/integration.rst`, with the port timing, clock, reset, scan and
@@ -273,16 +289,19 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-From a clean clone of 3714ce1 with an empty home folder, `.ci/run` ended in CI PASS in 8 minutes 41 seconds on
-this 15-core machine, with ECO 1's views read-back running beside it (73fb326, alone: 12 minutes 33 seconds). The
-commits after 3714ce1 change documents and run records only. It starts `signoff run
+From a clean clone of b6c8e7b with an empty home folder, `.ci/run` ended in CI PASS in 31 minutes 58 seconds on
+this 15-core machine, beside the ECO stage of 1.0 in signoff-13, on a day when the machine ran each stage 1.4 to 2
+times as long as in signoff-11 (at 3714ce1, beside ECO 1's views read-back: 8 minutes 41 seconds). The commits
+after b6c8e7b change documents and run records only. It starts `signoff run
 signoff/agartala_tmr.toml --only lock,design,bench,coverage,mutants` and the same checks of
 `signoff/agartala_tmr_eco1.toml` on the patched copy, runs the tests of the ECO route's DEF script
 (`tests/hold_nets/test_hold_nets.py`), of the clock rule's spacing check (`tests/ndr_spacing/test_ndr_spacing.py`)
 and of the ECO's site search (`tests/eco_sites/test_eco_sites.py`), builds
 the flow through placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), holds the placed design to the floorplan and scan targets
-(`make check-floorplan`), runs `signoff run --early` on the placed database, and runs the four-state reset check
+(`make check-floorplan`), runs `signoff run --early` on the placed database, runs ECO 1's margin repair and its
+name lookups on the placed database at one thread (`make eco1-margin-test`, `tests/eco_names/`; 15 minutes in
+that run), and runs the four-state reset check
 in Icarus (`scripts/reset_xcheck.sh`) on both RTL copies.
 
 `make signoff` builds release 1.0 to GDS and the hand-off views, applies ECO 1 and builds its views, then runs
@@ -333,6 +352,7 @@ limit, and reroutes only the nets it touched (`ECO_REPAIR`, `ECO_ROUNDS`).
 | `tests/hold_nets/` | test of the ECO route's DEF script (`scripts/hold_nets.py`), run by CI |
 | `tests/ndr_spacing/` | test of the clock rule's spacing check (`scripts/ndr_spacing.py`), run by CI |
 | `tests/eco_sites/` | test of the ECO's site search for new cells (`scripts/eco_sites.py`), run by CI |
+| `tests/eco_names/` | test of ECO 1's margin repair and name lookups on the placed database (`make eco1-margin-test`), run by CI |
 | `runs/` | run table and the records of the runs that decided something |
 
 ## Open items
@@ -347,9 +367,12 @@ Release 1.2 (memory checks derated, 960da3d; 1.0 of signoff-11, ECO 1 of signoff
   wires come within 1 um of changed shapes (the rest of each restored net lies among 1.0's own shapes), and the
   clock rule's spacing is held by the project's `scripts/ndr_spacing.py`, which reads regular wiring only, not
   cell pins. The sign-off's DRC, LVS and routing checks passed on the result.
-- A whole `make signoff` from an empty build folder was not run at 3714ce1. signoff-11 (92aee57, the same 1.0
-  stages) took 3 h 7 min to ECO 1's verdict and 29 min more for 1.0's sign-off; signoff-12's ECO stage took
-  42 min, with 7 of them in the restore step.
+- `make -j2 signoff` at b6c8e7b from an empty build folder (signoff-13) took 6 h 4 min 46 s on this machine on a
+  day when it ran each stage 1.4 to 2 times as long as in signoff-11: the whole command from an empty build
+  folder no longer fits a working session of six hours at that pace. The 1.0 of signoff-13, which differs from
+  signoff-11's, has a worst slew of 319.1 ps against 320 ps. The views read-back, port paths, memory input
+  checks and pictures were not run on signoff-13's build; the pictures and their figures are signoff-11's and
+  signoff-12's.
 - `make views-check` on 1.0's views fails, as below; 1.0's views of signoff-11 were not rebuilt with
   `MODEL_ARCS=driven`.
 
